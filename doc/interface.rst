@@ -1,0 +1,116 @@
+.. ===========================================================================
+.. interface.rst  Ports, registers and ordering rules of gtc_top
+.. ===========================================================================
+
+==================================
+GTC Interface: Ports and Registers
+==================================
+
+1 Ports
+=======
+
+Every port is synchronous to ``clk`` unless the table names ``pclk``. All
+valid and ready pairs follow the usual rule: a beat is transferred at a
+rising edge where both are high, and a valid, once high, stays high with its
+data unchanged until the transfer.
+
+.. table:: gtc_top ports
+
+   ================  ====  =====  =====  ===================================================
+   Port              Dir   Bits   Edge   Content
+   ================  ====  =====  =====  ===================================================
+   pix_data          in    32     west   four pixels, byte i = band i (specification 3.1)
+   pix_sol           in    1      west   start of row, on column 0
+   pix_sof           in    1      west   start of frame, on column 0 of its first row
+   pix_valid         in    1      west   pixel word valid
+   pix_ready         out   1      west   pixel word accepted
+   fsr_data          in    160    west   template beat (specification 3.2)
+   fsr_valid         in    1      west   template beat valid
+   fsr_ready         out   1      west   template beat accepted
+   fsr_restart       out   1      west   one-cycle pulse: the next beat is row 0, column 0
+   fsw_data          out   128    west   updated template beat (specification 3.3)
+   fsw_valid         out   1      west   updated beat valid
+   fsw_ready         in    1      west   updated beat accepted
+   dr_data           out   64     east   defect record (specification 3.4)
+   dr_valid          out   1      east   record valid
+   dr_ready          in    1      east   record accepted
+   apb_paddr         in    12     south  APB address (pclk)
+   apb_psel          in    1      south  APB select (pclk)
+   apb_penable       in    1      south  APB enable (pclk)
+   apb_pwrite        in    1      south  APB write (pclk)
+   apb_pwdata        in    32     south  APB write data (pclk)
+   apb_prdata        out   32     south  APB read data (pclk)
+   apb_pready        out   1      south  APB ready (pclk)
+   apb_pslverr       out   1      south  APB error (pclk)
+   pclk              in    1      south  APB clock, 25 MHz
+   presetn           in    1      south  APB reset, active low
+   clk               in    1      north  core clock, 75 MHz
+   rst_n             in    1      north  core reset, active low
+   scan_en           in    1      north  scan shift enable
+   test_mode         in    1      north  scan test mode
+   scan_in           in    20     north  scan chain inputs
+   scan_out          out   20     north  scan chain outputs
+   ================  ====  =====  =====  ===================================================
+
+2 Registers
+===========
+
+The registers sit in the pclk domain. An access takes two pclk cycles
+(setup and access) with ``apb_pready`` high, except while ``presetn`` is
+asserted, when ``apb_pready`` is low. Address bits 1:0 are ignored. A read of
+an unmapped address returns zero with ``apb_pslverr`` high. A write to an
+unmapped or read-only address changes nothing and gives ``apb_pslverr``
+high.
+
+.. table:: Register map
+
+   =======  ==========  ====  ===========  ==================================================
+   Offset   Name        Type  Reset        Fields
+   =======  ==========  ====  ===========  ==================================================
+   0x000    ID          RO    0x47544301   block identifier
+   0x004    CTRL        RW    0x00000007   [0] DETECT_EN, [1] UPDATE_EN, [2] ALIGN_EN
+   0x008    K2          RW    0x00000090   [7:0] k², unsigned 4.4 (9.0 by default)
+   0x00C    ALPHA       RW    0x00000004   [2:0] update rate 2^-ALPHA
+   0x010    VPHASE      RW    0x00000000   [3:0] vertical phase, 1/16 row
+   0x014    SHIFT_INIT  RW    0x00000000   [9:0] shift of each frame's row 0, signed 1/16 pixel
+   0x018    STATUS      RO    0x00000000   [9:0] shift of the last row started, [16] marker error
+   0x01C    DEFECTS     RO    0x00000000   dr records sent since rst_n, modulo 2^32
+   0x020    ROWS        RO    0x00000000   output rows finished since rst_n, modulo 2^32
+   =======  ==========  ====  ===========  ==================================================
+
+Unused bits read as zero and ignore writes. STATUS, DEFECTS and ROWS are
+copies that the synchroniser refreshes continuously, and lag the clk domain
+by at most 16 pclk cycles. STATUS and the counters are cleared by
+``rst_n`` and keep their values through ``presetn``.
+
+3 Ordering where requests meet
+==============================
+
+The table lists every place where two requests can meet on one address or
+resource, with the outcome.
+
+.. table:: Meeting requests and their outcome
+
+   ==========================================  =============================================
+   Case                                        Outcome
+   ==========================================  =============================================
+   Template buffer fill and read of one         The read is issued at least one cycle after
+   column                                       the write, and returns the new beat.
+   Line-buffer live write and pair read of      The write of column c waits for a cycle after
+   one column                                   the pair's read of column c.
+   fsw_ready low                                The collector keeps up to three beats, the
+                                                lanes freeze one cycle per low cycle, and no
+                                                beat is lost or reordered.
+   dr_ready low                                 Records wait in the merge queues. At 6 in any
+                                                queue the fetch stops, and the pipeline
+                                                drains to fsw.
+   fsr_valid low                                The processing column waits; columns already
+                                                issued go on.
+   fsr_valid before the credit allows           fsr_ready is low; the beat waits.
+   pix_valid with both buffers in use           pix_ready is low until the pair's read
+                                                passes the column.
+   APB write to a register in use by a row      The row keeps its values; the change takes
+                                                effect at a later row start.
+   APB write and status refresh in one cycle    Independent: registers and status copies are
+                                                different flip-flops.
+   ==========================================  =============================================

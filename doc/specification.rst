@@ -1,0 +1,549 @@
+.. ===========================================================================
+.. specification.rst  Golden-template defect comparator specification
+.. ===========================================================================
+
+=====================================================
+Golden-Template Defect Comparator (GTC) Specification
+=====================================================
+
+1 Design
+========
+
+The GTC is one of the two defect comparators of a wafer die-inspection image
+processor. It takes one half of a TDI sensor's swath, 2,048 pixels wide, at
+four 8-bit pixels per cycle of a 75 MHz core clock (300 Mpixel/s). Every
+pixel is resampled onto the grid of a stored golden template, its residual
+against the template mean is tested against k² times the template variance,
+and pixels that pass update the template. Runs of defect pixels leave the
+block as defect records. An alignment solver measures the sub-pixel shift
+between image and template on every row and applies it to the next row.
+
+The block is built as two levels. The top level ``gtc_top`` holds the pixel
+input, the line buffers, the template buffers and their fill from the frame
+store, the alignment solver, the writeback collector, the defect-run merge and
+the APB registers. The lane partition ``gtc_lane`` is hardened once and placed
+four times (``u_lane0`` to ``u_lane3``). Lane *i* owns the 512-column band
+*i* of the swath (global columns 512·i to 512·i + 511), and all four lanes
+handle the same band column in the same cycle.
+
+All seven memories are ``sky130_sram_2kbyte_1rw1r_32x512_8`` (512 words of 32
+bits, one read-write and one read port) behind the wrapper ``gtc_sram``.
+
+.. table:: Memory instances
+
+   ==============  =======================================  ===========================
+   Instance        Content                                  Word
+   ==============  =======================================  ===========================
+   u_lb0, u_lb1    line buffers, one image row each         column c, byte i = band i
+   u_tb0 to u_tb3  template buffer of lane i                {var, mean} of column c
+   u_mr            median reference row                     column c, byte i = band i
+   ==============  =======================================  ===========================
+
+2 Parameters and derived values
+===============================
+
+The table below gives the parameters. N_OFF is a parameter of ``gtc_lane``
+and ``gtc_top`` with the same value at both levels.
+
+.. table:: Parameters
+
+   =========  ========================  =====================================
+   Name       Value                     Meaning
+   =========  ========================  =====================================
+   N_OFF      9 (odd, 5 to 15)          correlator offsets
+   W          (N_OFF - 1) / 2 = 4       search window, integer pixels
+   H          W + 1 = 5                 halo width, pixels
+   K          48                        correlator closes K columns early
+   BAND       512                       columns a lane
+   SWATH      2048                      columns a row
+   =========  ========================  =====================================
+
+The correlator sums every offset over band columns W to 511 - W - K (456
+columns at N_OFF = 9). One score is at most 456 · 255² = 29,651,400, which
+fits 25 bits for every N_OFF from 5 to 15. The sum of four lanes fits 27
+bits.
+
+3 Data formats
+==============
+
+3.1 Pixel stream
+----------------
+
+A pixel word carries column c of all four bands: ``pix_data[8i+7:8i]`` is the
+pixel at global column 512·i + c. A row is exactly 512 words. ``pix_sol`` is
+high on column 0 of every row and ``pix_sof`` on column 0 of the first row of
+a frame. The block counts columns itself: the markers are read on the word it
+counts as column 0, and a word whose markers disagree with the count sets the
+sticky marker error in STATUS and is taken at its counted position. A frame
+is any number of rows.
+
+3.2 Frame-store read beat (fsr)
+-------------------------------
+
+One fsr beat carries column c of the template row that belongs to the output
+row being processed.
+
+.. table:: fsr_data fields
+
+   ==================  ========================================================
+   Bits                Content
+   ==================  ========================================================
+   32·i+15 : 32·i      mean of lane i, unsigned 8.8 fixed point (i = 0 to 3)
+   32·i+31 : 32·i+16   variance of lane i, unsigned 12.4 fixed point
+   128+8·i+7 : 128+8·i median reference byte of lane i
+   ==================  ========================================================
+
+The frame store sends, for every output row of a frame in order, the 512
+columns of that row's template row in column order, with no address. The
+first beat after each ``fsr_restart`` pulse is column 0 of template row 0.
+
+3.3 Frame-store write beat (fsw)
+--------------------------------
+
+One fsw beat carries the four updated {var, mean} words of one column in the
+layout of ``fsr_data[127:0]``. Beats leave in fetch order, exactly one for
+every fetched beat, except beats lost to a reset of the clk domain.
+
+3.4 Defect record (dr)
+----------------------
+
+.. table:: dr_data fields
+
+   ========  ====  ============================================================
+   Bits      Name  Content
+   ========  ====  ============================================================
+   63:48     row   output row within its frame, 0 for the first
+   47:37     start global start column, 0 to 2047
+   36:25     len   run length in pixels, 1 to 2048
+   24:17     peak  largest integer residual of the run, floor(|d| / 256)
+   16        join  the run crosses at least one band edge
+   15:0      --    zero
+   ========  ====  ============================================================
+
+A record describes one maximal run of defect pixels along a row of the
+2,048-pixel swath. The records of an output row all leave before any record
+of the next output row. Within a row the order is free.
+
+3.5 Lane run record (fte slot)
+------------------------------
+
+Each fte slot is 32 bits: a valid bit and the 31-bit record below.
+
+.. table:: Lane run record fields
+
+   ========  ===========  =====================================================
+   Bits      Name         Content
+   ========  ===========  =====================================================
+   30        row_end      last record of the lane's row
+   29        first        the run starts at band column 0
+   28        last         the run ends at band column 511
+   27        frame_first  the record belongs to the frame's first output row
+   26:18     start        band start column
+   17:8      len          run length, 1 to 512; 0 in a row-end record with no run
+   7:0       peak         largest integer residual of the run
+   ========  ===========  =====================================================
+
+4 Processing
+============
+
+This section defines every result bit-exactly. Output row r of a frame is
+made from input rows r and r + 1 of that frame, so a frame of R rows gives
+R - 1 output rows, and a frame of one row gives none. Band column c of lane
+i is global column g = 512·i + c. In this section a(g) is the pixel of row r
+and b(g) the pixel of row r + 1 at global column g, and a column outside 0 to
+2047 takes the pixel of the nearest swath edge (a(-3) = a(0)).
+
+4.1 Vertical interpolation
+--------------------------
+
+With the vertical phase p (``VPHASE``, 0 to 15):
+
+   v(g) = (a(g)·(16 - p) + b(g)·p + 8) >> 4
+
+4.2 Horizontal resampling
+-------------------------
+
+The shift S of the row is a signed number of 1/16 pixels, clamped to
+[-16·W, 16·W]. With s = S >> 4 (arithmetic, so s = floor(S/16)) and
+f = S & 15:
+
+   x(g) = (v(g + s)·(16 - f) + v(g + s + 1)·f + 8) >> 4
+
+A lane therefore reads v over band columns -W to 511 + H. Columns outside the
+band come from the neighbouring lanes (section 5.4), or from the swath edge
+replication above.
+
+4.3 Residual and defect test
+----------------------------
+
+For the template mean M (unsigned 8.8) and variance V (unsigned 12.4) of the
+pixel, and k² (``K2``, unsigned 4.4):
+
+   d   = x·256 - M          (signed, 17 bits)
+   ad  = |d|                (unsigned, 16 bits)
+   sq  = ad·ad              (unsigned, 32 bits, 16 fraction bits)
+   thr = K2·V               (unsigned, 24 bits, 8 fraction bits)
+   defect = DETECT_EN and (sq >> 8) > thr
+
+The pixel's peak value is ad >> 8.
+
+4.4 Template update
+-------------------
+
+When the pixel is a defect, or ``UPDATE_EN`` is 0, the template word is
+written back unchanged. Otherwise, with alpha (``ALPHA``, 0 to 7) and >>>
+an arithmetic shift that rounds towards minus infinity:
+
+   M' = M + (d >>> alpha)
+   e  = min(sq >> 12, 65535) - V        (signed, 18 bits)
+   V' = V + (e >>> alpha)
+
+Both results lie between the old value and the new sample, so neither can
+overflow 16 bits.
+
+4.5 Correlation
+---------------
+
+Each lane correlates the vertically interpolated row, before the horizontal
+shift, against the median reference bytes m(c) of its band:
+
+   SSD_i(k) = sum over c = W .. 511-W-K of (v(512·i + c + k) - m(c))²,
+   for k = -W .. W
+
+Because the correlator sees unshifted pixels, the offset it finds is the
+absolute shift between image and template, and the solver loads it as it is.
+Every offset sums over the same columns, so no offset is favoured.
+
+4.6 Alignment solver
+--------------------
+
+The solver adds the four lanes' scores, S(k) = sum of SSD_i(k), and takes k*
+as the lowest k with the smallest S(k). When k* = -W or k* = +W, the fit is
+16·k*. Otherwise, with A = S(k*-1), B = S(k*) and C = S(k*+1):
+
+   num = A - C
+   den = A - 2·B + C                           (den > 0, |num| <= den)
+   q   = floor((16·|num| + den) / (2·den))     (0 to 8)
+   fit = 16·k* + sign(num)·q
+
+The fit is clamped to [-16·W, 16·W]. When den is 0, which the choice of k*
+excludes, the fit is 16·k*.
+
+4.7 Shift of each row
+---------------------
+
+Output row 0 of every frame uses ``SHIFT_INIT``, clamped to the window. Output
+row r + 1 uses the fit of row r when ``ALIGN_EN`` is 1, and the shift of row
+r otherwise. The shift is loaded into every lane at the start of the row.
+
+4.8 Runs and the merge
+----------------------
+
+The defect flags of the 2,048 pixels of an output row form runs, each a
+maximal set of adjacent defect pixels. Each run gives one dr record (section
+3.4), whose peak is the largest peak value in the run and whose join bit is
+set when the run holds both columns 512·j - 1 and 512·j for some j.
+
+Inside the block, each lane packs the runs of its own band into lane records.
+A run that ends before band column 511 and does not start at column 0 is sent
+once it ends. A run that starts at column 0 is held back and sent in the
+row-end record, which is the lane's last record of the row. A row-end record
+with no run has first = 0, last = 0 and len = 0. The merge joins a lane's run
+with last = 1 to the east neighbour's run with first = 1 and so on across as
+many bands as the run spans. It holds at most one open run at a band edge.
+
+4.9 Configuration per row
+-------------------------
+
+``K2``, ``ALPHA``, ``VPHASE``, ``DETECT_EN`` and ``UPDATE_EN`` reach the core
+through a synchroniser and take effect at an output row start, with the
+first line-buffer read of the row's pair. A row uses one set of values
+throughout. The block never changes a row's values in the
+middle of the row. Software changes them while the block is idle between
+frames when it needs to know which row a change reaches.
+
+5 Row sequencing
+================
+
+5.1 Line buffers
+----------------
+
+Live row n of the stream (counted from reset) is written into line buffer n
+mod 2 at address c. Output row r of a frame, made from live rows n and n + 1,
+is processed as the row pair (n, n + 1), which reads both buffers at the same
+address. Live row n + 2 is written into the buffer of row n behind the pair's
+reads: its column c may be written only in a cycle after the one in which
+the pair issued the read of column c. A write and a read never reach one
+SRAM address in the same cycle.
+
+A row pair is ready in the cycle after the line-buffer write of column 511 of
+its second row, when both rows belong to one frame. Pairs are processed in
+the order in which they become ready. At most one pair is in progress and one
+is ready and waiting.
+
+5.2 Reads and processing
+------------------------
+
+The row sequencer issues the processing of one band column per cycle. With
+processing column c of a pair it issues the line-buffer read of column c + H,
+for c up to 511 - H. The reads of columns 0 to H - 1 of a pair (the pre-read)
+are issued earlier, one per cycle, as soon as the pair is ready and no other
+read is issued in that cycle, which lets them overlap the last H columns of
+the previous pair. The pre-read of a pair waits until the shift of its row
+(section 4.7) is on ``al_shift``, and the lanes take the row's shift and
+configuration with its first read. Processing column 0 of a pair is issued
+only after its pre-read is complete.
+
+With pixels arriving back to back, the line-buffer write of column 511 of a
+row happens one cycle after the read of column 511 of the pair that is
+overwritten, and the next pair starts reading one cycle later still. Each row
+therefore costs 513 cycles, which is 3.992 pixels a cycle.
+
+5.3 Template fetch
+------------------
+
+The fetch (fsr) runs ahead of processing by credit. ``fsr_ready`` is a
+register output. A pair's fetches may start only once the pair is ready, so
+a template column never waits for its image rows. The fill may lead the
+issued processing column by at most LEAD = 3 columns, the smallest lead that
+keeps processing at one column a cycle with a registered ``fsr_ready``. A
+column whose beat has not been written into its template buffer is not
+issued: the processing column waits, and the columns already issued go on.
+
+Each fsr beat is written into u_tb0 to u_tb3 (lane i's 32 bits) and u_mr
+(bits 159:128) at address c in the cycle after its handshake. The template
+buffer is read when column c is issued, at least one cycle after the write.
+
+``fsr_restart`` is high for one cycle before the first fetch of every frame,
+including the first frame after a reset. It is raised only when every
+fetched beat has left on fsw. ``fsr_ready`` is low in the restart cycle and
+in the cycle after it. On ``fsr_restart`` the frame store drops any beat that
+it offers and any writeback it still expects, and starts again from column 0
+of template row 0.
+
+5.4 Halo exchange
+-----------------
+
+Each lane sends its live pixels of band columns 0 to H - 1 west and 507 to
+511 east on ``hx_``, one cycle after it receives them on ``px_live``. A lane
+keeps the west neighbour's five pixels for two rows and the east neighbour's
+for three, because the east halo of row n arrives at the start of row n while
+the pair (n - 2, n - 1) still needs the halos of rows n - 2 and n - 1 at its
+end. A lane whose neighbour sent no halo for a row (lane 0 west, lane 3 east)
+replicates its edge pixel (section 4). The halo path is never frozen by
+hold.
+
+5.5 Frames
+----------
+
+A row pair that spans two frames gives no output. The last pair of a frame is
+processed as soon as it is ready, whatever follows. The first output row of a
+frame sets frame_first in its lane records, and the merge restarts its row
+count there.
+
+6 Pipeline and round trip
+=========================
+
+The top issues processing column c in cycle P. In cycle P + 1 the template
+buffer, median reference and line-buffer read data reach the lane inputs
+straight from the SRAMs, together with the top's registered markers, and the
+lane input registers capture them at the end of P + 1. The lane has exactly
+six stages from its input register to its writeback register, which drives
+``ftw_out`` slot 0 in cycle P + 8. The writeback collector captures the four
+lanes' words at the end of P + 8, and ``fsw_valid`` is high in P + 9.
+
+The template round trip counts from the fsr handshake of a column's beat to
+the fsw handshake of that column's update.
+
+.. table:: Round trip of one template column
+
+   ====================================================  =======
+   Step                                                  Cycles
+   ====================================================  =======
+   fsr handshake at the end of cycle t                   --
+   template buffer write (cycle t + 1)                   1
+   wait for the processing column                        0 to 3
+   template buffer read issued (P >= t + 2)              1
+   lane input register (end of P + 1)                    1
+   lane stages to the writeback register                 6
+   collector register (end of P + 8)                     1
+   fsw handshake (end of P + 9, fsw_ready high)          1
+   total                                                 11 to 14
+   ====================================================  =======
+
+While ``fsw_ready`` is high, hold never rises and the round trip is exactly
+this. Each cycle in which ``fsw_ready`` is low adds one cycle to the round
+trip of the columns in flight.
+
+7 Hold and flow control
+=======================
+
+7.1 Hold
+--------
+
+The top keeps two registers. ``hold_issue`` is set for cycle t + 1 when in
+cycle t ``fsw_valid`` is high and ``fsw_ready`` is low. While it is high the
+top issues no processing column and no line-buffer read. The lanes' ``hold``
+input is ``hold_issue`` one cycle later. While ``hold`` is high no lane stage
+and no top stage between the template buffer read and the collector
+advances, so every lane freezes for exactly as many cycles as ``fsw_ready``
+was low. The collector holds the fsw register and two more beats, which
+covers the two cycles between ``fsw_ready`` falling and the lanes freezing,
+and drains them while the lanes stay frozen after ``fsw_ready`` rises again.
+
+Lane outputs that the top takes (sc_, ftw_ slots and fte_ slots) are
+transferred in a cycle where their valid is high and ``hold`` is low. A lane
+output register keeps its value while ``hold`` is high.
+
+The pixel input, the line-buffer writes, the live pixel path to the lanes and
+the halo exchange never freeze on hold. The live writes stop by themselves
+when they reach the frozen read pointer.
+
+7.2 Defect records
+------------------
+
+Each lane's records enter a queue of 16 records at the merge. While any queue
+holds 6 or more records, ``fsr_ready`` is low, so no column is fetched and the
+columns already fetched drain to fsw with their round trip unchanged. Between
+the last fetch and the last lane record those columns can add at most 9
+records to a queue, so no queue overflows and the lanes never need a ready.
+``dr_ready`` low therefore never freezes the pipeline.
+
+8 Lane partition interface
+==========================
+
+All lane inputs are driven by top-level registers or SRAM outputs, and all
+lane outputs come from lane registers, except the feedthrough slots, which
+pass the lane combinationally through crossing buffers.
+
+.. table:: gtc_lane ports
+
+   ===================  ====  =====  ====================================================
+   Port                 Dir   Bits   Content
+   ===================  ====  =====  ====================================================
+   clk                  in    1      core clock
+   rst_n                in    1      synchronised reset, active low
+   scan_en              in    1      scan shift enable, clock-gate test enable
+   test_mode            in    1      scan test mode
+   scan_in              in    4      scan chain inputs
+   scan_out             out   4      scan chain outputs
+   hold                 in    1      freeze (section 7.1)
+   px_live_data         in    8      live pixel of this band
+   px_live_valid        in    1      live pixel valid (written to the line buffer)
+   px_live_sol          in    1      live pixel is band column 0
+   px_lb_a              in    8      line-buffer read, older row of the pair
+   px_lb_b              in    8      line-buffer read, newer row of the pair
+   px_lb_valid          in    1      line-buffer read data valid
+   px_lb_sol            in    1      line-buffer read is column 0 of a pair
+   px_mr                in    8      median reference byte of the processing column
+   px_pr_sol            in    1      processing column is column 0
+   px_pr_sof            in    1      processing row is the frame's first output row
+   px_pr_row            in    3      live row number mod 6 of the pair's older row
+   tr_data              in    32     template {var, mean} of the processing column
+   tr_valid             in    1      processing column valid
+   al_shift             in    10     shift S of the row, signed 1/16 pixel
+   cf_k2                in    8      K2
+   cf_alpha             in    3      ALPHA
+   cf_vphase            in    4      VPHASE
+   cf_detect_en         in    1      DETECT_EN
+   cf_update_en         in    1      UPDATE_EN
+   sc_data              out   25     one SSD score per beat, k = -W first
+   sc_valid             out   1      score valid
+   ftw_in_data          in    96     westward writeback slots 0 to 2 from the east
+   ftw_in_valid         in    3      their valids
+   ftw_out_data         out   128    slots 0 to 3 to the west; slot 0 is this lane's
+   ftw_out_valid        out   4      their valids
+   fte_in_data          in    93     eastward record slots 0 to 2 from the west
+   fte_in_valid         in    3      their valids
+   fte_out_data         out   124    slots 0 to 3 to the east; slot 0 is this lane's
+   fte_out_valid        out   4      their valids
+   hx_w_in_data         in    8      halo pixel from the west neighbour
+   hx_w_in_valid        in    1      its valid
+   hx_w_out_data        out   8      halo pixel to the west neighbour
+   hx_w_out_valid       out   1      its valid
+   hx_e_in_data         in    8      halo pixel from the east neighbour
+   hx_e_in_valid        in    1      its valid
+   hx_e_out_data        out   8      halo pixel to the east neighbour
+   hx_e_out_valid       out   1      its valid
+   ===================  ====  =====  ====================================================
+
+8.1 Timing at the lane ports
+----------------------------
+
+Processing column c issued by the top in cycle P appears at the lane inputs
+in cycle P + 1 on ``tr_data``, ``tr_valid``, ``px_mr``, ``px_pr_sol``,
+``px_pr_sof`` and ``px_pr_row``. The line-buffer read of column j issued in
+cycle R appears in R + 1 on ``px_lb_*``. Within a pair, the read of column
+c + H arrives in the same cycle as processing column c. The lane takes
+``al_shift`` and the ``cf_`` values for a row with the row's first
+line-buffer read (``px_lb_valid`` and ``px_lb_sol``), and uses them from the
+row's processing column 0 to its column 511.
+
+``ftw_out`` slot 0 carries the writeback of column c in cycle P + 8 (without
+hold), and ``fte_out`` slot 0 carries records in column order. A lane sends
+the N_OFF scores of a row on ``sc_`` in consecutive cycles without hold, k =
+-W first, beginning no later than 16 cycles after processing column 511 - K
+reaches its input.
+
+8.2 Feedthrough slots
+---------------------
+
+In ``ftw_``, slot 0 out is the lane's own writeback and slot k in leaves as
+slot k + 1 out. Slot k entering any lane has crossed exactly k lanes. The
+top ties ``ftw_in`` of u_lane3 and ``fte_in`` of u_lane0 to zero. So
+``ftw_out`` of u_lane0 carries lane k's writeback in slot k, and ``fte_out``
+of u_lane3 carries lane 3 - k's records in slot k.
+
+9 Clocks, resets and test
+=========================
+
+9.1 Clocks
+----------
+
+``clk`` (75 MHz) clocks all of the datapath. ``pclk`` (25 MHz, asynchronous to
+``clk``) clocks the APB interface and the registers. Configuration reaches the
+clk domain, and status returns, through a four-phase request and
+acknowledge handshake whose request and acknowledge are each synchronised
+by two flip-flops; the data crosses as a held multi-bit word that is stable
+while it is sampled.
+
+9.2 Resets
+----------
+
+``rst_n`` and ``presetn`` are active low, asserted asynchronously and released
+through a two-stage synchroniser in their own domain. Each can be asserted
+alone.
+
+.. table:: What each reset does
+
+   =========  ================================================================
+   Reset      Effect
+   =========  ================================================================
+   rst_n      Clears the clk domain: pipeline, row and buffer state, fetch
+              credit, collector, merge and status counters. Line-buffer and
+              template contents are kept but taken as empty. Beats in flight
+              are lost, and the next frame starts with ``fsr_restart``.
+              ``pix_ready`` and ``fsr_ready`` stay low, and ``fsw_valid`` and
+              ``dr_valid`` low, until the configuration has been reloaded from
+              the registers after the release. The APB registers keep their
+              values.
+   presetn    Returns the APB registers to their defaults. ``apb_pready`` is
+              low while it is asserted. The clk domain keeps running and
+              takes the default values from the next output row start.
+   =========  ================================================================
+
+A frame that is cut by ``rst_n`` gives no further output. Its rows after the
+release begin a new stream, which must start with ``pix_sof``.
+
+9.3 Scan and clock gating
+-------------------------
+
+Every flip-flop is a scan flip-flop. Clock gates are
+``sky130_fd_sc_hd__sdlclkp`` cells in the wrapper ``gtc_clock_gate``, with the
+test enable on ``scan_en``. Each lane has four chains on ``scan_in[3:0]`` and
+``scan_out[3:0]``. The top adds three clk chains and one pclk chain, so the top
+has ``scan_in[19:0]`` and ``scan_out[19:0]``: bits 4·i to 4·i + 3 belong to
+lane i, bits 16 to 18 to the top's clk chains and bit 19 to its pclk chain.
+``test_mode`` bypasses the reset synchronisers. Chains are stitched by
+location after global placement, and none ends on a synchroniser's first
+stage.
