@@ -276,8 +276,9 @@ reads: its column c may be written only in a cycle after the one in which
 the pair issued the read of column c. A write and a read never reach one
 SRAM address in the same cycle.
 
-A row pair is ready in the cycle after the line-buffer write of column 511 of
-its second row, when both rows belong to one frame. Pairs are processed in
+A row pair is ready in the cycle in which the line-buffer write of column
+511 of its second row is issued, when both rows belong to one frame. Its
+pre-read touches only columns 0 to H - 1, which that write cannot reach. Pairs are processed in
 the order in which they become ready. At most one pair is in progress and one
 is ready and waiting.
 
@@ -296,8 +297,11 @@ only after its pre-read is complete.
 
 With pixels arriving back to back, the line-buffer write of column 511 of a
 row happens one cycle after the read of column 511 of the pair that is
-overwritten, and the next pair starts reading one cycle later still. Each row
-therefore costs 513 cycles, which is 3.992 pixels a cycle.
+overwritten, and the next pair's pre-read starts in that same cycle. Reads
+and processing therefore run without a gap inside a frame, and each row costs
+512 cycles (four pixels a cycle). At a frame start, the first pair waits for
+``fsr_restart`` (section 5.3) and so for the previous frame's writebacks,
+which costs about 20 cycles a frame.
 
 5.3 Template fetch
 ------------------
