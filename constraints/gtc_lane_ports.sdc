@@ -1,0 +1,96 @@
+# ===========================================================================
+# gtc_lane_ports.sdc  Lane margins, environment and port budgets
+# ===========================================================================
+
+# ---------------------------------------------------------------------------
+# Margins
+# ---------------------------------------------------------------------------
+
+set_clock_uncertainty -setup 0.4  [get_clocks clk]
+set_clock_uncertainty -hold  0.05 [get_clocks clk]
+
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# ---------------------------------------------------------------------------
+# Environment
+# ---------------------------------------------------------------------------
+
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+set_load 0.015 [all_outputs]
+
+# ---------------------------------------------------------------------------
+# Port budgets
+# ---------------------------------------------------------------------------
+
+# These budgets are first estimates from the bus plan. The delays measured
+# on the top's placed design will replace them.
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+proc lane_bits {bus first count} {
+    set bits {}
+    for {set bit $first} {$bit < $first + $count} {incr bit} {
+        lappend bits [get_ports "$bus\[$bit\]"]
+    }
+    return $bits
+}
+
+proc lane_input {ports delay} {
+    set_input_delay {*}$::outside -max $delay $ports
+    set_input_delay {*}$::outside -min 0.0    $ports
+}
+
+proc lane_output {ports delay} {
+    set_output_delay {*}$::outside -max $delay $ports
+    set_output_delay {*}$::outside -min 0.0    $ports
+}
+
+set core_period  13.333
+set setup_margin 0.4
+set source_time  2.5
+set crossing     1.2
+
+# Template, line-buffer and reference bytes come straight from SRAM read
+# ports (valid 7.3 ns after the edge) plus the wire from the template tier.
+lane_input [get_ports {tr_* px_lb_* px_mr[*]}] 8.8
+
+# Top registers across the pin channel
+lane_input [get_ports {px_live_* px_pr_* al_* cf_* hold rst_n}] 3.5
+
+# Lane registers, keeping the source time for the clock-to-output and the
+# wire to the pin
+set register_out [expr {$core_period - $setup_margin - $source_time}]
+lane_output [get_ports {sc_*}] $register_out
+lane_output [concat [lane_bits ftw_out_data 0 32] [get_ports {ftw_out_valid[0]}]] $register_out
+lane_output [concat [lane_bits fte_out_data 0 31] [get_ports {fte_out_valid[0]}]] $register_out
+
+# Halo registers of neighbouring lanes, half a cycle on each side of the
+# 20 um channel
+lane_input  [get_ports {hx_w_in_* hx_e_in_*}]   6.667
+lane_output [get_ports {hx_w_out_* hx_e_out_*}] 6.667
+
+# Feedthrough slot k has crossed k lanes when it enters, so it arrives after
+# the source time and k crossings. Its output delay leaves this lane exactly
+# one crossing after the setup margin.
+for {set slot 0} {$slot < 3} {incr slot} {
+    set arrival  [expr {$source_time + $slot * $crossing}]
+    set required [expr {$core_period - $setup_margin - $crossing - $arrival}]
+    lane_input  [concat [lane_bits ftw_in_data [expr {32 * $slot}] 32] [get_ports "ftw_in_valid\[$slot\]"]] $arrival
+    lane_output [concat [lane_bits ftw_out_data [expr {32 * ($slot + 1)}] 32] [get_ports "ftw_out_valid\[[expr {$slot + 1}]\]"]] $required
+    lane_input  [concat [lane_bits fte_in_data [expr {31 * $slot}] 31] [get_ports "fte_in_valid\[$slot\]"]] $arrival
+    lane_output [concat [lane_bits fte_out_data [expr {31 * ($slot + 1)}] 31] [get_ports "fte_out_valid\[[expr {$slot + 1}]\]"]] $required
+}
+
+# Scan and test pins come from the top's north edge, whose own budget is
+# 6.667 ns in function and 16 ns in shift, plus the wire down to the lane row.
+if {$mode eq "shift"} {
+    set test_time 17.5
+} else {
+    set test_time 8.0
+}
+lane_input  [get_ports {scan_en test_mode scan_in[*]}] $test_time
+lane_output [get_ports {scan_out[*]}] $test_time
