@@ -42,24 +42,27 @@ bits, one read-write and one read port) behind the wrapper ``gtc_sram``.
 2 Parameters and derived values
 ===============================
 
-The table below gives the parameters. N_OFF is a parameter of ``gtc_lane``
-and ``gtc_top`` with the same value at both levels.
+The table below gives the parameters. N_OFF is set once in the package
+``gtc_pkg``, and both levels take it from there, so the lanes are
+instantiated without a parameter override. Trial synthesis put the lane at
+5,219 cells for N_OFF = 5 and 9,323 for N_OFF = 15, so N_OFF = 15, the
+largest value allowed, brings the lane nearest its planned 17,000 cells.
 
 .. table:: Parameters
 
    =========  ========================  =====================================
    Name       Value                     Meaning
    =========  ========================  =====================================
-   N_OFF      9 (odd, 5 to 15)          correlator offsets
-   W          (N_OFF - 1) / 2 = 4       search window, integer pixels
-   H          W + 1 = 5                 halo width, pixels
+   N_OFF      15 (odd, 5 to 15)         correlator offsets
+   W          (N_OFF - 1) / 2 = 7       search window, integer pixels
+   H          W + 1 = 8                 halo width, pixels
    K          48                        correlator closes K columns early
    BAND       512                       columns a lane
    SWATH      2048                      columns a row
    =========  ========================  =====================================
 
-The correlator sums every offset over band columns W to 511 - W - K (456
-columns at N_OFF = 9). One score is at most 456 · 255² = 29,651,400, which
+The correlator sums every offset over band columns W to 511 - W - K (450
+columns at N_OFF = 15). One score is at most 450 · 255² = 29,261,250, which
 fits 25 bits for every N_OFF from 5 to 15. The sum of four lanes fits 27
 bits.
 
@@ -307,8 +310,9 @@ which costs about 20 cycles a frame.
 ------------------
 
 The fetch (fsr) runs ahead of processing by credit. ``fsr_ready`` is a
-register output. A pair's fetches may start only once the pair is ready, so
-a template column never waits for its image rows. The fill may lead the
+register output. A pair's fetches start when its pre-read issues column
+H - 4 (or at once when H is 4 or less), so a template column never waits for
+its image rows or for the pre-read, also when the pair starts from idle. The fill may lead the
 issued processing column by at most LEAD = 3 columns, the smallest lead that
 keeps processing at one column a cycle with a registered ``fsr_ready``. A
 column whose beat has not been written into its template buffer is not
@@ -328,10 +332,10 @@ of template row 0.
 5.4 Halo exchange
 -----------------
 
-Each lane sends its live pixels of band columns 0 to H - 1 west and 507 to
-511 east on ``hx_``, one cycle after it receives them on ``px_live``. A lane
-keeps the west neighbour's five pixels for two rows and the east neighbour's
-for three, because the east halo of row n arrives at the start of row n while
+Each lane sends its live pixels of band columns 0 to H - 1 west and
+512 - H to 511 east on ``hx_``, one cycle after it receives them on ``px_live``. A lane
+keeps the west neighbour's last W pixels (column -H is never read) for two
+rows and the east neighbour's H pixels for three, because the east halo of row n arrives at the start of row n while
 the pair (n - 2, n - 1) still needs the halos of rows n - 2 and n - 1 at its
 end. A lane whose neighbour sent no halo for a row (lane 0 west, lane 3 east)
 replicates its edge pixel (section 4). The halo path is never frozen by

@@ -4,19 +4,19 @@
 
 package gtc_pkg;
 
+  // correlator offsets; both levels take it from here, so the hardened
+  // lanes are instantiated without a parameter override
+  localparam int N_OFF     = 15;
+
   // band and swath
   localparam int BAND      = 512;
   localparam int COL_BITS  = 9;
-  localparam int SWATH     = 2048;
 
   // correlator closes this many columns before the band end
   localparam int K_CLOSE   = 48;
 
   // fetch may lead the issued processing column by this many columns
   localparam int LEAD      = 3;
-
-  // lane pipeline stages from the input register to the writeback register
-  localparam int LANE_STAGES = 6;
 
   // field widths
   localparam int SCORE_BITS = 25;
