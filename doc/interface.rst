@@ -56,8 +56,10 @@ data unchanged until the transfer.
 ===========
 
 The registers sit in the pclk domain. An access takes two pclk cycles
-(setup and access) with ``apb_pready`` high, except while ``presetn`` is
-asserted, when ``apb_pready`` is low. Address bits 1:0 are ignored. A read of
+(setup and access) with ``apb_pready`` high. ``apb_pready`` is low while
+``presetn`` is asserted and for the two pclk cycles of its synchroniser after
+the release, so an access in the first cycle after the release is extended
+by wait states. Address bits 1:0 are ignored. A read of
 an unmapped address returns zero with ``apb_pslverr`` high. A write to an
 unmapped or read-only address changes nothing and gives ``apb_pslverr``
 high.
@@ -80,8 +82,10 @@ high.
 
 Unused bits read as zero and ignore writes. STATUS, DEFECTS and ROWS are
 copies that the synchroniser refreshes continuously, and lag the clk domain
-by at most 16 pclk cycles. STATUS and the counters are cleared by
-``rst_n`` and keep their values through ``presetn``.
+by at most 16 pclk cycles. STATUS and the counters read zero from the
+assertion of ``rst_n`` until their first refresh after its release, and
+keep their values through ``presetn``. DEFECTS counts dr handshakes, and
+ROWS counts output rows whose records the merge has resolved.
 
 3 Ordering where requests meet
 ==============================

@@ -77,8 +77,11 @@ pixel at global column 512·i + c. A row is exactly 512 words. ``pix_sol`` is
 high on column 0 of every row and ``pix_sof`` on column 0 of the first row of
 a frame. The block counts columns itself: the markers are read on the word it
 counts as column 0, and a word whose markers disagree with the count sets the
-sticky marker error in STATUS and is taken at its counted position. A frame
-is any number of rows.
+sticky marker error in STATUS and is taken at its counted position. The
+markers disagree when ``pix_sol`` is low on column 0, or ``pix_sol`` or
+``pix_sof`` is high on any other column. ``pix_sof`` on column 0 starts a
+frame even with ``pix_sol`` low. A frame is any number of rows, and rows
+that arrive after a reset before the first ``pix_sof`` form no pairs.
 
 3.2 Frame-store read beat (fsr)
 -------------------------------
@@ -250,8 +253,10 @@ set when the run holds both columns 512·j - 1 and 512·j for some j.
 Inside the block, each lane packs the runs of its own band into lane records.
 A run that ends before band column 511 and does not start at column 0 is sent
 once it ends. A run that starts at column 0 is held back and sent in the
-row-end record, which is the lane's last record of the row. A row-end record
-with no run has first = 0, last = 0 and len = 0. The merge joins a lane's run
+row-end record, which is the lane's last record of the row. A run that ends at column 511 without starting at column 0 is sent when it
+ends, with last = 1. The row-end record follows column 511 by one cycle
+without hold. A row-end record with no run has first = 0, last = 0, start =
+0, len = 0 and peak = 0. The merge joins a lane's run
 with last = 1 to the east neighbour's run with first = 1 and so on across as
 many bands as the run spans. It holds at most one open run at a band edge.
 
@@ -337,8 +342,8 @@ Each lane sends its live pixels of band columns 0 to H - 1 west and
 keeps the west neighbour's last W pixels (column -H is never read) for two
 rows and the east neighbour's H pixels for three, because the east halo of row n arrives at the start of row n while
 the pair (n - 2, n - 1) still needs the halos of rows n - 2 and n - 1 at its
-end. A lane whose neighbour sent no halo for a row (lane 0 west, lane 3 east)
-replicates its edge pixel (section 4). The halo path is never frozen by
+end. A lane on whose side no halo pixel has arrived since reset (lane 0
+west, lane 3 east) replicates its edge pixel on that side (section 4). The halo path is never frozen by
 hold.
 
 5.5 Frames
@@ -410,8 +415,8 @@ when they reach the frozen read pointer.
 7.2 Defect records
 ------------------
 
-Each lane's records enter a queue of 16 records at the merge. While any queue
-holds 6 or more records, ``fsr_ready`` is low, so no column is fetched and the
+Each lane's records enter a queue of 16 records at the merge. From the cycle
+after any queue reaches 6 records until it holds fewer, ``fsr_ready`` is low, so no column is fetched and the
 columns already fetched drain to fsw with their round trip unchanged. Between
 the last fetch and the last lane record those columns can add at most 9
 records to a queue, so no queue overflows and the lanes never need a ready.
@@ -485,13 +490,20 @@ cycle R appears in R + 1 on ``px_lb_*``. Within a pair, the read of column
 c + H arrives in the same cycle as processing column c. The lane takes
 ``al_shift`` and the ``cf_`` values for a row with the row's first
 line-buffer read (``px_lb_valid`` and ``px_lb_sol``), and uses them from the
-row's processing column 0 to its column 511.
+row's processing column 0 to its column 511. It takes ``px_pr_sof`` and
+``px_pr_row`` with ``px_pr_sol``. The top loads ``al_shift`` when it commits
+a pair, already clamped to the window, and drives the ``cf_`` values from the
+synchroniser whenever it delivers a new word. The line-buffer bytes pass one
+2:1 multiplexer on their way to the lanes, because the older row of a pair
+can sit in either buffer. Its select is a register aligned with the read
+data.
 
 ``ftw_out`` slot 0 carries the writeback of column c in cycle P + 8 (without
 hold), and ``fte_out`` slot 0 carries records in column order. A lane sends
 the N_OFF scores of a row on ``sc_`` in consecutive cycles without hold, k =
--W first, beginning no later than 16 cycles after processing column 511 - K
-reaches its input.
+-W first, beginning five cycles without hold after processing column
+511 - W - K reaches its input. The solver's fit is ready six cycles after the
+last score.
 
 8.2 Feedthrough slots
 ---------------------
