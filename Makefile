@@ -34,7 +34,7 @@ LANE     ?= build/gtc_lane
 LANE_RTL ?= rtl/lane
 
 LANE_SDC  := constraints/gtc_lane_func.sdc constraints/gtc_lane_shift.sdc constraints/gtc_lane_ports.sdc
-LANE_FLOW := flow/kit.tcl flow/common.tcl flow/scan.tcl flow/gtc_lane/setup.tcl $(wildcard $(LAYOUT_HOOKS)/*.tcl)
+LANE_FLOW := flow/kit.tcl flow/common.tcl flow/scan.tcl flow/gtc_lane/setup.tcl flow/gtc_lane/back_end.tcl $(wildcard $(LAYOUT_HOOKS)/*.tcl)
 LANE_ENV  := FLOW_RESULTS=$(LANE) FLOW_HOOKS=$(LAYOUT_HOOKS)
 
 $(LANE)/synth.inputs: FORCE
@@ -107,3 +107,75 @@ early-lane: $(LANE)/4_4_detail.odb
 
 clean-lane:
 	rm -rf $(LANE)
+
+# ---------------------------------------------------------------------------
+# Lane clock tree, routing and views
+# ---------------------------------------------------------------------------
+
+$(eval $(call lane_stage,cts,5_cts,4_4_detail.odb))
+$(eval $(call lane_stage,route_global,6_1_groute,5_cts.odb))
+$(eval $(call lane_stage,route_detail,6_2_route,6_1_groute.odb))
+$(eval $(call lane_stage,finish,7_final,6_2_route.odb))
+$(eval $(call lane_check,7_final,1))
+
+$(LANE)/reports/summary.txt: $(LANE)/7_final.odb
+	for stage in 5_cts 6_1_groute 6_2_route 7_final; do cat $(LANE)/reports/$$stage.rpt; echo; done > $@
+
+$(LANE)/routed.inputs: $(LANE)/7_final.odb FORCE
+	$(call stamp,$(LANE)/7_final.def flow/picture.tcl flow/kit.tcl,$(LAYOUT_VERSION))
+
+$(LANE)/routed.png: $(LANE)/routed.inputs
+	QT_QPA_PLATFORM=offscreen FLOW_PICTURE_DEF=$(LANE)/7_final.def FLOW_PICTURE_PNG=$@ \
+	    $(VIEW) flow/picture.tcl 2>&1 | tee $(LANE)/logs/picture_routed.log
+
+# One view of the lane for the top: its abstract, or the timing view of a
+# corner, each written in a session of its own
+LANE_VIEWS := $(LANE)/views
+
+$(LANE)/views.inputs: $(LANE)/7_final.odb FORCE
+	$(call stamp,$(LANE)/7_final.odb $(LANE_FLOW) flow/gtc_lane/abstract.tcl constraints/gtc_lane_view.sdc constraints/gtc_lane_ports.sdc,$(LAYOUT_VERSION))
+
+define lane_view
+$(LANE_VIEWS)/$(2): $(LANE)/views.inputs
+	@mkdir -p $(LANE)/logs
+	$(LANE_ENV) FLOW_VIEW=$(1) $(LAYOUT) flow/gtc_lane/abstract.tcl 2>&1 | tee $(LANE)/logs/view_$(1).log
+endef
+
+$(eval $(call lane_view,lef,gtc_lane.lef))
+$(eval $(call lane_view,slow,gtc_lane_ss_100C_1v60.lib))
+$(eval $(call lane_view,typ,gtc_lane_tt_025C_1v80.lib))
+$(eval $(call lane_view,fast,gtc_lane_ff_n40C_1v95.lib))
+
+LANE_ABSTRACT := $(addprefix $(LANE_VIEWS)/,gtc_lane.lef gtc_lane_ss_100C_1v60.lib gtc_lane_tt_025C_1v80.lib gtc_lane_ff_n40C_1v95.lib)
+
+# The layout is streamed from the DEF with the kit's cell layouts. The
+# technology file names its LEF files relative to the DEF's folder, so a
+# copy of it is made there.
+STREAM         := klayout -zz
+STREAM_VERSION := $(shell klayout -v 2>&1 | head -n 1)
+LANE_CELL_GDS  := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+LANE_LYT       := $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
+LANE_LEFS      := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+
+$(LANE)/gds.inputs: $(LANE)/7_final.odb FORCE
+	$(call stamp,$(LANE)/7_final.def $(LANE_CELL_GDS) $(LANE_LYT) $(LANE_LEFS) flow/gtc_lane/pin_shapes.py,$(STREAM_VERSION))
+
+$(LANE_VIEWS)/gtc_lane.gds: $(LANE)/gds.inputs
+	@mkdir -p $(LANE_VIEWS) $(LANE)/logs
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(LANE_LYT) --output $(LANE)/klayout.lyt \
+	    --lef-files $(LANE_LEFS) --reference-dir $(LANE)
+	$(STREAM) -rd design_name=gtc_lane -rd in_def=$(LANE)/7_final.def -rd in_files=$(LANE_CELL_GDS) \
+	    -rd seal_file= -rd layer_map= -rd tech_file=$(LANE)/klayout.lyt -rd out_file=$(LANE)/7_final_merged.gds \
+	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LANE)/logs/gds.log
+	$(STREAM) -rd in_gds=$(LANE)/7_final_merged.gds -rd out_gds=$@ -rd cell=gtc_lane \
+	    -r flow/gtc_lane/pin_shapes.py 2>&1 | tee -a $(LANE)/logs/gds.log
+
+.PHONY: cts-lane groute-lane route-lane final-lane abstract-lane gds-lane views-lane
+
+cts-lane:      $(LANE)/5_cts.odb
+groute-lane:   $(LANE)/6_1_groute.odb
+route-lane:    $(LANE)/6_2_route.odb
+final-lane:    $(LANE)/7_final.passed $(LANE)/reports/summary.txt $(LANE)/routed.png
+abstract-lane: $(LANE_ABSTRACT)
+gds-lane:      $(LANE_VIEWS)/gtc_lane.gds
+views-lane:    abstract-lane gds-lane $(LANE)/reports/summary.txt $(LANE)/routed.png

@@ -18,7 +18,11 @@ set_timing_derate -late  -net_delay  1.05
 # Environment
 # ---------------------------------------------------------------------------
 
-set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+# The timing views leave the driver out, because a view counts its delay
+# into every arc and the top times its own drivers at these pins.
+if {$mode ne "view"} {
+    set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+}
 set_load 0.015 [all_outputs]
 
 # ---------------------------------------------------------------------------

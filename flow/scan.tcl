@@ -249,8 +249,9 @@ proc scan_net_driver {net} {
     return NULL
 }
 
-# What a net reaches through buffers and inverters: scan inputs of flops
-# and ports, each with the number of inverters on the way
+# What a net reaches through buffers, delay cells and inverters: scan
+# inputs of flops and ports, each with the number of inverters on the way.
+# Hold repair puts delay cells on the chains.
 proc scan_reach {net} {
     set found {}
     set nets [list $net 0]
@@ -269,7 +270,7 @@ proc scan_reach {net} {
             set master [[$inst getMaster] getName]
             if {[[$iterm getMTerm] getName] eq "SCD"} {
                 lappend found [list flop $inst $inversions]
-            } elseif {[regexp {__(clk)?(buf|inv)_[0-9]+$} $master -> clock kind]} {
+            } elseif {[regexp {__(?:clk)?(buf|inv|dlybuf4s\d+|dlygate4sd\d|dlymetal6s\ds)_[0-9]+$} $master -> kind]} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                         lappend nets [$output getNet] [expr {$inversions + ($kind eq "inv")}]
