@@ -56,7 +56,12 @@ proc lane_output {ports delay} {
 set core_period  13.333
 set setup_margin 0.4
 set source_time  2.5
-set crossing     1.2
+
+# One crossing is three kept repeaters and the port buffers over the lane's
+# 470 um width. At the first size's 1.2 ns it missed by 0.19 ns at the slow
+# corner; 1.5 ns keeps the worst slot, lane 3's writeback to the collector,
+# at 2.5 + 3 x 1.5 + 3.0 ns of destination, 2.9 ns inside the cycle.
+set crossing     1.5
 
 # Template, line-buffer and reference bytes come straight from SRAM read
 # ports (valid 7.3 ns after the edge) plus the wire from the template tier.
