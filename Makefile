@@ -179,3 +179,4 @@ final-lane:    $(LANE)/7_final.passed $(LANE)/reports/summary.txt $(LANE)/routed
 abstract-lane: $(LANE_ABSTRACT)
 gds-lane:      $(LANE_VIEWS)/gtc_lane.gds
 views-lane:    abstract-lane gds-lane $(LANE)/reports/summary.txt $(LANE)/routed.png
+include scripts/checks.mk

@@ -1,0 +1,127 @@
+# ===========================================================================
+# checks.mk  Equivalence, floorplan checks and the CI test
+# ===========================================================================
+
+include tools/equivalence.mk
+
+EQUIV     ?= build/equiv
+CHECKS    ?= build/checks
+CI_OUT    ?= build/ci
+CHECK_TOP ?= build/gtc_top
+
+# ---------------------------------------------------------------------------
+# Lane equivalence
+# ---------------------------------------------------------------------------
+
+# The last netlist of the CI flow, the stitched global placement, against
+# the lane's RTL in functional mode (scan_en held low)
+EQUIV_LANE    := $(EQUIV)/gtc_lane
+EQUIV_LIBERTY := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+EQUIV_WALL    := 900
+LANE_SOURCES  := rtl/common/gtc_pkg.sv $(filter-out rtl/common/gtc_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
+                 $(sort $(wildcard $(LANE_RTL)/*.sv))
+
+$(EQUIV_LANE).inputs: $(LANE)/4_2_scan.odb FORCE
+	$(call stamp,$(LANE)/4_2_scan.odb $(LANE_SOURCES) scripts/write_netlist.tcl tools/equivalence.mk $(EQUIV_JOB),$(EQUIV_VERSION) / $(LAYOUT_VERSION))
+
+$(EQUIV_LANE).passed: $(EQUIV_LANE).inputs
+	rm -rf $(EQUIV_LANE)
+	mkdir -p $(EQUIV_LANE)/in
+	cp -r $(LANE)/synth/stages $(EQUIV_LANE)/in/stages
+	CHECK_DESIGN=$(LANE)/4_2_scan.odb CHECK_NETLIST=$(EQUIV_LANE)/in/netlist.v CHECK_REMOVED_PORTS='scan_out*' \
+	    $(LAYOUT) scripts/write_netlist.tcl 2>&1 | tee $(EQUIV_LANE)/netlist.log
+	$(call equiv_reference,gtc_lane,$(EQUIV_LANE)/in/reference.v,scan_out,$(LANE_SOURCES)) 2>&1 | tee $(EQUIV_LANE)/reference.log
+	$(call equiv_job,gtc_lane,clk,scan_en: 0,$(EQUIV_LANE)/job.yaml)
+	$(call equiv_run,$(EQUIV_LANE)) 2>&1 | tee $(EQUIV_LANE)/run.log
+	touch $@
+
+# ---------------------------------------------------------------------------
+# Floorplan and scan checks
+# ---------------------------------------------------------------------------
+
+CHECK_LANE_DESIGN ?= $(LANE)/4_2_scan.odb
+CHECK_LANE_PLACED ?= $(LANE)/4_4_detail.odb
+CHECK_TOP_DESIGN  ?= $(firstword $(wildcard $(CHECK_TOP)/4_4_detail.odb $(CHECK_TOP)/4_3_repair.odb $(CHECK_TOP)/4_2_scan.odb))
+
+check-floorplan-lane: $(CHECK_LANE_DESIGN)
+	@mkdir -p $(CHECKS)/gtc_lane
+	CHECK_LEVEL=gtc_lane CHECK_DESIGN=$(CHECK_LANE_DESIGN) CHECK_RESULTS=$(CHECKS)/gtc_lane \
+	    $(LAYOUT) scripts/check_floorplan.tcl 2>&1 | tee $(CHECKS)/gtc_lane/floorplan.log
+
+# The top counts each lane by the placed cells and taps of the lane's own
+# database, which utilization.tcl writes out first.
+$(CHECKS)/gtc_lane_placed/utilization.txt: $(CHECK_LANE_PLACED) scripts/utilization.tcl scripts/open_design.tcl
+	@mkdir -p $(@D)
+	CHECK_LEVEL=gtc_lane CHECK_DESIGN=$(CHECK_LANE_PLACED) CHECK_RESULTS=$(@D) \
+	    $(LAYOUT) scripts/utilization.tcl 2>&1 | tee $(@D)/utilization.log
+
+CHECK_TOP_ENV = CHECK_LEVEL=gtc_top CHECK_DESIGN=$(CHECK_TOP_DESIGN) CHECK_RESULTS=$(CHECKS)/gtc_top \
+    CHECK_PARTITION_AREA=$(CHECKS)/gtc_lane_placed/utilization.txt
+
+check-floorplan-top: $(CHECKS)/gtc_lane_placed/utilization.txt
+	@test -n "$(CHECK_TOP_DESIGN)" || { echo "no placed top in $(CHECK_TOP)"; exit 1; }
+	@mkdir -p $(CHECKS)/gtc_top
+	$(CHECK_TOP_ENV) $(LAYOUT) scripts/check_floorplan.tcl 2>&1 | tee $(CHECKS)/gtc_top/floorplan.log
+
+utilization-top: $(CHECKS)/gtc_lane_placed/utilization.txt
+	@test -n "$(CHECK_TOP_DESIGN)" || { echo "no placed top in $(CHECK_TOP)"; exit 1; }
+	@mkdir -p $(CHECKS)/gtc_top
+	$(CHECK_TOP_ENV) $(LAYOUT) scripts/utilization.tcl 2>&1 | tee $(CHECKS)/gtc_top/utilization.log
+
+# ---------------------------------------------------------------------------
+# Sign-off runs of CI
+# ---------------------------------------------------------------------------
+
+# The top's synthesized netlist comes from the top's own rule where its
+# make file has one.
+ifneq ($(shell grep -s '^synth-top *:' flow/gtc_top/rules.mk),)
+CHECK_TOP_NETLIST := synth-top
+else
+CHECK_TOP_NETLIST := $(CHECK_TOP)/synth/gtc_top.v
+
+$(CHECK_TOP)/synth.inputs: FORCE
+	$(call stamp,rtl/common/*.sv rtl/top/*.sv rtl/lane/gtc_lane.sv constraints/gtc_top_func.sdc tools/synth.tcl flow/kit.tcl,$(SYNTH_VERSION))
+
+$(CHECK_TOP)/synth/gtc_top.v: $(CHECK_TOP)/synth.inputs
+	@mkdir -p $(CHECK_TOP)/logs
+	$(SYNTH) gtc_top $(CHECK_TOP)/synth 2>&1 | tee $(CHECK_TOP)/logs/synth.log
+endif
+
+CI_BENCH_CHECKS := lock,design,bench
+
+ci-bench:
+	signoff run -j $(FLOW_THREADS) signoff/gtc_top.toml --only $(CI_BENCH_CHECKS) --out $(CI_OUT)/bench
+
+ci-early-lane: $(LANE)/4_2_scan.odb
+	signoff run -j $(FLOW_THREADS) signoff/gtc_lane.toml --early $(LANE)/4_2_scan.def --out $(CI_OUT)/early_lane
+
+ci-early-top: $(CHECK_TOP_NETLIST)
+	signoff run -j $(FLOW_THREADS) signoff/gtc_top.toml --early $(CHECK_TOP)/synth/gtc_top.v --out $(CI_OUT)/early_top
+
+# ---------------------------------------------------------------------------
+# CI test
+# ---------------------------------------------------------------------------
+
+# Steps run in this order and stop at the first failure. The closing line
+# counts the steps that ran.
+CI_STEPS := ci-bench ci-lane equiv-lane check-floorplan-lane ci-early-lane ci-early-top
+
+test:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "=== $$step"; \
+	    start=$$SECONDS; \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        passed=$$((passed + 1)); verdict=passed; \
+	    else \
+	        failed=$$((failed + 1)); verdict=failed; \
+	    fi; \
+	    echo "=== $$step $$verdict in $$((SECONDS - start)) s"; \
+	    test $$failed -eq 0 || break; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+.PHONY: equiv-lane check-floorplan-lane check-floorplan-top utilization-top ci-bench ci-early-lane ci-early-top test
+
+equiv-lane: $(EQUIV_LANE).passed
