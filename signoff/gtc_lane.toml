@@ -25,6 +25,17 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the RTL declares the scan ports with outputs tied low; chains are stitched by location after global placement"
 
+# inputs that the lane's logic does not read
+[[allow]]
+what   = "unread_input"
+names  = ["al_shift[8]", "al_shift[9]"]
+reason = "copies of the sign bit at N_OFF = 15: the top clamps the shift to 16 x 7 sixteenths, which bits 7:0 and the sign hold"
+
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "part of the lane's scan interface; the lane holds no reset synchronizer for it to bypass"
+
 # ---------------------------------------------------------------------------
 # Port budgets of the lane, the project's first estimates from the bus plan
 # ---------------------------------------------------------------------------
