@@ -91,13 +91,13 @@ row being processed.
 
 .. table:: fsr_data fields
 
-   ==================  ========================================================
-   Bits                Content
-   ==================  ========================================================
-   32·i+15 : 32·i      mean of lane i, unsigned 8.8 fixed point (i = 0 to 3)
-   32·i+31 : 32·i+16   variance of lane i, unsigned 12.4 fixed point
-   128+8·i+7 : 128+8·i median reference byte of lane i
-   ==================  ========================================================
+   ====================  ======================================================
+   Bits                  Content
+   ====================  ======================================================
+   32·i+15 : 32·i        mean of lane i, unsigned 8.8 fixed point (i = 0 to 3)
+   32·i+31 : 32·i+16     variance of lane i, unsigned 12.4 fixed point
+   128+8·i+7 : 128+8·i   median reference byte of lane i
+   ====================  ======================================================
 
 The frame store sends, for every output row of a frame in order, the 512
 columns of that row's template row in column order, with no address. The
@@ -115,16 +115,16 @@ every fetched beat, except beats lost to a reset of the clk domain.
 
 .. table:: dr_data fields
 
-   ========  ====  ============================================================
-   Bits      Name  Content
-   ========  ====  ============================================================
-   63:48     row   output row within its frame, 0 for the first
-   47:37     start global start column, 0 to 2047
-   36:25     len   run length in pixels, 1 to 2048
-   24:17     peak  largest integer residual of the run, floor(|d| / 256)
-   16        join  the run crosses at least one band edge
-   15:0      --    zero
-   ========  ====  ============================================================
+   ========  =====  ===========================================================
+   Bits      Name   Content
+   ========  =====  ===========================================================
+   63:48     row    output row within its frame, 0 for the first
+   47:37     start  global start column, 0 to 2047
+   36:25     len    run length in pixels, 1 to 2048
+   24:17     peak   largest integer residual of the run, floor(|d| / 256)
+   16        join   the run crosses at least one band edge
+   15:0      --     zero
+   ========  =====  ===========================================================
 
 A record describes one maximal run of defect pixels along a row of the
 2,048-pixel swath. The records of an output row all leave before any record
@@ -404,7 +404,7 @@ was low. The collector holds the fsw register and two more beats, which
 covers the two cycles between ``fsw_ready`` falling and the lanes freezing,
 and drains them while the lanes stay frozen after ``fsw_ready`` rises again.
 
-Lane outputs that the top takes (sc_, ftw_ slots and fte_ slots) are
+Lane outputs that the top takes (``sc_``, ``ftw_`` slots and ``fte_`` slots) are
 transferred in a cycle where their valid is high and ``hold`` is low. A lane
 output register keeps its value while ``hold`` is high.
 
