@@ -121,7 +121,7 @@ every fetched beat, except beats lost to a reset of the clk domain.
    63:48     row    output row within its frame, 0 for the first
    47:37     start  global start column, 0 to 2047
    36:25     len    run length in pixels, 1 to 2048
-   24:17     peak   largest integer residual of the run, floor(|d| / 256)
+   24:17     peak   largest integer residual of the run, floor(abs(d) / 256)
    16        join   the run crosses at least one band edge
    15:0      --     zero
    ========  =====  ===========================================================
@@ -186,7 +186,7 @@ For the template mean M (unsigned 8.8) and variance V (unsigned 12.4) of the
 pixel, and k² (``K2``, unsigned 4.4):
 
    d   = x·256 - M          (signed, 17 bits)
-   ad  = |d|                (unsigned, 16 bits)
+   ad  = abs(d)                (unsigned, 16 bits)
    sq  = ad·ad              (unsigned, 32 bits, 16 fraction bits)
    thr = K2·V               (unsigned, 24 bits, 8 fraction bits)
    defect = DETECT_EN and (sq >> 8) > thr
@@ -228,8 +228,8 @@ as the lowest k with the smallest S(k). When k* = -W or k* = +W, the fit is
 16·k*. Otherwise, with A = S(k*-1), B = S(k*) and C = S(k*+1):
 
    num = A - C
-   den = A - 2·B + C                           (den > 0, |num| <= den)
-   q   = floor((16·|num| + den) / (2·den))     (0 to 8)
+   den = A - 2·B + C                           (den > 0, abs(num) <= den)
+   q   = floor((16·abs(num) + den) / (2·den))     (0 to 8)
    fit = 16·k* + sign(num)·q
 
 The fit is clamped to [-16·W, 16·W]. When den is 0, which the choice of k*
