@@ -270,10 +270,10 @@ proc scan_reach {net} {
             set master [[$inst getMaster] getName]
             if {[[$iterm getMTerm] getName] eq "SCD"} {
                 lappend found [list flop $inst $inversions]
-            } elseif {[regexp {__(?:clk)?(buf|inv|dlybuf4s\d+|dlygate4sd\d|dlymetal6s\ds)_[0-9]+$} $master -> kind]} {
+            } elseif {[regexp {__(?:clk)?(buf|inv|bufbuf|bufinv|dlybuf4s\d+|dlygate4sd\d|dlymetal6s\ds)_[0-9]+$} $master -> kind]} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                        lappend nets [$output getNet] [expr {$inversions + ($kind eq "inv")}]
+                        lappend nets [$output getNet] [expr {$inversions + ($kind in {inv bufinv})}]
                     }
                 }
             }

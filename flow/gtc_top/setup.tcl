@@ -1,0 +1,123 @@
+# ===========================================================================
+# setup.tcl  Settings of the top level
+# ===========================================================================
+
+source [file join [file dirname [info script]] .. common.tcl]
+source [file join [file dirname [info script]] .. scan.tcl]
+source [file join [file dirname [info script]] .. top.tcl]
+
+# ---------------------------------------------------------------------------
+# Design
+# ---------------------------------------------------------------------------
+
+set block(name)        gtc_top
+set block(results)     [expr {[info exists ::env(FLOW_RESULTS)] ? $::env(FLOW_RESULTS) : "build/gtc_top"}]
+set block(netlist)     $block(results)/synth/gtc_top.v
+set block(sdc)         constraints/gtc_top_func.sdc
+set block(lane_cell)   gtc_lane
+
+# The SRAM's views are run-time copies (sram_views.tcl). The lane's are
+# its abstract and slow timing view, and its placed database gives the
+# area that the floorplan counts for it.
+set block(views)       $block(results)/views
+set block(lane_views)  [expr {[info exists ::env(FLOW_LANE_VIEWS)] ? $::env(FLOW_LANE_VIEWS) : "build/gtc_lane/views"}]
+set block(lane_placed) [expr {[info exists ::env(FLOW_LANE_PLACED)] ? $::env(FLOW_LANE_PLACED) : "build/gtc_lane/4_4_detail.odb"}]
+set block(lane_area)   $block(views)/gtc_lane.area
+set block(macro_lefs)  [list $block(views)/$kit(sram_name).lef $block(lane_views)/gtc_lane.lef]
+set block(macro_libs)  [list $block(views)/$kit(sram_name).lib $block(lane_views)/gtc_lane_ss_100C_1v60.lib]
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+
+# The core counts the cells and taps of both levels and the SRAMs, each
+# lane by its placed cells rather than its outline. The die is 2:1, and
+# its margins are those of the lane, so the lane's grids match the top's.
+set block(utilization)  0.44
+set block(aspect)       2.0
+set block(margin_sites) 12
+set block(margin_rows)  2
+set block(width_step)   0.92
+
+# Lanes move in steps of one met4 pitch and one row, which keep their
+# tracks on the top's. A channel is the widest multiple of the step
+# within 20 um.
+set block(lane_step_x)  0.92
+set block(lane_step_y)  2.72
+set block(lane_channel) 20.0
+
+# Template and shared tiers. A tier's top edge lies 0.8 um above a
+# multiple of 6.9 um, where SRAM pins have routed on this kit. The pin
+# channel under the template tier is 100 um high, since at 80 um the
+# trial global route overflowed by about 1,200 tracks there.
+set block(passage)      60.0
+set block(sram_gap)     60.0
+set block(pin_channel)  100.0
+set block(tier_gap)     60.0
+set block(tier_grid)    6.9
+set block(tier_offset)  0.8
+set block(macro_step)   0.46
+
+set block(halo)         5.0
+set block(tap_distance) 14.0
+
+# Pins keep this far from the ends of their group's stretch of edge.
+set block(side_layer)   met3
+set block(end_layer)    met2
+set block(pin_clearance) 10.0
+set block(north_step)   8
+
+# ---------------------------------------------------------------------------
+# Power grid
+# ---------------------------------------------------------------------------
+
+# The top's share of the static drop is 2% (36 mV at 1.8 V). At about
+# 25 mW a lane, 6 mW an SRAM and 30 mW of the top's own cells, each rail
+# carries about 100 mA, fed only at the met5 strap ends on the west and
+# east edges. The lane row is the worst load (6e-8 A/um2 over 1.94 mm,
+# 0.55 to 1 mm from the edges). A met5 strap of width w at pitch p feeds
+# a band p high and drops j·p·(R/w)·(L·d/2 + L²/8), which is 2.1 mV·p/w
+# here. Straps of 5.52 um at a pitch of 55.2 um (p/w = 10) give about
+# 21 mV before the met4 straps share the load, and take 20% of met5,
+# which leaves most met5 tracks over the SRAMs to buses. The met4 straps
+# match the lane's.
+set block(power)        VPWR
+set block(ground)       VGND
+set block(rail_width)   0.48
+set block(met4_width)   1.6
+set block(met4_pitch)   55.2
+set block(met4_offset)  13.8
+set block(met5_width)   5.52
+set block(met5_pitch)   55.2
+set block(met5_offset)  13.8
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+
+set block(density)      0.55
+set block(max_fanout)   24
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+
+# The lanes' chains pass through scan_in[15:0] and scan_out[15:0] in the
+# netlist. The top stitches three clk chains and one pclk chain.
+set block(scan_enable)  scan_en
+set block(clk_scan_inputs)   {scan_in[16] scan_in[17] scan_in[18]}
+set block(clk_scan_outputs)  {scan_out[16] scan_out[17] scan_out[18]}
+set block(pclk_scan_inputs)  {scan_in[19]}
+set block(pclk_scan_outputs) {scan_out[19]}
+set block(scan_inputs)  [concat $block(clk_scan_inputs) $block(pclk_scan_inputs)]
+set block(scan_outputs) [concat $block(clk_scan_outputs) $block(pclk_scan_outputs)]
+
+# The first stage of every synchronizer of the top is the register meta.
+set block(first_stage)  {*.meta*}
+
+# ---------------------------------------------------------------------------
+# Trial global route
+# ---------------------------------------------------------------------------
+
+set block(signal_layers) met1-met5
+set block(route_adjustments) {met1 0.45 met2 0.35 met3 0.1 met4 0.1 met5 0.1}

@@ -1,0 +1,513 @@
+# ===========================================================================
+# top.tcl  Procedures of the top level's floorplan and reports
+# ===========================================================================
+
+# The view procedures at the head of this file are plain Tcl, so a script
+# without a database can source it too.
+
+# ---------------------------------------------------------------------------
+# Run-time copies of views
+# ---------------------------------------------------------------------------
+
+proc top_read_text {path} {
+    set channel [open $path r]
+    set text [read $channel]
+    close $channel
+    return $text
+}
+
+proc top_write_text {path text} {
+    file mkdir [file dirname $path]
+    set channel [open $path w]
+    puts -nonewline $channel $text
+    close $channel
+}
+
+# Adds a gate area to every input pin of a LEF that states none. The
+# SRAM's LEF and the abstract of a hardened block carry no antenna values,
+# so without this the antenna check passes nets that break the rule in
+# the GDS.
+proc top_lef_gate_area {text area} {
+    set result {}
+    set pin ""
+    foreach line [split $text \n] {
+        if {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
+            set pin $name
+            set input 0
+            set stated 0
+        } elseif {$pin ne "" && [regexp {DIRECTION\s+INPUT} $line]} {
+            set input 1
+        } elseif {$pin ne "" && [regexp {ANTENNAGATEAREA} $line]} {
+            set stated 1
+        } elseif {$pin ne "" && [regexp {^\s*PORT\s*$} $line] && $input && !$stated} {
+            regexp {^(\s*)} $line -> indent
+            lappend result "${indent}ANTENNAGATEAREA $area ;"
+            set stated 1
+        } elseif {$pin ne "" && [regexp {^\s*END\s+(\S+)\s*$} $line -> ended] && $ended eq $pin} {
+            set pin ""
+        }
+        lappend result $line
+    }
+    return [join $result \n]
+}
+
+# Adds obstructions on one layer to the OBS section of a macro's LEF
+proc top_lef_obstructions {text layer boxes} {
+    set lines [list "   LAYER  $layer ;"]
+    foreach box $boxes {
+        lappend lines "      RECT  [join $box { }] ;"
+    }
+    if {![regsub {(\n\s*OBS\s*\n)} $text "\\1[join $lines \n]\n" text]} {
+        error "the LEF has no OBS section"
+    }
+    return $text
+}
+
+# Drops every max_transition line with the given value from a Liberty file
+proc top_lib_drop_limit {text value} {
+    set kept {}
+    set dropped 0
+    foreach line [split $text \n] {
+        if {[regexp {^\s*max_transition\s*:\s*([0-9.]+)\s*;} $line -> limit] && $limit == $value} {
+            incr dropped
+            continue
+        }
+        lappend kept $line
+    }
+    if {$dropped == 0} {
+        error "no max_transition of $value in the library"
+    }
+    return [join $kept \n]
+}
+
+# ---------------------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------------------
+
+# The block instance whose name starts with a prefix, such as u_tb0 for
+# u_tb0.u_macro
+proc top_macro {prefix} {
+    set found {}
+    foreach inst [[flow_block] getInsts] {
+        if {[[$inst getMaster] isBlock] && ([$inst getName] eq $prefix || [string match $prefix.* [$inst getName]])} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        error "[llength $found] macros match $prefix"
+    }
+    return [lindex $found 0]
+}
+
+proc top_place_macro {inst x y orient} {
+    $inst setPlacementStatus PLACED
+    $inst setOrient $orient
+    $inst setLocation [flow_dbu $x] [flow_dbu $y]
+    $inst setPlacementStatus FIRM
+}
+
+# Outline of an instance in microns: x1 y1 x2 y2
+proc top_box {inst} {
+    set box [$inst getBBox]
+    return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { flow_microns $value }]
+}
+
+# Centre of a group of an instance's pins, such as dout1[*]
+proc top_pin_center {inst pattern} {
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [$inst getITerms] {
+        if {[string match $pattern [[$iterm getMTerm] getName]]} {
+            set box [$iterm getBBox]
+            set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+            set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+            incr count
+        }
+    }
+    if {$count == 0} {
+        error "[$inst getName] has no pin $pattern"
+    }
+    return [list [flow_microns [expr {$sum_x / $count}]] [flow_microns [expr {$sum_y / $count}]]]
+}
+
+# Lowest y at or above a height where a tier's top edge may lie: a whole
+# multiple of the grid plus the offset
+proc top_tier_top {y grid offset} {
+    return [expr {ceil(($y - $offset) / $grid - 1e-9) * $grid + $offset}]
+}
+
+proc top_snap {value step} {
+    return [expr {round($value / $step) * $step}]
+}
+
+# Lanes sorted west to east, and the SRAM tiers sorted south to north,
+# each tier a list of its SRAMs west to east
+proc top_lanes {} {
+    set lanes {}
+    foreach inst [[flow_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $::block(lane_cell)} {
+            lappend lanes [list [lindex [top_box $inst] 0] $inst]
+        }
+    }
+    return [lmap entry [lsort -real -index 0 $lanes] { lindex $entry 1 }]
+}
+
+proc top_tiers {} {
+    array set rows {}
+    foreach inst [[flow_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $::kit(sram_name)} {
+            lassign [top_box $inst] x1 y1
+            lappend rows([format %.3f $y1]) [list $x1 $inst]
+        }
+    }
+    set tiers {}
+    foreach y [lsort -real [array names rows]] {
+        lappend tiers [lmap entry [lsort -real -index 0 $rows($y)] { lindex $entry 1 }]
+    }
+    return $tiers
+}
+
+proc top_short_name {inst} {
+    return [lindex [split [$inst getName] .] 0]
+}
+
+# ---------------------------------------------------------------------------
+# Channels
+# ---------------------------------------------------------------------------
+
+# The channels that buses cross, found from the placed macros: the west
+# passage, the gaps between the SRAMs of each tier, the pin channel
+# between the lane row and the template tier, the channels between lanes,
+# and each SRAM for met5. Each entry is name, layers and box in microns.
+proc top_channels {} {
+    set core [[flow_block] getCoreArea]
+    set core_west [flow_microns [$core xMin]]
+    set lanes [top_lanes]
+    set tiers [top_tiers]
+    set template [lindex $tiers 0]
+    set all_layers {met1 met2 met3 met4 met5}
+    set channels {}
+
+    lassign [top_box [lindex $template 0]] x1 y1 x2 y2
+    lappend channels [list "west passage" $all_layers [list $core_west $y1 $x1 $y2]]
+
+    foreach tier $tiers {
+        foreach west [lrange $tier 0 end-1] east [lrange $tier 1 end] {
+            lassign [top_box $west] - y1 x1 y2
+            set x2 [lindex [top_box $east] 0]
+            lappend channels [list "[top_short_name $west] | [top_short_name $east]" $all_layers [list $x1 $y1 $x2 $y2]]
+        }
+    }
+
+    lassign [top_box [lindex $lanes 0]] lane_west - - lane_top
+    set lane_east [lindex [top_box [lindex $lanes end]] 2]
+    set tier_west [lindex [top_box [lindex $template 0]] 0]
+    lassign [top_box [lindex $template end]] - tier_bottom tier_east
+    lappend channels [list "pin channel" $all_layers \
+        [list [expr {min($lane_west, $tier_west)}] $lane_top [expr {max($lane_east, $tier_east)}] $tier_bottom]]
+
+    foreach west [lrange $lanes 0 end-1] east [lrange $lanes 1 end] {
+        lassign [top_box $west] - y1 x1 y2
+        set x2 [lindex [top_box $east] 0]
+        lappend channels [list "[$west getName] | [$east getName]" $all_layers [list $x1 $y1 $x2 $y2]]
+    }
+
+    foreach tier $tiers {
+        foreach inst $tier {
+            lappend channels [list "over [top_short_name $inst]" {met5} [top_box $inst]]
+        }
+    }
+    return $channels
+}
+
+# ---------------------------------------------------------------------------
+# Blockages
+# ---------------------------------------------------------------------------
+
+proc top_blockage {box soft} {
+    lassign [lmap value $box { flow_dbu $value }] x1 y1 x2 y2
+    set blockage [odb::dbBlockage_create [flow_block] $x1 $y1 $x2 $y2]
+    if {$soft} {
+        $blockage setSoft
+    }
+    return $blockage
+}
+
+# Rows shorter than the tap distance beside a macro get no tap, so cells
+# must not be placed there. Each stretch of a macro's side, with its halo,
+# is looked at towards the next macro or core edge on the same level, and
+# a gap under the least row width is blocked whole.
+proc top_block_slivers {halo least} {
+    set core [[flow_block] getCoreArea]
+    set core_box [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] { flow_microns $value }]
+    set boxes {}
+    foreach inst [[flow_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lassign [top_box $inst] x1 y1 x2 y2
+            lappend boxes [list [expr {$x1 - $halo}] [expr {$y1 - $halo}] [expr {$x2 + $halo}] [expr {$y2 + $halo}]]
+        }
+    }
+    set blocked {}
+    foreach box $boxes {
+        lassign $box x1 y1 x2 y2
+        foreach side {west east} {
+            set edge [expr {$side eq "west" ? $x1 : $x2}]
+            set limit [expr {$side eq "west" ? [lindex $core_box 0] : [lindex $core_box 2]}]
+            foreach other $boxes {
+                lassign $other ox1 oy1 ox2 oy2
+                if {$other eq $box || $oy2 <= $y1 || $oy1 >= $y2} {
+                    continue
+                }
+                if {$side eq "west" && $ox2 <= $edge} {
+                    set limit [expr {max($limit, $ox2)}]
+                } elseif {$side eq "east" && $ox1 >= $edge} {
+                    set limit [expr {min($limit, $ox1)}]
+                }
+            }
+            set gap [expr {abs($edge - $limit)}]
+            if {$gap > 0.0 && $gap < $least} {
+                set low [expr {max($y1, [lindex $core_box 1])}]
+                set high [expr {min($y2, [lindex $core_box 3])}]
+                set gap_box [list [expr {min($edge, $limit)}] $low [expr {max($edge, $limit)}] $high]
+                if {$gap_box ni $blocked} {
+                    top_blockage $gap_box 0
+                    lappend blocked $gap_box
+                }
+            }
+        }
+    }
+    foreach gap_box $blocked {
+        puts [format "sliver blocked   %9.2f %9.2f %9.2f %9.2f" {*}$gap_box]
+    }
+    return [llength $blocked]
+}
+
+# ---------------------------------------------------------------------------
+# Pins
+# ---------------------------------------------------------------------------
+
+# Places a group of ports evenly on the tracks of one edge between two
+# coordinates along it, keeping the given clearance from both ends
+proc top_place_pin_group {edge layer ports low high clearance} {
+    set tracks [flow_track_grid $layer]
+    set first 0
+    while {[lindex $tracks $first] < $low + $clearance} {
+        incr first
+    }
+    set last [expr {[llength $tracks] - 1}]
+    while {[lindex $tracks $last] > $high - $clearance} {
+        incr last -1
+    }
+    set count [llength $ports]
+    set step [expr {($last - $first) / max(1, $count - 1)}]
+    if {$step < 2} {
+        error "$count pins do not fit on the $edge edge between $low and $high um"
+    }
+    set start [expr {$first + ($last - $first - $step * ($count - 1)) / 2}]
+    flow_place_edge_pins $edge $layer $ports $start $step
+    return [list [lindex $tracks $start] [lindex $tracks [expr {$start + $step * ($count - 1)}]]]
+}
+
+# Places a group of ports on one edge with one port on the track nearest a
+# point and the rest on both sides of it at a fixed step
+proc top_place_pins_around {edge layer west center east point step} {
+    set tracks [flow_track_grid $layer]
+    set middle 0
+    for {set index 0} {$index < [llength $tracks]} {incr index} {
+        if {abs([lindex $tracks $index] - $point) < abs([lindex $tracks $middle] - $point)} {
+            set middle $index
+        }
+    }
+    set ports [concat [lreverse $west] [list $center] $east]
+    flow_place_edge_pins $edge $layer $ports [expr {$middle - $step * [llength $west]}] $step
+}
+
+# ---------------------------------------------------------------------------
+# Supply pins
+# ---------------------------------------------------------------------------
+
+# Makes the ends of the supply straps that reach the die edge into pins of
+# their net. The pins are as long as the strap is wide, so a parent feeds
+# the grid only at the edge.
+proc top_supply_pins {net_name layer_name} {
+    set block [flow_block]
+    set die [$block getDieArea]
+    set net [$block findNet $net_name]
+    set bterm [$block findBTerm $net_name]
+    if {$bterm eq "NULL"} {
+        set bterm [odb::dbBTerm_create $net $net_name]
+    }
+    $bterm setSigType [$net getSigType]
+    $bterm setIoType INOUT
+    set layer [[[ord::get_db] getTech] findLayer $layer_name]
+    set count 0
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            if {[$sbox isVia] || [$sbox getTechLayer] ne $layer} {
+                continue
+            }
+            set x1 [$sbox xMin]
+            set y1 [$sbox yMin]
+            set x2 [$sbox xMax]
+            set y2 [$sbox yMax]
+            set ends {}
+            if {[$layer getDirection] eq "HORIZONTAL"} {
+                set length [expr {$y2 - $y1}]
+                if {$x1 <= [$die xMin]} { lappend ends [list $x1 $y1 [expr {$x1 + $length}] $y2] }
+                if {$x2 >= [$die xMax]} { lappend ends [list [expr {$x2 - $length}] $y1 $x2 $y2] }
+            } else {
+                set length [expr {$x2 - $x1}]
+                if {$y1 <= [$die yMin]} { lappend ends [list $x1 $y1 $x2 [expr {$y1 + $length}]] }
+                if {$y2 >= [$die yMax]} { lappend ends [list $x1 [expr {$y2 - $length}] $x2 $y2] }
+            }
+            foreach end $ends {
+                set bpin [odb::dbBPin_create $bterm]
+                odb::dbBox_create $bpin $layer {*}$end
+                $bpin setPlacementStatus FIRM
+                incr count
+            }
+        }
+    }
+    if {$count == 0} {
+        error "no $layer_name strap of $net_name reaches the die edge"
+    }
+    puts "supply pins: $count on $layer_name for $net_name"
+}
+
+# ---------------------------------------------------------------------------
+# Congestion by channel
+# ---------------------------------------------------------------------------
+
+# The router's usage of a gcell counts the tracks that obstructions, power
+# straps and layer adjustments take, as well as the wires. The wires are
+# counted apart from the route guides: every guide that runs along its
+# layer over more than one gcell adds one track to each gcell it covers.
+proc top_wire_usage {grid} {
+    global top_wires
+    array unset top_wires
+    array set top_wires {}
+    set xs [$grid getGridX]
+    set ys [$grid getGridY]
+    foreach net [[flow_block] getNets] {
+        foreach guide [$net getGuides] {
+            set layer [$guide getLayer]
+            set box [$guide getBox]
+            set i1 [lsearch -integer -bisect $xs [$box xMin]]
+            set i2 [lsearch -integer -bisect $xs [expr {[$box xMax] - 1}]]
+            set j1 [lsearch -integer -bisect $ys [$box yMin]]
+            set j2 [lsearch -integer -bisect $ys [expr {[$box yMax] - 1}]]
+            if {[$layer getDirection] eq "HORIZONTAL" ? $i2 == $i1 : $j2 == $j1} {
+                continue
+            }
+            set name [$layer getName]
+            for {set i $i1} {$i <= $i2} {incr i} {
+                for {set j $j1} {$j <= $j2} {incr j} {
+                    if {[info exists top_wires($name,$i,$j)]} {
+                        incr top_wires($name,$i,$j)
+                    } else {
+                        set top_wires($name,$i,$j) 1
+                    }
+                }
+            }
+        }
+    }
+}
+
+# Sums over the gcells whose centre lies in a box, for one layer: gcells,
+# tracks, tracks taken by obstructions and adjustments, wires, overflow
+# and the fullest gcell's usage over its tracks
+proc top_gcell_sums {grid layer box} {
+    global top_wires
+    lassign [lmap value $box { flow_dbu $value }] x1 y1 x2 y2
+    set xs [$grid getGridX]
+    set ys [$grid getGridY]
+    set die [[flow_block] getDieArea]
+    lappend xs [$die xMax]
+    lappend ys [$die yMax]
+    set name [$layer getName]
+    set cells 0
+    set capacity 0
+    set blocked 0
+    set wires 0
+    set overflow 0
+    set fullest 0.0
+    for {set i 0} {$i < [llength $xs] - 1} {incr i} {
+        set center_x [expr {([lindex $xs $i] + [lindex $xs [expr {$i + 1}]]) / 2}]
+        if {$center_x < $x1 || $center_x > $x2} {
+            continue
+        }
+        for {set j 0} {$j < [llength $ys] - 1} {incr j} {
+            set center_y [expr {([lindex $ys $j] + [lindex $ys [expr {$j + 1}]]) / 2}]
+            if {$center_y < $y1 || $center_y > $y2} {
+                continue
+            }
+            set cell_capacity [expr {int([$grid getCapacity $layer $i $j])}]
+            set cell_usage [expr {int([$grid getUsage $layer $i $j])}]
+            set cell_wires [expr {[info exists top_wires($name,$i,$j)] ? $top_wires($name,$i,$j) : 0}]
+            incr cells
+            incr capacity $cell_capacity
+            incr blocked [expr {max(0, $cell_usage - $cell_wires)}]
+            incr wires $cell_wires
+            incr overflow [expr {max(0, $cell_usage - $cell_capacity)}]
+            if {$cell_capacity > 0} {
+                set fullest [expr {max($fullest, double($cell_usage) / $cell_capacity)}]
+            }
+        }
+    }
+    return [list $cells $capacity $blocked $wires $overflow $fullest]
+}
+
+proc top_congestion_line {name layer box grid} {
+    lassign [top_gcell_sums $grid $layer $box] cells capacity blocked wires overflow fullest
+    set free [expr {$capacity - $blocked}]
+    set share [expr {$free > 0 ? 100.0 * $wires / $free : ($wires > 0 ? Inf : 0.0)}]
+    set corners [expr {$name eq "whole die" ? "" : [format "%.0f,%.0f %.0f,%.0f" {*}$box]}]
+    set line [format "%-18s %-5s %-3s %-21s %6d %8d %8d %8d %7.1f %8d %7.0f" \
+        $name [$layer getName] [string index [$layer getDirection] 0] $corners \
+        $cells $capacity $blocked $wires $share $overflow [expr {100.0 * $fullest}]]
+    return [list $line $overflow]
+}
+
+# Writes the table of congestion by crossing channel, layer and direction,
+# with the whole die by layer below it
+proc top_report_crossings {file} {
+    set block [flow_block]
+    set grid [$block getGCellGrid]
+    if {$grid eq "NULL"} {
+        error "no global routing grid: run global_route first"
+    }
+    top_wire_usage $grid
+    set tech [[ord::get_db] getTech]
+    set rule [string repeat - 110]
+    set lines [list \
+        "Global route congestion by crossing channel" \
+        "" \
+        "tracks: tracks of the layer over the channel's gcells" \
+        "blocked: tracks taken by obstructions, power straps and layer adjustments" \
+        "wires: tracks taken by routed wires (use % of the tracks left free)" \
+        "overflow: tracks over the adjusted capacity; fullest: worst gcell, all usage over tracks" \
+        "" \
+        [format "%-18s %-5s %-3s %-21s %6s %8s %8s %8s %7s %8s %7s" \
+            channel layer dir "box (um)" gcells tracks blocked wires "use %" overflow "full %"] \
+        $rule]
+    foreach channel [top_channels] {
+        lassign $channel name layers box
+        foreach layer_name $layers {
+            lappend lines [lindex [top_congestion_line $name [$tech findLayer $layer_name] $box $grid] 0]
+        }
+    }
+    lappend lines $rule
+    set die [$block getDieArea]
+    set die_box [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { flow_microns $value }]
+    set total 0
+    foreach layer_name {met1 met2 met3 met4 met5} {
+        lassign [top_congestion_line "whole die" [$tech findLayer $layer_name] $die_box $grid] line overflow
+        lappend lines $line
+        incr total $overflow
+    }
+    lappend lines $rule "total overflow $total tracks"
+    top_write_text $file [join $lines \n]\n
+    puts [join $lines \n]
+    return $total
+}
