@@ -18,6 +18,10 @@ sdc  = ["constraints/gtc_lane_func.sdc"]
 name = "shift"
 sdc  = ["constraints/gtc_lane_shift.sdc"]
 
+# the SRAMs of the top's RTL, which the lane's bench runs around it
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+
 # scan chains are stitched after placement
 [[inserted]]
 hold   = { scan_en = 0 }
