@@ -180,7 +180,7 @@ module gtc_lane
   );
 
   // the top clamps the shift to the search window
-  assert property (@(posedge clk)
+  assert property (@(posedge clk) disable iff (!rst_n)
     advance && px_lb_valid && px_lb_sol |->
       signed'(al_shift) >= -SHIFT_BITS'(16 * W) && signed'(al_shift) <= SHIFT_BITS'(16 * W));
 

@@ -159,7 +159,7 @@ module gtc_lane_packer
     end
   end
 
-  assert property (@(posedge clk)
+  assert property (@(posedge clk) disable iff (!rst_n)
     advance && row_end_due |-> !end_sent);
 
   always_ff @(posedge clk or negedge rst_n) begin

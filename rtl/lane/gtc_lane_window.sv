@@ -204,7 +204,7 @@ module gtc_lane_window
   end
 
   // a column up to 511 - H arrives with the read of column c + H
-  assert property (@(posedge clk)
+  assert property (@(posedge clk) disable iff (!rst_n)
     take_column && from_reads |-> in_lb_valid && !preread_beat);
 
   always_ff @(posedge clk_window) begin
