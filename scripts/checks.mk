@@ -125,3 +125,21 @@ test:
 .PHONY: equiv-lane check-floorplan-lane check-floorplan-top utilization-top ci-bench ci-early-lane ci-early-top test
 
 equiv-lane: $(EQUIV_LANE).passed
+
+# ---------------------------------------------------------------------------
+# Pictures for the documents
+# ---------------------------------------------------------------------------
+
+# The committed pictures are these rules' output, scaled from the flow's
+# own pictures of the latest stage of each level.
+DOC_IMAGES := doc/images
+
+$(DOC_IMAGES)/gtc_lane.png: $(LANE)/routed.png
+	@mkdir -p $(@D)
+	convert $< -resize 480x -strip $@
+
+$(DOC_IMAGES)/gtc_top.png: $(firstword $(wildcard $(CHECK_TOP)/routed.png) $(CHECK_TOP)/placed.png)
+	@mkdir -p $(@D)
+	convert $< -resize 800x -strip $@
+
+pictures: $(DOC_IMAGES)/gtc_lane.png $(DOC_IMAGES)/gtc_top.png
