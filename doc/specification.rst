@@ -566,7 +566,9 @@ has ``scan_in[19:0]`` and ``scan_out[19:0]``: bits 4·i to 4·i + 3 belong to
 lane i, bits 16 to 18 to the top's clk chains and bit 19 to its pclk chain.
 ``test_mode`` bypasses the reset synchronisers. Chains are stitched by
 location after global placement, and none ends on a synchroniser's first
-stage.
+stage. Outside scan shift, each ``scan_out`` bit shows the last flip-flop of
+its chain, which may hold a datapath value with no reset, so its value is
+not defined in functional mode.
 
 10 Floorplan
 ============
