@@ -180,5 +180,6 @@ abstract-lane: $(LANE_ABSTRACT)
 gds-lane:      $(LANE_VIEWS)/gtc_lane.gds
 views-lane:    abstract-lane gds-lane $(LANE)/reports/summary.txt $(LANE)/routed.png
 include scripts/checks.mk
+include scripts/flat.mk
 include scripts/sim.mk
 include flow/gtc_top/rules.mk
