@@ -182,4 +182,5 @@ views-lane:    abstract-lane gds-lane $(LANE)/reports/summary.txt $(LANE)/routed
 include scripts/checks.mk
 include scripts/flat.mk
 include scripts/sim.mk
+include scripts/signoff.mk
 include flow/gtc_top/rules.mk
