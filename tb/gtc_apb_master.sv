@@ -26,33 +26,40 @@ module gtc_apb_master (
     apb_pwdata  = '0;
   end
 
-  // Called right after a pclk edge, the setup phase is the cycle that follows it
+  // The bus is driven and sampled on the falling edge of pclk. Driving it
+  // at the rising edge that the registers sample races in Verilator, and
+  // the coverage build then lost a write that ended on the first edge with
+  // apb_pready high.
   task automatic transfer(input bit write, input bit [11:0] address, input bit [31:0] data,
                           output bit [31:0] read_data, output bit error);
     int waited = 0;
 
     // setup
-    apb_paddr   <= address;
-    apb_pwrite  <= write;
-    apb_pwdata  <= data;
-    apb_psel    <= 1'b1;
-    apb_penable <= 1'b0;
-    @(posedge pclk);
+    @(negedge pclk);
+    apb_paddr   = address;
+    apb_pwrite  = write;
+    apb_pwdata  = data;
+    apb_psel    = 1'b1;
+    apb_penable = 1'b0;
 
-    // access
-    apb_penable <= 1'b1;
-    do begin
-      @(posedge pclk);
+    // access, which ends at the next rising edge with apb_pready high
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    while (!apb_pready && waited < PATIENCE) begin
+      @(negedge pclk);
       waited++;
-    end while (!apb_pready && waited < PATIENCE);
+    end
     if (!apb_pready) board.fail($sformatf("APB access to %h never completed", address));
     if ($isunknown(apb_pslverr) || (!write && $isunknown(apb_prdata))) begin
       board.fail($sformatf("APB access to %h returned unknown bits", address));
     end
     read_data = apb_prdata;
     error     = apb_pslverr;
-    apb_psel    <= 1'b0;
-    apb_penable <= 1'b0;
+
+    // idle
+    @(negedge pclk);
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
   endtask
 
 endmodule

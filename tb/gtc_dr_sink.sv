@@ -37,7 +37,8 @@ module gtc_dr_sink (
       if (start) low_left = 1 + int'($urandom_range(board.dr_longest - 1));
     end
     edges_seen  = board.row_edges;
-    dr_ready   <= low_left == 0 && !(board.dr_mode == READY_RANDOM && int'($urandom_range(99)) < board.dr_rate);
+    dr_ready   <= low_left == 0 && board.dr_mode != READY_LOW &&
+                  !(board.dr_mode == READY_RANDOM && int'($urandom_range(99)) < board.dr_rate);
   end
 
 endmodule

@@ -102,6 +102,16 @@ package gtc_scene_pkg;
     return image;
   endfunction
 
+  // Bright pixels on the last W columns of each band, which the east
+  // neighbour keeps as its west halo
+  function automatic row_t add_band_edges(row_t image);
+    /* verilator no_inline_task */
+    for (int boundary = BAND; boundary < SWATH; boundary += BAND) begin
+      for (int g = boundary - W; g < boundary; g++) image[8*g +: 8] = 8'(150 + $urandom_range(105));
+    end
+    return image;
+  endfunction
+
   // ==========================================================================
   // Frames
   // ==========================================================================

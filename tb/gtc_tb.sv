@@ -3,17 +3,21 @@
 // ===========================================================================
 //
 // Runs (+period_ns is appended by the caller):
-//   +test=workload          back-to-back frames, sparse defects, drifting alignment
+//   +test=workload          back-to-back frames, sparse defects, drifting alignment; then every
+//                           window position with new settings, and stalls over dense rows
 //   +test=stalls +seed=1    random gaps and stalls on every channel, random settings
 //   +test=stalls +seed=2    the same with other values
 //   +test=fsw_hold +seed=3  fsw_ready low for 1 to 100 cycles, and over a frame boundary
 //   +test=align +seed=4     offset step, constant offset, then gaps at row boundaries
 //   +test=window +seed=5    shifts to both window ends, featureless reference, clamping
-//   +test=dense +seed=6     dense defects and runs over every band edge, dr_ready stalls
+//   +test=dense +seed=6     dense defects and runs over every band edge, dr_ready stalls, and the
+//                           merge held at a row flush by dr_ready
 //   +test=flush +seed=7     stream stop and flush, rst_n when idle, 1,000-cycle pauses
 //   +test=edges +seed=8     frames of 1 to 3 rows, row and frame gaps, marker errors
-//   +test=apb +seed=9       register traffic mid-frame, presetn alone mid-traffic
-//   +test=reset +seed=10    rst_n alone mid-traffic, transfers right after release, rows before pix_sof
+//   +test=apb +seed=9       register traffic mid-frame, VPHASE and ALPHA changed mid-frame, presetn
+//                           alone mid-traffic
+//   +test=reset +seed=10    rst_n alone mid-traffic, also with a record waiting on dr_ready, transfers
+//                           right after release, rows before pix_sof
 //   +test=fsw_last +seed=11 fsw_ready falling with the last word of a row
 //
 // A run stops at its first error unless +keep_going is given.
@@ -236,6 +240,10 @@ module gtc_tb;
 
   settings_t current;
 
+  // workload figures, taken before its unmeasured frames
+  int      measured_round_trip;
+  realtime measured_end_ns;
+
   // One process drives the APB master, so each access site stays small
   bit        request_write;
   bit [11:0] request_address;
@@ -362,7 +370,9 @@ module gtc_tb;
   // Both resets are asserted twice. The first time, before any clock edge,
   // clears a design that starts unknown. The second gives the reset
   // synchronisers a falling edge also in a design that starts at zero,
-  // which the registers on gated clocks need to see.
+  // which the registers on gated clocks need to see. Resets are released
+  // on a falling clock edge, so the synchronisers' first edge is the same
+  // in every build.
   task automatic power_on_reset();
     rst_n   = 1'b1;
     presetn = 1'b1;
@@ -370,19 +380,21 @@ module gtc_tb;
     rst_n   = 1'b0;
     presetn = 1'b0;
     repeat (3) @(posedge pclk);
-    presetn <= 1'b1;
-    @(posedge clk);
-    rst_n <= 1'b1;
+    @(negedge pclk);
+    presetn = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
     repeat (3) @(posedge pclk);
     #(period_ns * 0.37);
 
     rst_n   = 1'b0;
     presetn = 1'b0;
     repeat (6) @(posedge pclk);
-    presetn <= 1'b1;
+    @(negedge pclk);
+    presetn = 1'b1;
     repeat (4) @(posedge pclk);
-    @(posedge clk);
-    rst_n <= 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
     board.reset_seen = 1'b1;
     repeat (8) @(posedge clk);
   endtask
@@ -410,7 +422,8 @@ module gtc_tb;
       register_expect(ROWS_ADDRESS, '0);
     end
     repeat (cycles) @(posedge clk);
-    rst_n <= 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
 
     // register access in the first pclk cycle after the release
     @(posedge pclk);
@@ -492,6 +505,37 @@ module gtc_tb;
       make_frame(rows, TEXTURED, 20, starts[f], drifts[f], 2, 1'b1);
       void'(board.queue_frame(rows, current, options));
     end
+    wait_idle();
+    check_counters();
+    measured_round_trip = board.worst_lane_round_trip();
+    measured_end_ns     = $realtime;
+
+    // The lane's sign-off runs this test alone, so it goes on to settings
+    // and stalls that the measured frames leave out.
+
+    // every window position with a fraction, new settings each frame
+    for (int whole = -W; whole <= W; whole++) begin
+      settings_t settings = random_settings();
+      int        shift    = 16 * whole + (whole == W ? 0 : 1 + int'($urandom_range(14)));
+      settings.align_en   = 1'b0;
+      settings.vphase     = 4'(1 + $urandom_range(14));
+      settings.shift_init = 10'(shift);
+      apply_settings(settings);
+      make_frame(rows, TEXTURED, 3, real'(shift) / 16.0, 0.0, 2, 1'b1);
+      if (whole < 1 - W) foreach (rows[y]) rows[y] = add_band_edges(rows[y]);
+      void'(board.queue_frame(rows, current, frame_options()));
+      wait_idle();
+    end
+
+    // fsw_ready and dr_ready stalls over dense rows and long runs
+    board.fsw_mode = READY_RANDOM;
+    board.fsw_rate = 20;
+    board.dr_mode  = READY_RANDOM;
+    board.dr_rate  = 20;
+    apply_settings(settings_with(1'b1, 8));
+    make_frame(rows, TEXTURED, 7, 0.4, 0.05, 2, 1'b1);
+    for (int y = 2; y < 5; y++) rows[y] = dense_row(rows[y], y);
+    void'(board.queue_frame(rows, current, frame_options()));
     wait_idle();
     check_counters();
   endtask
@@ -637,6 +681,8 @@ module gtc_tb;
 
   task automatic run_dense();
     row_t rows[$];
+    row_t image;
+    int   started;
     apply_settings(settings_with(1'b0, 0));
     board.dr_mode    = READY_BURSTS;
     board.dr_rate    = 40;
@@ -648,6 +694,28 @@ module gtc_tb;
       end
       void'(board.queue_frame(rows, current, frame_options()));
     end
+    wait_idle();
+    check_counters();
+
+    // The merge waits at the end of a row whose last run reaches the swath
+    // end, because dr_ready is held low behind two records. It stays low
+    // until lane 0 has queued the next row's row end, which must wait for
+    // the flush. The row needs exactly two other runs to get there.
+    load_template(TEXTURED);
+    board.quiet_interfaces();
+    rows.delete();
+    rows.push_back(image_row(TEXTURED, 0, 0.0, 1));
+    image = add_run(image_row(TEXTURED, 1, 0.0, 1), 100, 11, 90);
+    image = add_run(image, 1200, 11, 90);
+    rows.push_back(add_run(image, SWATH - 18, 18, 90));
+    rows.push_back(add_run(image_row(TEXTURED, 2, 0.0, 1), 1100, 5, 90));
+    rows.push_back(image_row(TEXTURED, 3, 0.0, 1));
+    started       = board.rows_since_reset;
+    board.dr_mode = READY_LOW;
+    void'(board.queue_frame(rows, current, frame_options()));
+    wait_rows(started + 3);
+    repeat (40) @(posedge clk);
+    board.dr_mode = READY_ALWAYS;
     wait_idle();
     check_counters();
   endtask
@@ -733,6 +801,8 @@ module gtc_tb;
     bit [31:0] value;
     bit        error;
     int        started;
+    int        frame_id;
+    settings_t changed;
 
     // values after reset
     register_expect(ID_ADDRESS, ID_VALUE);
@@ -793,6 +863,26 @@ module gtc_tb;
     wait_idle();
     check_counters();
 
+    // VPHASE, then ALPHA, changed mid-frame: each reaches a later row start,
+    // and every row keeps one value throughout
+    apply_settings(settings_with(1'b0, -20));
+    for (int step = 0; step < 2; step++) begin
+      changed = current;
+      if (step == 0) changed.vphase = 4'd11;
+      else changed.alpha = 3'd1;
+      started = board.rows_since_reset;
+      make_frame(rows, TEXTURED, 8, -1.25, 0.0, 2, 1'b1);
+      frame_id = board.queue_frame(rows, current, frame_options());
+      board.plan_change(frame_id, rows, changed);
+      wait_rows(started + 2);
+      if (step == 0) register_write(VPHASE_ADDRESS, {28'd0, changed.vphase});
+      else register_write(ALPHA_ADDRESS, {29'd0, changed.alpha});
+      board.change_cycle = board.cycle;
+      current            = changed;
+      wait_idle();
+    end
+    check_counters();
+
     // presetn alone in mid-traffic, with the defaults already in place
     apply_settings(DEFAULT_SETTINGS);
     started = board.rows_since_reset;
@@ -802,7 +892,11 @@ module gtc_tb;
     #13.7;
     presetn = 1'b0;
     repeat (5) @(posedge pclk);
-    presetn <= 1'b1;
+
+    // The release is clear of a pclk edge, and the write starts inside the
+    // synchroniser's two cycles, so it gets wait states.
+    #5.0;
+    presetn = 1'b1;
     u_apb.transfer(1'b1, SHIFT_INIT_ADDRESS, 32'h0000_0010, value, error);
     if (error) board.fail("write right after presetn gave pslverr");
     register_expect(SHIFT_INIT_ADDRESS, 32'h0000_0010);
@@ -853,6 +947,19 @@ module gtc_tb;
     while (fsw_ready || board.outstanding_writebacks() < 4) @(posedge clk);
     make_frame(next, TEXTURED, 4, 0.1, 0.02, 2, 1'b1);
     core_reset(12, next, 1'b1, 2);
+    wait_idle();
+    check_counters();
+
+    // cut while a record waits, with dr_ready held low through the reset
+    board.quiet_interfaces();
+    make_frame(rows, TEXTURED, 6, 0.3, 0.02, 2, 1'b1);
+    rows[1] = dense_row(rows[1], 5);
+    void'(board.queue_frame(rows, current, frame_options()));
+    board.dr_mode = READY_LOW;
+    while (!dr_valid) @(posedge clk);
+    make_frame(next, TEXTURED, 3, 0.2, 0.02, 2, 1'b1);
+    core_reset(5, next, 1'b0, 0);
+    board.dr_mode = READY_ALWAYS;
     wait_idle();
     check_counters();
   endtask
@@ -914,7 +1021,8 @@ module gtc_tb;
              board.columns_checked, board.rows_checked, board.records_checked, board.shortest_round_trip,
              board.worst_lane_round_trip());
     if (test == "workload") begin
-      $display("FIGURE round_trip_cycles %0d", board.worst_lane_round_trip());
+      $display("FIGURE round_trip_cycles %0d", measured_round_trip);
+      $display("FIGURE measured_end_ns %0d", longint'(measured_end_ns));
       $display("FIGURE pixels_per_cycle %.4f",
                4.0 * real'(u_source.measured_words) /
                real'(u_source.last_measured - u_source.first_measured + 1));

@@ -24,7 +24,8 @@ package gtc_tb_pkg;
     READY_BURSTS,
     READY_ROW_EDGE,
     READY_FRAME_END,
-    READY_LAST_WORD
+    READY_LAST_WORD,
+    READY_LOW
   } ready_mode_t;
 
   // marker faults
@@ -46,11 +47,16 @@ package gtc_tb_pkg;
     bit headless;
   } frame_t;
 
+  // A frame whose settings change while it runs has a second plan for
+  // every row, and each row must follow one of the two throughout.
   typedef struct {
     int        id;
     int        rows;
     int        first;
     settings_t settings;
+    bit        changing;
+    int        later_first;
+    settings_t later;
   } plan_t;
 
   typedef struct {
@@ -63,6 +69,8 @@ package gtc_tb_pkg;
     bit         lost;
     bit         checked;
     bit [127:0] expected;
+    bit         changing;
+    bit [127:0] later_expected;
   } flight_t;
 
   typedef struct {
@@ -144,6 +152,8 @@ package gtc_tb_pkg;
     bit             restart_seen;
     bit [SWATH-1:0] row_flags;
     row_t           row_peaks;
+    bit [SWATH-1:0] later_flags;
+    row_t           later_peaks;
     flight_t        in_flight[$];
     longint         fsw_low_cycles;
 
@@ -152,6 +162,12 @@ package gtc_tb_pkg;
     bit             dr_expected[bit [95:0]];
     bit [63:0]      dr_pending[$];
     longint         dr_serial;
+
+    // settings changed in the middle of a frame; a negative cycle means not yet written
+    longint change_cycle;
+    longint row_started[longint];
+    bit     row_uses_later[longint];
+    int     first_later_row[int];
 
     // results
     int worst_round_trip [LANES];
@@ -182,6 +198,7 @@ package gtc_tb_pkg;
       row_peaks             = '0;
       fsw_low_cycles        = 0;
       dr_serial             = 0;
+      change_cycle          = 0;
       shortest_round_trip   = 1000000;
       columns_checked       = 0;
       rows_checked          = 0;
@@ -268,10 +285,13 @@ package gtc_tb_pkg;
         plan_t plan;
         for (int r = 0; r + 1 < rows.size(); r++) medians.push_back(store_median[r % STORE_ROWS]);
         plan_frame(rows, medians, settings, shifts, fits, resampled);
-        plan.id       = frame.id;
-        plan.rows     = rows.size() - 1;
-        plan.first    = planned_x.size();
-        plan.settings = settings;
+        plan.id          = frame.id;
+        plan.rows        = rows.size() - 1;
+        plan.first       = planned_x.size();
+        plan.settings    = settings;
+        plan.changing    = 1'b0;
+        plan.later_first = 0;
+        plan.later       = settings;
         foreach (resampled[r]) begin
           planned_x.push_back(resampled[r]);
           planned_shift.push_back(shifts[r]);
@@ -280,6 +300,34 @@ package gtc_tb_pkg;
         plans.push_back(plan);
       end
       return frame.id;
+    endfunction
+
+    // Adds the plan of a frame whose settings become later at some row
+    // start. The shift must not depend on that row, so alignment is off.
+    function void plan_change(int frame_id, row_t rows[$], settings_t later);
+      row_t medians[$];
+      row_t resampled[$];
+      int   shifts[$];
+      int   fits[$];
+      foreach (plans[i]) begin
+        if (plans[i].id != frame_id) continue;
+        if (plans[i].settings.align_en || later.align_en || plans[i].settings.shift_init != later.shift_init) begin
+          fail($sformatf("frame %0d changes settings that move its shift", frame_id));
+        end
+        for (int r = 0; r + 1 < rows.size(); r++) medians.push_back(store_median[r % STORE_ROWS]);
+        plan_frame(rows, medians, later, shifts, fits, resampled);
+        plans[i].changing    = 1'b1;
+        plans[i].later_first = planned_x.size();
+        plans[i].later       = later;
+        change_cycle         = -1;
+        foreach (resampled[r]) begin
+          planned_x.push_back(resampled[r]);
+          planned_shift.push_back(shifts[r]);
+          planned_fit.push_back(fits[r]);
+        end
+        return;
+      end
+      fail($sformatf("no frame %0d waits for a change of settings", frame_id));
     endfunction
 
     // ========================================================================
@@ -295,15 +343,17 @@ package gtc_tb_pkg;
       bit [63:0]  records[$];
 
       progress++;
-      flight.cycle      = cycle;
-      flight.low_cycles = fsw_low_cycles;
-      flight.frame_id   = -1;
-      flight.row        = row;
-      flight.column     = column;
-      flight.shift      = 0;
-      flight.lost       = 1'b0;
-      flight.checked    = 1'b0;
-      flight.expected   = '0;
+      flight.cycle          = cycle;
+      flight.low_cycles     = fsw_low_cycles;
+      flight.frame_id       = -1;
+      flight.row            = row;
+      flight.column         = column;
+      flight.shift          = 0;
+      flight.lost           = 1'b0;
+      flight.checked        = 1'b0;
+      flight.expected       = '0;
+      flight.changing       = 1'b0;
+      flight.later_expected = '0;
 
       if (plans.size() == 0) begin
         fail($sformatf("fsr beat of row %0d, column %0d taken with no frame waiting for it", row, column));
@@ -327,9 +377,12 @@ package gtc_tb_pkg;
           fail($sformatf("frame %0d output row %0d fetched before input row %0d was complete",
                          plan.id, fetch_row, fetch_row + 1));
         end
-        row_flags  = '0;
-        row_peaks  = '0;
-        last_shift = planned_shift[plan.first + fetch_row];
+        row_flags   = '0;
+        row_peaks   = '0;
+        later_flags = '0;
+        later_peaks = '0;
+        last_shift  = planned_shift[plan.first + fetch_row];
+        row_started[row_key(plan.id, fetch_row)] = cycle;
         dr_open_row(fetch_row);
       end
 
@@ -340,6 +393,18 @@ package gtc_tb_pkg;
         int g = BAND * lane + fetch_column;
         row_flags[g]        = defects[lane];
         row_peaks[8*g +: 8] = peaks[8*lane +: 8];
+      end
+      if (plan.changing) begin
+        bit [127:0] later_writeback;
+        process_column(planned_x[plan.later_first + fetch_row], fetch_column, beat, plan.later,
+                       later_writeback, defects, peaks);
+        for (int lane = 0; lane < LANES; lane++) begin
+          int g = BAND * lane + fetch_column;
+          later_flags[g]        = defects[lane];
+          later_peaks[8*g +: 8] = peaks[8*lane +: 8];
+        end
+        flight.changing       = 1'b1;
+        flight.later_expected = later_writeback;
       end
       flight.frame_id = plan.id;
       flight.row      = fetch_row;
@@ -352,7 +417,15 @@ package gtc_tb_pkg;
       // end of an output row
       fetch_column++;
       if (fetch_column == BAND) begin
-        find_runs(row_flags, row_peaks, fetch_row, records);
+        longint key = row_key(plan.id, fetch_row);
+        if (plan.changing && !row_uses_later.exists(key)) begin
+          fail($sformatf("frame %0d output row %0d matches its old and its new settings alike", plan.id, fetch_row));
+        end
+        if (plan.changing && row_uses_later.exists(key) && row_uses_later[key]) begin
+          find_runs(later_flags, later_peaks, fetch_row, records);
+        end else begin
+          find_runs(row_flags, row_peaks, fetch_row, records);
+        end
         dr_close_row(records);
         rows_since_reset++;
         rows_checked++;
@@ -360,6 +433,9 @@ package gtc_tb_pkg;
         fetch_column = 0;
         fetch_row++;
         if (fetch_row == plan.rows) begin
+          if (plan.changing && !first_later_row.exists(plan.id)) begin
+            fail($sformatf("the settings written at cycle %0d never reached frame %0d", change_cycle, plan.id));
+          end
           void'(plans.pop_front());
           fetch_row = 0;
           frame_ends++;
@@ -384,6 +460,28 @@ package gtc_tb_pkg;
       restart_seen = 1'b1;
     endfunction
 
+    // The first beat of a row that fits only one of the two plans decides
+    // the row's settings. The new settings never reach a row that started
+    // before they were written, and no row after them goes back.
+    function void choose_settings(inout flight_t flight, input bit [127:0] data);
+      longint key = row_key(flight.frame_id, flight.row);
+      bit     old_fits   = data === flight.expected;
+      bit     later_fits = data === flight.later_expected;
+      if (!row_uses_later.exists(key) && old_fits != later_fits) begin
+        row_uses_later[key] = later_fits;
+        if (later_fits) begin
+          if (change_cycle < 0 || row_started[key] < change_cycle) begin
+            fail($sformatf("frame %0d output row %0d uses settings written after it started", flight.frame_id, flight.row));
+          end
+          if (!first_later_row.exists(flight.frame_id)) first_later_row[flight.frame_id] = flight.row;
+        end else if (first_later_row.exists(flight.frame_id)) begin
+          fail($sformatf("frame %0d output row %0d returns to the old settings after row %0d took the new",
+                         flight.frame_id, flight.row, first_later_row[flight.frame_id]));
+        end
+      end
+      if (row_uses_later.exists(key) && row_uses_later[key]) flight.expected = flight.later_expected;
+    endfunction
+
     // Checks one fsw beat and gives the store address it belongs to
     function bit written_back(bit [127:0] data, output int row, output int column);
       flight_t flight;
@@ -405,6 +503,7 @@ package gtc_tb_pkg;
         return 1'b0;
       end
       if (!flight.checked) return 1'b1;
+      if (flight.changing) choose_settings(flight, data);
 
       // data of every lane
       if (data !== flight.expected) begin

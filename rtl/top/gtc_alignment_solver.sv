@@ -265,11 +265,9 @@ module gtc_alignment_solver
   end
 
   // checks
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (rst_n) begin
-      assert (rows_open != 2'd3);
-      assert (!take | (&sc_valid));
-    end
-  end
+  assert property (@(posedge clk) disable iff (!rst_n)
+    rows_open != 2'd3);
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !take | (&sc_valid));
 
 endmodule

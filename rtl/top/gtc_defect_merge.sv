@@ -326,11 +326,9 @@ module gtc_defect_merge
   end
 
   // checks
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (rst_n) begin
-      assert (!(take_end & edge_head.first & edge_head.last & open_valid));
-      assert (!(take_open & open_valid));
-    end
-  end
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(take_end & edge_head.first & edge_head.last & open_valid));
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(take_open & open_valid));
 
 endmodule

@@ -141,10 +141,7 @@ module gtc_pixel_input (
   end
 
   // checks
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (rst_n) begin
-      assert (!((guard_base == 10'd512) & read_next));
-    end
-  end
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !((guard_base == 10'd512) & read_next));
 
 endmodule

@@ -65,11 +65,9 @@ module gtc_record_queue
   end
 
   // checks
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (rst_n) begin
-      assert (!(push & ~pop & (count == 5'(DEPTH))));
-      assert (!pop | head_valid);
-    end
-  end
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(push & ~pop & (count == 5'(DEPTH))));
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !pop | head_valid);
 
 endmodule

@@ -190,12 +190,11 @@ module gtc_row_sequencer
   end
 
   // checks, with the shift ready before the pre-read
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (rst_n) begin
-      assert (!stream_read | (read_column + 9'd1 == process_next + 9'(HALO)));
-      assert (!(waiting & pair_ready));
-      assert (!(candidate & ~reading) | shift_ready);
-    end
-  end
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !stream_read | (read_column + 9'd1 == process_next + 9'(HALO)));
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(waiting & pair_ready));
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(candidate & ~reading) | shift_ready);
 
 endmodule

@@ -110,11 +110,9 @@ module gtc_template_fill (
   end
 
   // checks
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (rst_n) begin
-      assert (pairs != 2'd3);
-      assert (ahead <= 3'(gtc_pkg::LEAD));
-    end
-  end
+  assert property (@(posedge clk) disable iff (!rst_n)
+    pairs != 2'd3);
+  assert property (@(posedge clk) disable iff (!rst_n)
+    ahead <= 3'(gtc_pkg::LEAD));
 
 endmodule

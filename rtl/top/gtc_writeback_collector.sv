@@ -98,11 +98,9 @@ module gtc_writeback_collector (
   end
 
   // checks
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (rst_n) begin
-      assert (!((count == 2'd3) & arrive & ~take));
-      assert (!arrive | (&ftw_valid));
-    end
-  end
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !((count == 2'd3) & arrive & ~take));
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !arrive | (&ftw_valid));
 
 endmodule
