@@ -11,4 +11,12 @@ set mode func
 create_clock -name clk  -period 13.333 [get_ports clk]
 create_clock -name pclk -period 40.0   [get_ports pclk]
 
+# ---------------------------------------------------------------------------
+# Test mode
+# ---------------------------------------------------------------------------
+
+# Functional operation holds test mode low, so the reset pins reach only
+# the first stages of their synchronizers.
+set_case_analysis 0 [get_ports test_mode]
+
 source [file join [file dirname [info script]] gtc_top_ports.sdc]

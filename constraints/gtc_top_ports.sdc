@@ -63,16 +63,17 @@ proc top_budget {clock ports delay} {
 set core_scan [concat [top_bits scan_in 0 19] [top_bits scan_out 0 19]]
 set apb_scan  [get_ports {scan_in[19] scan_out[19]}]
 
+# The resets and the scan enable are bounded under Crossings instead.
 if {$mode eq "shift"} {
-    top_budget $core_clock [concat [get_ports {pix_* fsr_* fsw_* dr_* rst_n scan_en test_mode}] $core_scan] 16.0
-    top_budget $apb_clock  [concat [get_ports {apb_* presetn}] $apb_scan] 16.0
+    top_budget $core_clock [concat [get_ports {pix_* fsr_* fsw_* dr_* test_mode}] $core_scan] 16.0
+    top_budget $apb_clock  [concat [get_ports apb_*] $apb_scan] 16.0
 } else {
     top_budget $core_clock [get_ports pix_*]         5.3
     top_budget $core_clock [get_ports {fsr_* fsw_*}] 8.7
     top_budget $core_clock [get_ports dr_*]          6.0
     top_budget $apb_clock  [get_ports apb_*]         18.0
-    top_budget $core_clock [concat [get_ports {rst_n scan_en test_mode}] $core_scan] 6.667
-    top_budget $apb_clock  [concat [get_ports presetn] $apb_scan] 6.667
+    top_budget $core_clock [concat [get_ports test_mode] $core_scan] 6.667
+    top_budget $apb_clock  $apb_scan 6.667
 }
 
 # ---------------------------------------------------------------------------
@@ -92,10 +93,24 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 
 # Both resets are asserted asynchronously and released through a
-# two-stage synchronizer in their own domain, so their paths are bounded
-# to one core period in place of a clocked check.
-set_max_delay 13.333 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+# two-stage synchronizer in their own domain, and the scan enable reaches
+# the registers of both clocks. In function all three are bounded from the
+# pin to half the core period, the part of the period that their port
+# budget of 6.667 ns leaves inside. In shift the tester holds the resets
+# while the registers shift, and test mode takes them past the
+# synchronizers to every register, so the bound is the core period, well
+# inside the 24 ns that the shift budget leaves. Their input delay counts
+# from the clock's source edge with nothing outside, because a delay
+# against the mean clock arrival would add the tree's latency to a bound
+# that ignores clock latency.
+set asynchronous [get_ports {rst_n presetn scan_en}]
+set_input_delay 0.0 -clock clk  [get_ports {rst_n scan_en}]
+set_input_delay 0.0 -clock pclk [get_ports presetn]
+if {$mode eq "shift"} {
+    set_max_delay 13.333 -ignore_clock_latency -from $asynchronous
+} else {
+    set_max_delay 6.666 -ignore_clock_latency -from $asynchronous
+}
 
-# The reset pins have no hold relation to any clock edge, for the same
-# reason.
-set_false_path -hold -from [get_ports {rst_n presetn}]
+# These pins have no hold relation to any clock edge, for the same reason.
+set_false_path -hold -from $asynchronous

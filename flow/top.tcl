@@ -51,6 +51,18 @@ proc top_lef_gate_area {text area} {
     return [join $result \n]
 }
 
+# Drops the layer from every gate area of a LEF, so that the gate counts
+# from the pin's own layer on. A hardened block's abstract names the layer
+# through which its wiring reaches each gate, which the sign-off antenna
+# check does not read.
+proc top_lef_gate_area_any_layer {text} {
+    set count [regsub -all -line {^(\s*ANTENNAGATEAREA\s+[0-9.]+)\s+LAYER\s+\S+\s*;} $text {\1 ;} text]
+    if {$count == 0} {
+        error "the LEF states no gate area by layer"
+    }
+    return $text
+}
+
 # Adds obstructions on one layer to the OBS section of a macro's LEF
 proc top_lef_obstructions {text layer boxes} {
     set lines [list "   LAYER  $layer ;"]
@@ -206,6 +218,12 @@ proc top_channels {} {
     lassign [top_box [lindex $template end]] - tier_bottom tier_east
     lappend channels [list "pin channel" $all_layers \
         [list [expr {min($lane_west, $tier_west)}] $lane_top [expr {max($lane_east, $tier_east)}] $tier_bottom]]
+
+    set upper [lindex $tiers 1]
+    lassign [top_box [lindex $template 0]] - - - tier_top
+    lassign [top_box [lindex $upper 0]] upper_west upper_bottom
+    set upper_east [lindex [top_box [lindex $upper end]] 2]
+    lappend channels [list "tier gap" $all_layers [list $upper_west $tier_top $upper_east $upper_bottom]]
 
     foreach west [lrange $lanes 0 end-1] east [lrange $lanes 1 end] {
         lassign [top_box $west] - y1 x1 y2
@@ -510,4 +528,307 @@ proc top_report_crossings {file} {
     top_write_text $file [join $lines \n]\n
     puts [join $lines \n]
     return $total
+}
+
+# ---------------------------------------------------------------------------
+# Corners
+# ---------------------------------------------------------------------------
+
+# Opens a saved stage with the cell and macro views of each corner. Set
+# ::clock_tree_built first on a stage that has a tree, so the port budgets
+# count from the mean clock arrival.
+proc top_open_corners {stage corners} {
+    read_db [flow_result $stage.odb]
+    define_corners {*}$corners
+    foreach corner $corners {
+        read_liberty -corner $corner [dict get $::block(corner_libs) $corner]
+        foreach lib [dict get $::block(corner_macro_libs) $corner] {
+            read_liberty -corner $corner $lib
+        }
+    }
+    flow_read_constraints
+}
+
+# Extracts the routed wires once for each corner with that corner's rules,
+# keeps a SPEF file of each and hands it to the timer. The constraints are
+# read again, so the register nearest the mean clock arrival is found on
+# the extracted wires.
+proc top_extract {stage corners} {
+    foreach corner $corners {
+        set rules $::block(rc_rules).[dict get $::block(corner_rc) $corner].calibre
+        extract_parasitics -ext_model_file $rules
+        set spef [flow_result ${stage}_$corner.spef]
+        write_spef $spef
+        read_spef -corner $corner $spef
+    }
+    read_sdc $::block(sdc)
+}
+
+# ---------------------------------------------------------------------------
+# Clock arrivals
+# ---------------------------------------------------------------------------
+
+# Arrival of a clock's rising edge at a pin, midway between early and
+# late, as the port budgets count it
+proc top_arrival {pin clock corner} {
+    with_output_to_variable text {
+        report_arrival -scene $corner -digits 4 $pin
+    }
+    set head "($clock ^) r "
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+        return ""
+    }
+    return [expr {($early + $late) / 2.0}]
+}
+
+# Names of the lanes and SRAMs. The timer takes the SRAMs for memories
+# rather than macros, so the database tells them apart.
+proc top_macro_names {} {
+    set names {}
+    foreach inst [[flow_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend names [$inst getName]
+        }
+    }
+    return $names
+}
+
+# Clock pins of the top's own registers on a clock, without clock gates
+proc top_register_clock_pins {clock} {
+    set macros [top_macro_names]
+    set pins {}
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        set inst [$pin instance]
+        if {[get_full_name $inst] in $macros} {
+            continue
+        }
+        if {[string match "*sdlclkp*" [get_property [get_property $inst liberty_cell] name]]} {
+            continue
+        }
+        lappend pins $pin
+    }
+    return $pins
+}
+
+# Register clock pins on the paths of some ports: the registers that the
+# inputs reach and those that drive the outputs
+proc top_port_register_pins {patterns} {
+    set macros [top_macro_names]
+    set ports [get_ports -quiet $patterns]
+    set pins {}
+    foreach pin [get_fanout -from [get_ports -quiet -filter "direction == input" $ports] -endpoints_only] {
+        set inst [$pin instance]
+        if {$inst ne "" && [get_full_name $inst] ni $macros} {
+            set clock_pin [get_pins -quiet [get_full_name $inst]/CLK]
+            if {[llength $clock_pin]} {
+                lappend pins $clock_pin
+            }
+        }
+    }
+    foreach pin [get_fanin -to [get_ports -quiet -filter "direction == output" $ports] -startpoints_only] {
+        if {[get_property $pin is_port]} {
+            continue
+        }
+        set inst [$pin instance]
+        if {$inst ne "" && [get_full_name $inst] ni $macros} {
+            lappend pins $pin
+        }
+    }
+    return [lsort -unique $pins]
+}
+
+# Spread of a clock at one corner: the registers' least, mean and largest
+# arrival, the furthest port register from the mean, and the arrivals at
+# the macros' clock pins against the mean
+proc top_clock_spread {clock corner port_patterns} {
+    set times {}
+    foreach pin [top_register_clock_pins $clock] {
+        set time [top_arrival $pin $clock $corner]
+        if {$time ne ""} {
+            dict set times [get_full_name $pin] $time
+        }
+    }
+    if {![dict size $times]} {
+        error "no register of $clock has a clock arrival at the corner $corner"
+    }
+    set values [dict values $times]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set port_offset 0.0
+    foreach pin [top_port_register_pins $port_patterns] {
+        set name [get_full_name $pin]
+        if {[dict exists $times $name]} {
+            set port_offset [expr {max($port_offset, abs([dict get $times $name] - $mean))}]
+        }
+    }
+    set sram_offsets {}
+    set lane_arrivals {}
+    foreach inst [[flow_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach pin [get_pins -quiet [$inst getName]/clk*] {
+            set time [top_arrival $pin $clock $corner]
+            if {$time eq ""} {
+                continue
+            }
+            if {[[$inst getMaster] getName] eq $::block(lane_cell)} {
+                lappend lane_arrivals $time
+            } else {
+                lappend sram_offsets [expr {$time - $mean}]
+            }
+        }
+    }
+    set result [dict create \
+        early [tcl::mathfunc::min {*}$values] mean $mean late [tcl::mathfunc::max {*}$values] \
+        port_offset $port_offset registers [llength $values]]
+    if {[llength $sram_offsets]} {
+        dict set result sram_early [tcl::mathfunc::min {*}$sram_offsets]
+        dict set result sram_late [tcl::mathfunc::max {*}$sram_offsets]
+    }
+    if {[llength $lane_arrivals]} {
+        dict set result lane_early [tcl::mathfunc::min {*}$lane_arrivals]
+        dict set result lane_late [tcl::mathfunc::max {*}$lane_arrivals]
+    }
+    return $result
+}
+
+# ---------------------------------------------------------------------------
+# Stage reports
+# ---------------------------------------------------------------------------
+
+proc top_ns {seconds} {
+    return [format %.3f [sta::time_sta_ui $seconds]]
+}
+
+# Counts, slacks and clock spreads of a stage in one file, the corners side
+# by side, with the worst paths of each corner beside it. Extra lines of
+# the stage come first.
+proc top_report {stage corners {extra {}}} {
+    set cells 0
+    set clock_buffers 0
+    set hold_buffers 0
+    set area 0.0
+    foreach inst [[flow_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master getName] in $::kit(fill_cells)} {
+            continue
+        }
+        set area [expr {$area + [flow_microns [$master getWidth]] * [flow_microns [$master getHeight]]}]
+        if {[$master getType] eq "CORE_WELLTAP" || [$master isBlock]} {
+            continue
+        }
+        incr cells
+        if {[string match clkbuf_* [$inst getName]]} {
+            incr clock_buffers
+        } elseif {[string match hold* [$inst getName]]} {
+            incr hold_buffers
+        }
+    }
+    set lines [list \
+        [format "%-26s %s" stage $stage] \
+        [format "%-26s %d" cells $cells] \
+        [format "%-26s %d" "clock buffers" $clock_buffers] \
+        [format "%-26s %d" "hold buffers" $hold_buffers] \
+        [format "%-26s %.1f %%" "utilization (outlines)" [expr {100.0 * $area / [flow_core_area]}]]]
+    foreach line $extra {
+        lappend lines $line
+    }
+
+    foreach corner $corners {
+        set scene [sta::find_scene $corner]
+        dict lappend values setup_worst [top_ns [sta::worst_slack_scene $scene max]]
+        dict lappend values setup_total [top_ns [sta::total_negative_slack_scene_cmd $scene max]]
+        dict lappend values hold_worst  [top_ns [sta::worst_slack_scene $scene min]]
+        dict lappend values hold_total  [top_ns [sta::total_negative_slack_scene_cmd $scene min]]
+        report_checks -path_delay max -scenes $corner -group_path_count 5 -format full_clock_expanded \
+            -fields {slew cap fanout} > [flow_report_file $stage.setup_$corner.rpt]
+        report_checks -path_delay min -scenes $corner -group_path_count 5 -format full_clock_expanded \
+            > [flow_report_file $stage.hold_$corner.rpt]
+    }
+    set slew_misses [sta::max_slew_violation_count]
+    set load_misses [sta::max_capacitance_violation_count]
+
+    set rows {
+        setup_worst "worst setup (ns)"
+        setup_total "setup TNS (ns)"
+        hold_worst  "worst hold (ns)"
+        hold_total  "hold TNS (ns)"
+    }
+    foreach {clock ports} $::block(port_groups) {
+        foreach corner $corners {
+            set spread [top_clock_spread $clock $corner $ports]
+            foreach key {early mean late port_offset sram_early sram_late lane_early lane_late} {
+                if {[dict exists $spread $key]} {
+                    dict lappend values $clock,$key [format %.3f [dict get $spread $key]]
+                } else {
+                    dict lappend values $clock,$key --
+                }
+            }
+            dict lappend values $clock,skew [format %.3f [expr {[dict get $spread late] - [dict get $spread early]}]]
+        }
+        lappend rows \
+            $clock,early       "$clock registers early" \
+            $clock,mean        "$clock registers mean" \
+            $clock,late        "$clock registers late" \
+            $clock,skew        "$clock register skew" \
+            $clock,port_offset "$clock port regs off mean" \
+            $clock,sram_early  "$clock SRAMs off mean, min" \
+            $clock,sram_late   "$clock SRAMs off mean, max" \
+            $clock,lane_early  "$clock lane pins, early" \
+            $clock,lane_late   "$clock lane pins, late"
+    }
+
+    lappend lines [format "%-26s %s" corner [join [lmap corner $corners { format %10s $corner }] ""]]
+    foreach {key label} $rows {
+        if {[lsearch -exact [dict get $values $key] --] >= 0 && [llength [lsort -unique [dict get $values $key]]] == 1} {
+            continue
+        }
+        lappend lines [format "%-26s %s" $label [join [lmap value [dict get $values $key] { format %10s $value }] ""]]
+    }
+    lappend lines [format "%-26s %d" "slew misses" $slew_misses]
+    lappend lines [format "%-26s %d" "load misses" $load_misses]
+
+    top_write_text [flow_report_file $stage.rpt] [join $lines \n]\n
+    puts [join $lines \n]
+}
+
+# Markers in a report of the router or its checker
+proc top_count_markers {file} {
+    return [regexp -all -line {^violation type:} [top_read_text $file]]
+}
+
+proc top_wire_length {kind} {
+    with_output_to_variable text {
+        report_wire_length -summary $kind
+    }
+    set total 0.0
+    foreach {-> length} [regexp -all -inline -line {^met\d+\s+([0-9.]+)um} $text] {
+        set total [expr {$total + $length}]
+    }
+    return [format %.0f $total]
+}
+
+# ---------------------------------------------------------------------------
+# Antennas at macro pins
+# ---------------------------------------------------------------------------
+
+# A net that reaches an SRAM pin from met5 breaks the via4 ratio of the
+# pin's small gate area, which no diode mends. Each macro pin that an
+# antenna report names gets a buffer beside it, so that the long wire
+# ends on a standard cell. The caller routes the touched nets again.
+# Returns the number of buffers.
+proc top_buffer_antenna_pins {report} {
+    set macros [top_macro_names]
+    set names {}
+    foreach line [split [top_read_text $report] \n] {
+        if {[regexp {^\s*Pin:\s+(\S+)/(\S+)\s} $line -> inst pin] && $inst in $macros} {
+            lappend names $inst/$pin
+        }
+    }
+    foreach name [lsort -unique $names] {
+        insert_buffer -buffer_cell $::kit(repeater) -load_pins [get_pins [string map {[ \\[ ] \\]} $name]]
+        puts "antenna buffer at $name"
+    }
+    return [llength [lsort -unique $names]]
 }

@@ -218,7 +218,7 @@ tapcell \
     -distance       $block(tap_distance) \
     -tapcell_master $kit(tap_cell) \
     -halo_width_x   $block(halo) \
-    -halo_width_y   $block(halo) \
+    -halo_width_y   $block(pin_halo) \
     -row_min_width  $block(tap_distance)
 
 # ---------------------------------------------------------------------------

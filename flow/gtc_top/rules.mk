@@ -5,10 +5,12 @@
 TOP     ?= build/gtc_top
 TOP_RTL ?= rtl/top
 
-# The lane enters as its abstract and slow timing view, and is counted by
-# the area of its placed database. The SRAM's views are run-time copies.
+# The lane enters as a run-time copy of its abstract and its own timing
+# views, and is counted by the area of its placed database. The SRAM's
+# views are run-time copies.
 TOP_LANE_PLACED ?= $(LANE)/4_4_detail.odb
-TOP_LANE_VIEWS  := $(LANE)/views/gtc_lane.lef $(LANE)/views/gtc_lane_ss_100C_1v60.lib
+TOP_LANE_VIEWS  := $(TOP)/views/gtc_lane.lef $(LANE)/views/gtc_lane_ss_100C_1v60.lib
+TOP_LANE_CORNERS := $(LANE)/views/gtc_lane_tt_025C_1v80.lib $(LANE)/views/gtc_lane_ff_n40C_1v95.lib
 
 TOP_SDC  := constraints/gtc_top_func.sdc constraints/gtc_top_shift.sdc constraints/gtc_top_ports.sdc
 TOP_FLOW := flow/kit.tcl flow/common.tcl flow/scan.tcl flow/top.tcl flow/gtc_top/setup.tcl $(wildcard $(LAYOUT_HOOKS)/*.tcl)
@@ -32,6 +34,13 @@ $(TOP)/sram_views.inputs: FORCE
 $(TOP_SRAM_VIEWS) &: $(TOP)/sram_views.inputs
 	@mkdir -p $(TOP)/logs
 	tclsh flow/gtc_top/sram_views.tcl $(TOP)/views 2>&1 | tee $(TOP)/logs/sram_views.log
+
+$(TOP)/lane_view.inputs: $(LANE)/views/gtc_lane.lef FORCE
+	$(call stamp,$(LANE)/views/gtc_lane.lef flow/top.tcl flow/gtc_top/lane_view.tcl,$(TCL_VERSION))
+
+$(TOP)/views/gtc_lane.lef: $(TOP)/lane_view.inputs
+	@mkdir -p $(TOP)/logs
+	tclsh flow/gtc_top/lane_view.tcl $(LANE)/views/gtc_lane.lef $(TOP)/views 2>&1 | tee $(TOP)/logs/lane_view.log
 
 $(TOP)/lane_area.inputs: $(TOP_LANE_PLACED) FORCE
 	$(call stamp,$(TOP_LANE_PLACED) $(TOP_FLOW) flow/gtc_top/lane_area.tcl,$(LAYOUT_VERSION))
@@ -73,7 +82,49 @@ $(eval $(call top_stage,place_global,4_1_global,3_pdn.odb,$(TOP_VIEWS)))
 $(eval $(call top_stage,place_scan,4_2_scan,4_1_global.odb,$(TOP_VIEWS)))
 $(eval $(call top_stage,place_repair,4_3_repair,4_2_scan.odb,$(TOP_VIEWS)))
 $(eval $(call top_stage,place_detail,4_4_detail,4_3_repair.odb,$(TOP_VIEWS)))
-$(eval $(call top_stage,route_global,5_1_groute,4_4_detail.odb,$(TOP_VIEWS)))
+
+# OpenROAD checks the routed stages for antennas, with the lane's own
+# abstract, and extracts the detailed route. The finish buffers the macro
+# pins that the check names and repairs slews and loads on these
+# parasitics.
+TOP_ANTENNA_LEFS := $(LANE)/views/gtc_lane.lef $(filter %.lef,$(TOP_SRAM_VIEWS))
+TOP_RC_RULES     := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+TOP_ROUTED_SPEFS := $(TOP)/parasitics/6_2_route_slow.spef $(TOP)/parasitics/6_2_route_fast.spef
+VIEW_VERSION     := $(shell openroad -version 2>&1 | head -n 1)
+
+$(TOP)/extract.inputs: $(TOP)/6_2_route.odb FORCE
+	$(call stamp,$(TOP)/6_2_route.def $(TOP_ANTENNA_LEFS) $(TOP_RC_RULES).max.calibre $(TOP_RC_RULES).min.calibre flow/kit.tcl flow/gtc_top/extract.tcl,$(VIEW_VERSION))
+
+$(TOP_ROUTED_SPEFS) &: $(TOP)/extract.inputs
+	FLOW_EXTRACT_DEF=$(TOP)/6_2_route.def FLOW_EXTRACT_LEFS="$(TOP_ANTENNA_LEFS)" \
+	    FLOW_EXTRACT_RULES="$(TOP_RC_RULES).max.calibre $(TOP_RC_RULES).min.calibre" \
+	    FLOW_EXTRACT_SPEFS="$(TOP_ROUTED_SPEFS)" \
+	    $(VIEW) flow/gtc_top/extract.tcl 2>&1 | tee $(TOP)/logs/extract_6_2_route.log
+
+# Stages after placement time both corners, so they read the lanes' fast
+# and typical views too.
+TOP_CORNER_VIEWS := $(TOP_VIEWS) $(TOP_LANE_CORNERS)
+
+$(eval $(call top_stage,cts,5_cts,4_4_detail.odb,$(TOP_CORNER_VIEWS)))
+$(eval $(call top_stage,route_global,6_1_groute,5_cts.odb,$(TOP_CORNER_VIEWS)))
+$(eval $(call top_stage,route_detail,6_2_route,6_1_groute.odb,$(TOP_CORNER_VIEWS)))
+$(eval $(call top_stage,finish,7_final,6_2_route.odb,$(TOP_CORNER_VIEWS) $(TOP)/reports/6_2_route.antennas $(TOP_ROUTED_SPEFS)))
+
+$(TOP)/antennas.inputs: $(TOP)/6_2_route.odb FORCE
+	$(call stamp,$(TOP)/6_2_route.def $(TOP_ANTENNA_LEFS) flow/kit.tcl flow/gtc_top/antenna_check.tcl,$(VIEW_VERSION))
+
+$(TOP)/reports/6_2_route.antennas: $(TOP)/antennas.inputs
+	FLOW_ANTENNA_DEF=$(TOP)/6_2_route.def FLOW_ANTENNA_REPORT=$@ FLOW_ANTENNA_LEFS="$(TOP_ANTENNA_LEFS)" \
+	    $(VIEW) flow/gtc_top/antenna_check.tcl 2>&1 | tee $(TOP)/logs/antenna_check_6_2_route.log
+
+$(TOP)/final_antennas.inputs: $(TOP)/7_final.odb FORCE
+	$(call stamp,$(TOP)/7_final.def $(TOP_ANTENNA_LEFS) flow/kit.tcl flow/gtc_top/antenna_check.tcl,$(VIEW_VERSION))
+
+$(TOP)/7_final.antennas.passed: $(TOP)/final_antennas.inputs
+	FLOW_ANTENNA_DEF=$(TOP)/7_final.def FLOW_ANTENNA_REPORT=$(TOP)/reports/7_final.antennas \
+	    FLOW_ANTENNA_LEFS="$(TOP_ANTENNA_LEFS)" FLOW_ANTENNA_FAIL=1 \
+	    $(VIEW) flow/gtc_top/antenna_check.tcl 2>&1 | tee $(TOP)/logs/antenna_check_7_final.log
+	touch $@
 
 # ---------------------------------------------------------------------------
 # Checks and picture
@@ -97,6 +148,7 @@ endef
 
 $(eval $(call top_check,4_2_scan,0))
 $(eval $(call top_check,4_4_detail,1))
+$(eval $(call top_check,7_final,1))
 
 $(TOP)/placed.inputs: $(TOP)/4_4_detail.odb FORCE
 	$(call stamp,$(TOP)/4_4_detail.def $(TOP_LANE_VIEWS) $(TOP_SRAM_VIEWS) flow/gtc_top/picture.tcl flow/kit.tcl,$(LAYOUT_VERSION))
@@ -106,19 +158,59 @@ $(TOP)/placed.png: $(TOP)/placed.inputs
 	    FLOW_PICTURE_LEFS="$(filter %.lef,$(TOP_LANE_VIEWS) $(TOP_SRAM_VIEWS))" \
 	    $(VIEW) flow/gtc_top/picture.tcl 2>&1 | tee $(TOP)/logs/picture.log
 
+$(TOP)/reports/summary.txt: $(TOP)/7_final.odb
+	for stage in 5_cts 6_1_groute 6_2_route 7_final; do cat $(TOP)/reports/$$stage.rpt; echo; done > $@
+
+$(TOP)/routed.inputs: $(TOP)/7_final.odb FORCE
+	$(call stamp,$(TOP)/7_final.def $(TOP_LANE_VIEWS) $(TOP_SRAM_VIEWS) flow/gtc_top/picture.tcl flow/kit.tcl,$(LAYOUT_VERSION))
+
+$(TOP)/routed.png: $(TOP)/routed.inputs
+	QT_QPA_PLATFORM=offscreen FLOW_PICTURE_DEF=$(TOP)/7_final.def FLOW_PICTURE_PNG=$@ \
+	    FLOW_PICTURE_LEFS="$(filter %.lef,$(TOP_LANE_VIEWS) $(TOP_SRAM_VIEWS))" \
+	    $(VIEW) flow/gtc_top/picture.tcl 2>&1 | tee $(TOP)/logs/picture_routed.log
+
+# ---------------------------------------------------------------------------
+# GDS
+# ---------------------------------------------------------------------------
+
+# The top is streamed with the kit's cell layouts and its macros left
+# empty, and the lanes' and SRAMs' own layouts then fill them. The SRAM's
+# layout is read from the kit at run time.
+TOP_SRAM_GDS := $(TOP_SRAM_DIR)/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
+TOP_LANE_GDS := $(LANE)/views/gtc_lane.gds
+TOP_LEFS     := $(LANE_LEFS) $(filter %.lef,$(TOP_LANE_VIEWS) $(TOP_SRAM_VIEWS))
+
+$(TOP)/gds.inputs: $(TOP)/7_final.odb FORCE
+	$(call stamp,$(TOP)/7_final.def $(LANE_CELL_GDS) $(TOP_SRAM_GDS) $(TOP_LANE_GDS) $(LANE_LYT) $(TOP_LEFS) flow/gtc_top/merge_gds.py,$(STREAM_VERSION))
+
+$(TOP)/views/gtc_top.gds: $(TOP)/gds.inputs
+	@mkdir -p $(TOP)/views $(TOP)/logs
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(LANE_LYT) --output $(TOP)/klayout.lyt \
+	    --lef-files $(TOP_LEFS) --reference-dir $(TOP)
+	GDS_ALLOW_EMPTY='^(gtc_lane|sky130_sram_2kbyte_1rw1r_32x512_8)$$' \
+	    $(STREAM) -rd design_name=gtc_top -rd in_def=$(TOP)/7_final.def -rd in_files=$(LANE_CELL_GDS) \
+	    -rd seal_file= -rd layer_map= -rd tech_file=$(TOP)/klayout.lyt -rd out_file=$(TOP)/7_final_cells.gds \
+	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TOP)/logs/gds.log
+	$(STREAM) -rd in_gds=$(TOP)/7_final_cells.gds -rd out_gds=$@ -rd cell=gtc_top \
+	    -rd macros="$(TOP_LANE_GDS) $(TOP_SRAM_GDS)" -r flow/gtc_top/merge_gds.py 2>&1 | tee -a $(TOP)/logs/gds.log
+
 # ---------------------------------------------------------------------------
 # Targets
 # ---------------------------------------------------------------------------
 
-.PHONY: synth-top views-top floorplan-top pdn-top place-top groute-top check-top clean-top
+.PHONY: synth-top views-top floorplan-top pdn-top place-top cts-top groute-top route-top final-top gds-top check-top clean-top
 
 synth-top:     $(TOP)/synth/gtc_top.v
 views-top:     $(TOP_VIEWS)
 floorplan-top: $(TOP)/2_floorplan.odb
 pdn-top:       $(TOP)/3_pdn.odb
 place-top:     $(TOP)/4_4_detail.passed $(TOP)/placed.png
-groute-top:    $(TOP)/5_1_groute.odb
-check-top:     $(TOP)/4_2_scan.passed $(TOP)/4_4_detail.passed
+cts-top:       $(TOP)/5_cts.odb
+groute-top:    $(TOP)/6_1_groute.odb
+route-top:     $(TOP)/6_2_route.odb
+final-top:     $(TOP)/7_final.passed $(TOP)/7_final.antennas.passed $(TOP)/reports/summary.txt $(TOP)/routed.png
+gds-top:       $(TOP)/views/gtc_top.gds
+check-top:     $(TOP)/4_2_scan.passed $(TOP)/4_4_detail.passed $(TOP)/7_final.passed $(TOP)/7_final.antennas.passed
 
 clean-top:
 	rm -rf $(TOP)
