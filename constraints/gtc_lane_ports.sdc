@@ -29,8 +29,9 @@ set_load 0.015 [all_outputs]
 # Port budgets
 # ---------------------------------------------------------------------------
 
-# These budgets are first estimates from the bus plan. The delays measured
-# on the top's placed design will replace them.
+# The budgets are the worst arrival or required time over the four lane
+# positions in the routed top (flat timing of run T3), plus about 0.5 ns,
+# except where the first estimates from the bus plan already held.
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
@@ -64,16 +65,31 @@ set source_time  2.5
 set crossing     1.5
 
 # Template, line-buffer and reference bytes come straight from SRAM read
-# ports (valid 7.3 ns after the edge) plus the wire from the template tier.
-lane_input [get_ports {tr_* px_lb_* px_mr[*]}] 8.8
+# ports, whose data follows the falling clock edge, plus the wire from the
+# template tier; worst 8.76, 9.57 and 9.16 ns at ss. In shift mode the
+# falling edge lies at 20 ns.
+if {$mode eq "shift"} {
+    set sram_late 20.0
+} else {
+    set sram_late 0.0
+}
+lane_input [get_ports {tr_*}]     [expr {$sram_late + 9.3}]
+lane_input [get_ports {px_lb_*}]  [expr {$sram_late + 10.1}]
+lane_input [get_ports {px_mr[*]}] [expr {$sram_late + 9.7}]
 
-# Top registers across the pin channel
-lane_input [get_ports {px_live_* px_pr_* al_* cf_* hold rst_n}] 3.5
+# Top registers across the pin channel; the live pixel and configuration
+# registers sit at the west edge and reach lane 3 or lane 0 last.
+lane_input [get_ports {px_live_*}] 5.9
+lane_input [get_ports {px_pr_*}]   4.0
+lane_input [get_ports {al_*}]      4.3
+lane_input [get_ports {cf_*}]      5.9
+lane_input [get_ports {hold}]      3.5
+lane_input [get_ports {rst_n}]     4.6
 
 # Lane registers, keeping the source time for the clock-to-output and the
 # wire to the pin
 set register_out [expr {$core_period - $setup_margin - $source_time}]
-lane_output [get_ports {sc_*}] $register_out
+lane_output [get_ports {sc_*}] 11.4
 lane_output [concat [lane_bits ftw_out_data 0 32] [get_ports {ftw_out_valid[0]}]] $register_out
 lane_output [concat [lane_bits fte_out_data 0 31] [get_ports {fte_out_valid[0]}]] $register_out
 
@@ -101,5 +117,6 @@ if {$mode eq "shift"} {
 } else {
     set test_time 8.0
 }
-lane_input  [get_ports {scan_en test_mode scan_in[*]}] $test_time
-lane_output [get_ports {scan_out[*]}] $test_time
+lane_input  [get_ports {scan_en test_mode}] $test_time
+lane_input  [get_ports {scan_in[*]}]        [expr {$test_time + 1.7}]
+lane_output [get_ports {scan_out[*]}]       [expr {$test_time + 1.3}]

@@ -150,16 +150,23 @@ the top's register.
    ===========================  ==========  ==================================
    source                       2.5 ns      clock to output and the port buffer
    crossing, each               1.5 ns      three repeaters over 470 um (L2)
-   destination                  3.0 ns      channel hop and the top's wire
+   destination                  5.4 ns      channel hop, wire, input logic
    setup uncertainty            0.4 ns      the specification's limit
-   worst path (slot 3)          10.4 ns     2.5 + 3 x 1.5 + 3.0 + 0.4
-   left of the 13.333 ns cycle  2.9 ns      channel hops, derates
+   worst path (slot 3)          12.8 ns     2.5 + 3 x 1.5 + 5.4 + 0.4
+   left of the 13.333 ns cycle  0.5 ns      margin
    ===========================  ==========  ==================================
 
+The destination was first budgeted at 3.0 ns for the wire alone. The
+routed top (run T3) showed every fte destination at 4.5 to 5.1 ns and the
+ftw slot-0 destination at 3.4 ns, because the valid bits feed the merge's
+queue fill logic and the collector's count before their first register.
+The destination now takes what the worst slot leaves of the cycle, less
+0.5 ns.
+
 The lane's constraints carry these budgets: slot k enters at 2.5 + 1.5·k ns
-and leaves one crossing later. Setting each segment against its delay in
-flat timing with extracted parasitics at all four positions has not been
-run yet.
+and leaves one crossing later. The project's flat timing script sets each
+segment against its delay with extracted parasitics at all four positions
+(section 4).
 
 3 Crossing congestion
 =====================

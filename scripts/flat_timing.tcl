@@ -26,10 +26,14 @@ set flat(libs)     [dict create slow $kit(slow_lib) fast $kit(fast_lib)]
 set flat(lanes)    {u_lane0 u_lane1 u_lane2 u_lane3}
 set flat(physical) [concat $kit(tap_cell) $kit(fill_cells)]
 
-# The destination segment of a feedthrough is the channel hop and the
-# top's wire to its register, with setup. The source and crossing budgets
-# are read from the lane's port constraints.
-set flat(destination_budget) 3.0
+# The destination segment of a feedthrough is the channel hop, the top's
+# wire and the collector's or merge's input logic to its register, with
+# setup. It gets what the worst slot leaves of the cycle after the source,
+# three crossings and the setup uncertainty, less 0.5 ns of margin:
+# 13.333 - 0.4 - 2.5 - 3 x 1.5 - 0.5 = 5.4 ns. The first estimate of 3.0 ns
+# left the valid bits' input logic out. The source and crossing budgets are
+# read from the lane's port constraints.
+set flat(destination_budget) 5.4
 
 # Rows of the port budget table. The feedthrough buses get a row for
 # each slot, since every slot has a budget of its own.

@@ -62,15 +62,21 @@ output_ns = [0.0, 5.933]
 driver    = "sky130_fd_sc_hd__buf_4"
 load_ff   = 15
 
-# template, line-buffer and reference bytes straight from SRAM read ports
+# template, line-buffer and reference bytes straight from SRAM read ports;
+# worst arrival over the four positions in the routed top plus a margin
 [[timing.port]]
 name     = ["tr_*", "px_lb_*", "px_mr*"]
 modes    = ["func"]
-input_ns = [0.0, 8.8]
+input_ns = [0.0, 9.3]
 
 # top registers across the pin channel
 [[timing.port]]
-name     = ["px_live_*", "px_pr_*", "al_*", "cf_*", "hold", "rst_n"]
+name     = ["px_live_*", "cf_*"]
+modes    = ["func"]
+input_ns = [0.0, 5.9]
+
+[[timing.port]]
+name     = ["px_pr_*", "al_*", "hold", "rst_n"]
 modes    = ["func"]
 input_ns = [0.0, 3.5]
 
@@ -78,7 +84,7 @@ input_ns = [0.0, 3.5]
 [[timing.port]]
 name      = ["sc_*"]
 modes     = ["func"]
-output_ns = [0.0, 10.433]
+output_ns = [0.0, 11.4]
 
 # halo registers of the neighbouring lanes
 [[timing.port]]
