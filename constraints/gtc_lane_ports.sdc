@@ -78,13 +78,14 @@ lane_input [get_ports {px_lb_*}]  [expr {$sram_late + 10.1}]
 lane_input [get_ports {px_mr[*]}] [expr {$sram_late + 9.7}]
 
 # Top registers across the pin channel; the live pixel and configuration
-# registers sit at the west edge and reach lane 3 or lane 0 last.
+# registers sit at the west edge and reach lane 3 or lane 0 last. The
+# released reset reached lane 0 at 5.97 ns once the top was re-placed.
 lane_input [get_ports {px_live_*}] 5.9
 lane_input [get_ports {px_pr_*}]   4.0
 lane_input [get_ports {al_*}]      4.3
 lane_input [get_ports {cf_*}]      5.9
 lane_input [get_ports {hold}]      3.5
-lane_input [get_ports {rst_n}]     4.6
+lane_input [get_ports {rst_n}]     6.5
 
 # Lane registers, keeping the source time for the clock-to-output and the
 # wire to the pin

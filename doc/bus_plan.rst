@@ -150,9 +150,10 @@ the top's register.
    ===========================  ==========  ==================================
    source                       2.5 ns      clock to output and the port buffer
    crossing, each               1.5 ns      three repeaters over 470 um (L2)
-   destination                  5.4 ns      channel hop, wire, input logic
+   destination, slot k          9.933 -     channel hop, wire, input logic
+                                1.5·k ns
    setup uncertainty            0.4 ns      the specification's limit
-   worst path (slot 3)          12.8 ns     2.5 + 3 x 1.5 + 5.4 + 0.4
+   worst path (slot 3)          12.833 ns   2.5 + 3 x 1.5 + 5.433 + 0.4
    left of the 13.333 ns cycle  0.5 ns      margin
    ===========================  ==========  ==================================
 
@@ -160,8 +161,8 @@ The destination was first budgeted at 3.0 ns for the wire alone. The
 routed top (run T3) showed every fte destination at 4.5 to 5.1 ns and the
 ftw slot-0 destination at 3.4 ns, because the valid bits feed the merge's
 queue fill logic and the collector's count before their first register.
-The destination now takes what the worst slot leaves of the cycle, less
-0.5 ns.
+The destination of slot k now takes what the cycle leaves after the
+source and k crossings, less 0.5 ns.
 
 The lane's constraints carry these budgets: slot k enters at 2.5 + 1.5·k ns
 and leaves one crossing later. The project's flat timing script sets each

@@ -28,12 +28,14 @@ set flat(physical) [concat $kit(tap_cell) $kit(fill_cells)]
 
 # The destination segment of a feedthrough is the channel hop, the top's
 # wire and the collector's or merge's input logic to its register, with
-# setup. It gets what the worst slot leaves of the cycle after the source,
-# three crossings and the setup uncertainty, less 0.5 ns of margin:
-# 13.333 - 0.4 - 2.5 - 3 x 1.5 - 0.5 = 5.4 ns. The first estimate of 3.0 ns
-# left the valid bits' input logic out. The source and crossing budgets are
-# read from the lane's port constraints.
-set flat(destination_budget) 5.4
+# setup. Slot k gets what the cycle leaves after the source, k crossings
+# and the setup uncertainty, less 0.5 ns of margin: 9.933 - 1.5 k ns, so
+# 5.433 ns for slot 3. The first estimate of 3.0 ns left the valid bits'
+# input logic out. The source and crossing budgets are read from the
+# lane's port constraints.
+set flat(period)      13.333
+set flat(uncertainty) 0.4
+set flat(margin)      0.5
 
 # Rows of the port budget table. The feedthrough buses get a row for
 # each slot, since every slot has a budget of its own.
@@ -510,8 +512,10 @@ proc flat_feedthrough {bus slot} {
         set previous $lane
         incr entry
     }
+    set destination_budget [expr {$::flat(period) - $::flat(uncertainty) - $::flat(source_time) \
+        - $entry * $::flat(crossing) - $::flat(margin)}]
     lappend segments [list destination $destination "slot $slot out to register, with setup" \
-        [expr {$arrival - $leave($previous) + $setup}] $::flat(destination_budget)]
+        [expr {$arrival - $leave($previous) + $setup}] $destination_budget]
 
     set path [list $label $startpoint $endpoint [flat_format $arrival] [flat_format $slack]]
     return [list $segments $path]

@@ -56,9 +56,11 @@ set block(lane_channel) 20.0
 # gap by about 340 around the template writes and the row sequencer, and
 # at 60 um the west passage on met2 beside the template fetch. The pin
 # channel (170 um) and the tier gap (120 um) take their room from the
-# north band, which holds little logic, and the passage (90 um) from the
-# open region east of the lane row.
-set block(passage)      90.0
+# north band, which holds little logic, and the passage from the open
+# region east of the lane row. At 90 um the passage still ended one met2
+# track over its reserve (107% in one gcell) once the lane's port budgets
+# were re-derived, so it is 120 um.
+set block(passage)      120.0
 set block(sram_gap)     60.0
 set block(pin_channel)  170.0
 set block(tier_gap)     120.0
