@@ -38,9 +38,11 @@ set kit(port_buffer) sky130_fd_sc_hd__buf_2
 set kit(fill_cells)  {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
 
 # Enable flops are barred because their scan twins are slow, and plain
-# latches because only the clock gates may hold one. o21ai_0 abutting
-# and2_0 broke the kit's npc.2 spacing rule in the routed lane.
+# latches because only the clock gates may hold one. An and2_0 with an
+# o21ai_0 or o21ai_1 abutting its west side broke the kit's npc.2 spacing
+# rule in the routed lane, so both small cells are barred.
 set kit(dont_use) {
+    sky130_fd_sc_hd__and2_0
     sky130_fd_sc_hd__o21ai_0
     sky130_fd_sc_hd__probe*
     sky130_fd_sc_hd__lpflow_*

@@ -5,6 +5,10 @@
 include = "signoff/gtc_top.limits.toml"
 design  = "design.json"
 
+# The top is read flat with its lanes and SRAMs, about 57,000 cells, so
+# every tool gets twice its usual time.
+patience = 2
+
 [files]
 synth = "build/gtc_top/synth/gtc_top.v"
 def   = "build/gtc_top/7_final.def"
