@@ -87,7 +87,8 @@ $(CHECK_TOP)/synth/gtc_top.v: $(CHECK_TOP)/synth.inputs
 	$(SYNTH) gtc_top $(CHECK_TOP)/synth 2>&1 | tee $(CHECK_TOP)/logs/synth.log
 endif
 
-CI_BENCH_CHECKS := lock,design,bench
+# The bench passes and the RTL is frozen, so mutants and coverage run too.
+CI_BENCH_CHECKS := lock,design,bench,coverage,mutants
 
 ci-bench:
 	signoff run -j $(FLOW_THREADS) signoff/gtc_top.toml --only $(CI_BENCH_CHECKS) --out $(CI_OUT)/bench
