@@ -60,7 +60,9 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/gtc_model_pkg.sv",
-  "macros": [],
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8"
+  ],
   "platform": "sky130hd",
   "flow": {
     "config": "flow/gtc_lane/setup.tcl",
