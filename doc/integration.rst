@@ -18,8 +18,8 @@ repository. None of them is committed.
    View                         File
    ===========================  ==============================================
    top GDS, lanes merged        build/gtc_top/views/gtc_top.gds
-   top netlist                  build/gtc_top/7_final.v
-   top DEF                      build/gtc_top/7_final.def
+   top netlist                  build/gtc_top/8_eco.v
+   top DEF                      build/gtc_top/8_eco.def
    top constraints              constraints/gtc_top_func.sdc, _shift.sdc
    lane GDS                     build/gtc_lane/views/gtc_lane.gds
    lane abstract                build/gtc_lane/views/gtc_lane.lef

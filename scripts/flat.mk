@@ -14,7 +14,7 @@ FLAT_LANE_PORTS ?= constraints/gtc_lane_ports.sdc
 # rerun of an earlier stage leaves the later ones stale. Its netlist is
 # written from its DEF, and its wires are those of its extraction at the
 # corner where the top has one, else estimated from the placement.
-FLAT_STAGES   := 7_final 6_2_route 6_1_groute 5_cts
+FLAT_STAGES   := 8_eco 7_final 6_2_route 6_1_groute 5_cts
 FLAT_DEFS     := $(wildcard $(addprefix $(FLAT_TOP)/,$(addsuffix .def,$(FLAT_STAGES))))
 FLAT_STAGE    := $(basename $(notdir $(firstword $(if $(FLAT_DEFS),$(shell ls -t $(FLAT_DEFS))))))
 FLAT_TOP_DEF  := $(FLAT_TOP)/$(FLAT_STAGE).def

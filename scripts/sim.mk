@@ -64,7 +64,7 @@ $(SIM)/gtc_lane/shift.passed: $(SIM)/gtc_lane/shift.inputs
 # The top's latest stitched stage, with each lane as its final netlist.
 # The top's rules come later in the Makefile, so its folder is set here too.
 SIM_TOP ?= $(or $(TOP),build/gtc_top)
-SIM_TOP_STAGES := 4_2_scan 4_3_repair 4_4_detail 5_cts 6_1_groute 6_2_route 7_final
+SIM_TOP_STAGES := 4_2_scan 4_3_repair 4_4_detail 5_cts 6_1_groute 6_2_route 7_final 8_eco
 SIM_TOP_SAVED   = $(wildcard $(addprefix $(SIM_TOP)/,$(addsuffix .odb,$(SIM_TOP_STAGES))))
 SIM_TOP_DESIGN ?= $(if $(SIM_TOP_SAVED),$(firstword $(shell ls -t $(SIM_TOP_SAVED))))
 
@@ -97,7 +97,7 @@ SIM_RTL       ?= $(shell python3 -c 'import json; print(*json.load(open("design.
 SIM_BENCH     ?= $(shell python3 -c 'import json; print(*json.load(open("design.json"))["bench"]["files"])')
 SIM_MONITOR   := scripts/unknown_monitor.sv
 SIM_RUN       := +test=reset +seed=10
-SIM_TOP_FINAL ?= $(SIM_TOP)/7_final.odb
+SIM_TOP_FINAL ?= $(SIM_TOP)/8_eco.odb
 
 define fourstate_check
 	grep -q '^BENCH PASS' $(1)

@@ -11,7 +11,7 @@ patience = 2
 
 [files]
 synth = "build/gtc_top/synth/gtc_top.v"
-def   = "build/gtc_top/7_final.def"
+def   = "build/gtc_top/8_eco.def"
 gds   = "build/gtc_top/views/gtc_top.gds"
 
 [[mode]]

@@ -101,6 +101,17 @@ $(TOP_ROUTED_SPEFS) &: $(TOP)/extract.inputs
 	    FLOW_EXTRACT_SPEFS="$(TOP_ROUTED_SPEFS)" \
 	    $(VIEW) flow/gtc_top/extract.tcl 2>&1 | tee $(TOP)/logs/extract_6_2_route.log
 
+TOP_FINAL_SPEFS := $(TOP)/parasitics/7_final_slow.spef $(TOP)/parasitics/7_final_fast.spef
+
+$(TOP)/final_extract.inputs: $(TOP)/7_final.odb FORCE
+	$(call stamp,$(TOP)/7_final.def $(TOP_ANTENNA_LEFS) $(TOP_RC_RULES).max.calibre $(TOP_RC_RULES).min.calibre flow/kit.tcl flow/gtc_top/extract.tcl,$(VIEW_VERSION))
+
+$(TOP_FINAL_SPEFS) &: $(TOP)/final_extract.inputs
+	FLOW_EXTRACT_DEF=$(TOP)/7_final.def FLOW_EXTRACT_LEFS="$(TOP_ANTENNA_LEFS)" \
+	    FLOW_EXTRACT_RULES="$(TOP_RC_RULES).max.calibre $(TOP_RC_RULES).min.calibre" \
+	    FLOW_EXTRACT_SPEFS="$(TOP_FINAL_SPEFS)" \
+	    $(VIEW) flow/gtc_top/extract.tcl 2>&1 | tee $(TOP)/logs/extract_7_final.log
+
 # Stages after placement time both corners, so they read the lanes' fast
 # and typical views too.
 TOP_CORNER_VIEWS := $(TOP_VIEWS) $(TOP_LANE_CORNERS)
@@ -110,6 +121,10 @@ $(eval $(call top_stage,route_global,6_1_groute,5_cts.odb,$(TOP_CORNER_VIEWS)))
 $(eval $(call top_stage,route_detail,6_2_route,6_1_groute.odb,$(TOP_CORNER_VIEWS)))
 $(eval $(call top_stage,finish,7_final,6_2_route.odb,$(TOP_CORNER_VIEWS) $(TOP)/reports/6_2_route.antennas $(TOP_ROUTED_SPEFS)))
 
+# One repair round on the finished layout, whose database is the top's
+# final one
+$(eval $(call top_stage,eco,8_eco,7_final.odb,$(TOP_CORNER_VIEWS) $(TOP_FINAL_SPEFS)))
+
 $(TOP)/antennas.inputs: $(TOP)/6_2_route.odb FORCE
 	$(call stamp,$(TOP)/6_2_route.def $(TOP_ANTENNA_LEFS) flow/kit.tcl flow/gtc_top/antenna_check.tcl,$(VIEW_VERSION))
 
@@ -117,13 +132,13 @@ $(TOP)/reports/6_2_route.antennas: $(TOP)/antennas.inputs
 	FLOW_ANTENNA_DEF=$(TOP)/6_2_route.def FLOW_ANTENNA_REPORT=$@ FLOW_ANTENNA_LEFS="$(TOP_ANTENNA_LEFS)" \
 	    $(VIEW) flow/gtc_top/antenna_check.tcl 2>&1 | tee $(TOP)/logs/antenna_check_6_2_route.log
 
-$(TOP)/final_antennas.inputs: $(TOP)/7_final.odb FORCE
-	$(call stamp,$(TOP)/7_final.def $(TOP_ANTENNA_LEFS) flow/kit.tcl flow/gtc_top/antenna_check.tcl,$(VIEW_VERSION))
+$(TOP)/final_antennas.inputs: $(TOP)/8_eco.odb FORCE
+	$(call stamp,$(TOP)/8_eco.def $(TOP_ANTENNA_LEFS) flow/kit.tcl flow/gtc_top/antenna_check.tcl,$(VIEW_VERSION))
 
-$(TOP)/7_final.antennas.passed: $(TOP)/final_antennas.inputs
-	FLOW_ANTENNA_DEF=$(TOP)/7_final.def FLOW_ANTENNA_REPORT=$(TOP)/reports/7_final.antennas \
+$(TOP)/8_eco.antennas.passed: $(TOP)/final_antennas.inputs
+	FLOW_ANTENNA_DEF=$(TOP)/8_eco.def FLOW_ANTENNA_REPORT=$(TOP)/reports/8_eco.antennas \
 	    FLOW_ANTENNA_LEFS="$(TOP_ANTENNA_LEFS)" FLOW_ANTENNA_FAIL=1 \
-	    $(VIEW) flow/gtc_top/antenna_check.tcl 2>&1 | tee $(TOP)/logs/antenna_check_7_final.log
+	    $(VIEW) flow/gtc_top/antenna_check.tcl 2>&1 | tee $(TOP)/logs/antenna_check_8_eco.log
 	touch $@
 
 # ---------------------------------------------------------------------------
@@ -148,7 +163,7 @@ endef
 
 $(eval $(call top_check,4_2_scan,0))
 $(eval $(call top_check,4_4_detail,1))
-$(eval $(call top_check,7_final,1))
+$(eval $(call top_check,8_eco,1))
 
 $(TOP)/placed.inputs: $(TOP)/4_4_detail.odb FORCE
 	$(call stamp,$(TOP)/4_4_detail.def $(TOP_LANE_VIEWS) $(TOP_SRAM_VIEWS) flow/gtc_top/picture.tcl flow/kit.tcl,$(LAYOUT_VERSION))
@@ -158,14 +173,14 @@ $(TOP)/placed.png: $(TOP)/placed.inputs
 	    FLOW_PICTURE_LEFS="$(filter %.lef,$(TOP_LANE_VIEWS) $(TOP_SRAM_VIEWS))" \
 	    $(VIEW) flow/gtc_top/picture.tcl 2>&1 | tee $(TOP)/logs/picture.log
 
-$(TOP)/reports/summary.txt: $(TOP)/7_final.odb
-	for stage in 5_cts 6_1_groute 6_2_route 7_final; do cat $(TOP)/reports/$$stage.rpt; echo; done > $@
+$(TOP)/reports/summary.txt: $(TOP)/8_eco.odb
+	for stage in 5_cts 6_1_groute 6_2_route 7_final 8_eco; do cat $(TOP)/reports/$$stage.rpt; echo; done > $@
 
-$(TOP)/routed.inputs: $(TOP)/7_final.odb FORCE
-	$(call stamp,$(TOP)/7_final.def $(TOP_LANE_VIEWS) $(TOP_SRAM_VIEWS) flow/gtc_top/picture.tcl flow/kit.tcl,$(LAYOUT_VERSION))
+$(TOP)/routed.inputs: $(TOP)/8_eco.odb FORCE
+	$(call stamp,$(TOP)/8_eco.def $(TOP_LANE_VIEWS) $(TOP_SRAM_VIEWS) flow/gtc_top/picture.tcl flow/kit.tcl,$(LAYOUT_VERSION))
 
 $(TOP)/routed.png: $(TOP)/routed.inputs
-	QT_QPA_PLATFORM=offscreen FLOW_PICTURE_DEF=$(TOP)/7_final.def FLOW_PICTURE_PNG=$@ \
+	QT_QPA_PLATFORM=offscreen FLOW_PICTURE_DEF=$(TOP)/8_eco.def FLOW_PICTURE_PNG=$@ \
 	    FLOW_PICTURE_LEFS="$(filter %.lef,$(TOP_LANE_VIEWS) $(TOP_SRAM_VIEWS))" \
 	    $(VIEW) flow/gtc_top/picture.tcl 2>&1 | tee $(TOP)/logs/picture_routed.log
 
@@ -180,18 +195,18 @@ TOP_SRAM_GDS := $(TOP_SRAM_DIR)/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
 TOP_LANE_GDS := $(LANE)/views/gtc_lane.gds
 TOP_LEFS     := $(LANE_LEFS) $(filter %.lef,$(TOP_LANE_VIEWS) $(TOP_SRAM_VIEWS))
 
-$(TOP)/gds.inputs: $(TOP)/7_final.odb FORCE
-	$(call stamp,$(TOP)/7_final.def $(LANE_CELL_GDS) $(TOP_SRAM_GDS) $(TOP_LANE_GDS) $(LANE_LYT) $(TOP_LEFS) flow/gtc_top/merge_gds.py,$(STREAM_VERSION))
+$(TOP)/gds.inputs: $(TOP)/8_eco.odb FORCE
+	$(call stamp,$(TOP)/8_eco.def $(LANE_CELL_GDS) $(TOP_SRAM_GDS) $(TOP_LANE_GDS) $(LANE_LYT) $(TOP_LEFS) flow/gtc_top/merge_gds.py,$(STREAM_VERSION))
 
 $(TOP)/views/gtc_top.gds: $(TOP)/gds.inputs
 	@mkdir -p $(TOP)/views $(TOP)/logs
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(LANE_LYT) --output $(TOP)/klayout.lyt \
 	    --lef-files $(TOP_LEFS) --reference-dir $(TOP)
 	GDS_ALLOW_EMPTY='^(gtc_lane|sky130_sram_2kbyte_1rw1r_32x512_8)$$' \
-	    $(STREAM) -rd design_name=gtc_top -rd in_def=$(TOP)/7_final.def -rd in_files=$(LANE_CELL_GDS) \
-	    -rd seal_file= -rd layer_map= -rd tech_file=$(TOP)/klayout.lyt -rd out_file=$(TOP)/7_final_cells.gds \
+	    $(STREAM) -rd design_name=gtc_top -rd in_def=$(TOP)/8_eco.def -rd in_files=$(LANE_CELL_GDS) \
+	    -rd seal_file= -rd layer_map= -rd tech_file=$(TOP)/klayout.lyt -rd out_file=$(TOP)/8_eco_cells.gds \
 	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TOP)/logs/gds.log
-	$(STREAM) -rd in_gds=$(TOP)/7_final_cells.gds -rd out_gds=$@ -rd cell=gtc_top \
+	$(STREAM) -rd in_gds=$(TOP)/8_eco_cells.gds -rd out_gds=$@ -rd cell=gtc_top \
 	    -rd macros="$(TOP_LANE_GDS) $(TOP_SRAM_GDS)" -r flow/gtc_top/merge_gds.py 2>&1 | tee -a $(TOP)/logs/gds.log
 
 # ---------------------------------------------------------------------------
@@ -208,9 +223,9 @@ place-top:     $(TOP)/4_4_detail.passed $(TOP)/placed.png
 cts-top:       $(TOP)/5_cts.odb
 groute-top:    $(TOP)/6_1_groute.odb
 route-top:     $(TOP)/6_2_route.odb
-final-top:     $(TOP)/7_final.passed $(TOP)/7_final.antennas.passed $(TOP)/reports/summary.txt $(TOP)/routed.png
+final-top:     $(TOP)/8_eco.passed $(TOP)/8_eco.antennas.passed $(TOP)/reports/summary.txt $(TOP)/routed.png
 gds-top:       $(TOP)/views/gtc_top.gds
-check-top:     $(TOP)/4_2_scan.passed $(TOP)/4_4_detail.passed $(TOP)/7_final.passed $(TOP)/7_final.antennas.passed
+check-top:     $(TOP)/4_2_scan.passed $(TOP)/4_4_detail.passed $(TOP)/8_eco.passed $(TOP)/8_eco.antennas.passed
 
 clean-top:
 	rm -rf $(TOP)

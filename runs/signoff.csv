@@ -1,0 +1,16 @@
+name,figure,value
+gtc_lane,bench_measured_end_ns,419247
+gtc_lane,bench_pixels_per_cycle,3.9996
+gtc_lane,bench_round_trip_cycles,11
+gtc_lane,cell_area_um2,112792
+gtc_lane,core_area_um2,211876
+gtc_lane,die_area_um2,222085
+gtc_lane,excepted_endpoints,0
+gtc_lane,exceptions,1
+gtc_lane,hold_slack_ns,0.134529
+gtc_lane,period_ns,13.333
+gtc_lane,power_mw,7.58819
+gtc_lane,setup_slack_ns,0.356556
+gtc_lane,synth_cells,9552
+gtc_lane,timed_endpoints,9874
+gtc_lane,wire_length_um,418716
