@@ -32,5 +32,9 @@ for name, number in METALS.items():
 
 if copied == 0:
     raise SystemExit(f"no pin shapes found in {in_gds}")
-layout.write(out_gds)
+# No time stamps, so the same layout gives the same file, which the top's
+# sign-off compares with the lane's own run.
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(out_gds, options)
 print(f"copied {copied} pin shapes to datatype {DRAWN_DATATYPE}")
