@@ -16,11 +16,14 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # input wires were estimated, not routed, when it repaired. On the first
 # routed top two of them saw 1.077 ns of slew against the 1.0 ns limit
 # after a 1.1 mm wire, which sign-off's timer reported and the layout
-# tool's repair, on the same parasitics, did not. This round splits every
-# wire longer than 1 mm on the finished wires as OpenROAD extracts them,
-# and routes only what it touched. At 600 um it split the scan enable's
-# tree too and lost 1.2 ns on its bound from the pin.
+# tool's repair, on the same parasitics, did not: its slews on these long
+# wires read a third below sign-off's. This round splits every wire longer
+# than 1 mm on the finished wires as OpenROAD extracts them, and routes
+# only what it touched. Splitting at 600 um took the scan enable's tree
+# too and lost 1.2 ns on its bound from the pin, and a slew margin of 45%
+# touched 429 nets and lost 0.36 ns of setup, so neither is used.
 set eco_wire 1000
+
 foreach corner $block(repair_corners) {
     read_spef -corner $corner [flow_result parasitics/7_final_$corner.spef]
 }
