@@ -205,3 +205,40 @@ and the adjustment block 59% of the tracks and the top's cells placed there
 use the rest. The gap between u_tb1 and u_tb2 carries the median reference
 and both line buffers' bytes for the two middle lanes and is the fullest
 vertical crossing.
+
+The final top (run T4) has a 170 um pin channel, a 120 um gap between the
+tiers and a 120 um west passage, rows kept 15 um clear of every macro's pin
+edge, and met1 and met2 reserves of 0.30 (run record T2). Its global route
+has no overflow on any layer of any crossing.
+
+.. table:: Crossing congestion, run T4 (final route)
+
+   ===================  =====  ===  ======  ========
+   Channel              Layer  Dir  Use %   Overflow
+   ===================  =====  ===  ======  ========
+   west passage         met2   V    35.9    0
+   west passage         met4   V    17.5    0
+   u_tb0 | u_tb1        met2   V    70.1    0
+   u_tb0 | u_tb1        met4   V    39.4    0
+   u_tb1 | u_tb2        met2   V    72.1    0
+   u_tb1 | u_tb2        met4   V    44.3    0
+   u_tb2 | u_tb3        met2   V    48.5    0
+   u_lb0 | u_mr         met2   V    44.8    0
+   u_mr | u_lb1         met2   V    45.2    0
+   pin channel          met1   H    20.3    0
+   pin channel          met2   V    15.8    0
+   pin channel          met3   H    23.6    0
+   pin channel          met5   H    2.4     0
+   lane channels        met3   H    34-52   0
+   over the SRAMs       met5   H    0-22    0
+   ===================  =====  ===  ======  ========
+
+4 Segment timing
+================
+
+The project's flat timing script links both levels' netlists with their
+extracted parasitics and sets every feedthrough segment against its budget.
+On the final top (run T4) every segment of every slot is within budget at
+the slow corner. The tightest crossings are lane 0's in ftw slots 1 to 3, with
+0.23 to 0.27 ns left of their 1.5 ns, and the tightest destination is fte
+slot 3's, with 1.27 ns left.
