@@ -29,7 +29,7 @@ router's checker count, and area the standard-cell area.
    T1     first top floorplan              trial groute     0.435    0.000  --      849       --    125,758
    T2     congestion repair, route         final, signoff   0.868    0.000   0.118  0         0     169,815
    T3     lane budgets, 120 um passage     final            0.542    0.000   0.115  0         0     --
-   T4     repair round on the final top    8_eco, signoff   @T4S@  0.000   @T4H@  0         0     @T4A@
+   T4     repair round on the final top    8_eco, signoff   0.398    0.000   0.099  0         0     163,490
    =====  ===============================  ==============  ======  =======  ======  ========  ====  ===========
 
 The area of L1 and T1 is the synthesized area with the scan swap; those of
