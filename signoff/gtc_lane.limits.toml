@@ -2,7 +2,7 @@
 # One netlist, hardened once and placed four times. Its port budgets follow the bus plan and are the project's.
 kind = "block"
 kit = "sky130hd"
-cells = 34000                       # planned at 17,000 cells; a ceiling at twice that
+cells = 19200                       # first planned at 17,000 cells, 9,552 at N_OFF = 15 in its first synthesis; a ceiling at about twice that
 
 [limits]
 ir_drop_pct = 1                     # static IR drop per rail: the lane's share of 3%, the top holding 2%
@@ -25,3 +25,8 @@ uncertainty_ns = [0.05, 0.4]
 [routing]
 top_layer = "met4"                  # the partition owns met1 to met4
 top_supply_layer = "met4"
+
+[[goal]]
+figure = "die_area_um2"             # the near-square outline at 50% utilization, frozen with the RTL: 471.96 x 470.56 um
+min = 219800
+max = 224300

@@ -2,7 +2,7 @@
 # The four lanes are the hardened partition gtc_lane, with limits of their own.
 kind = "block"
 kit = "sky130hd"
-cells = 30000                       # the top level's own logic is planned at 15,000 cells; a ceiling at twice that
+cells = 16000                       # the top level's own logic: first planned at 15,000 cells, 7,660 at its first synthesis; a ceiling at about twice that
 
 [limits]
 ir_drop_pct = 2                     # static IR drop per rail: the top level's share of 3%, the lane holding 1%
@@ -82,3 +82,8 @@ min = 3.99
 [[goal]]
 figure = "bench_round_trip_cycles"  # 'FIGURE round_trip_cycles': template read to writeback landing, worst lane
 max = 14
+
+[[goal]]
+figure = "die_area_um2"             # the 2:1 outline at 44% utilization, frozen with the RTL: 3,471.16 x 1,735.36 um
+min = 5963000
+max = 6084000
