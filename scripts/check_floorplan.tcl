@@ -53,17 +53,33 @@ set target(gtc_top,chains) {
 # Both synchronizers of the RTL name their first stage meta.
 set target(first_stage) {(^|\.)meta(\$|\[|$)}
 
+# Kept repeaters stand in three bands, each a tenth of the lane's width:
+# the west and east tenths and the tenth around the middle.
+set target(gtc_lane,band_share) 0.1
+set target(gtc_lane,bands)      {west west mid middle east east}
+
 # ---------------------------------------------------------------------------
 # Rules
 # ---------------------------------------------------------------------------
 
 # A rule's body runs at global level and appends to faults. A rule that
-# stops with an error can't be evaluated, and fails.
+# stops with an error can't be evaluated, and fails. CHECK_RULES, where
+# set, names the only rules to run, separated by commas, for a stage that
+# the other rules do not suit.
 set report {}
 set rules 0
 set failed 0
+set selected {}
+if {[info exists ::env(CHECK_RULES)]} {
+    set selected [lmap name [split $::env(CHECK_RULES) ,] { string trim $name }]
+}
+set ran {}
 proc rule {name body} {
-    global faults detail report rules failed
+    global faults detail report rules failed selected ran
+    if {[llength $selected] && $name ni $selected} {
+        return
+    }
+    lappend ran $name
     incr rules
     set faults {}
     set detail ""
@@ -470,6 +486,146 @@ if {$level eq "gtc_lane"} {
 }
 
 # ---------------------------------------------------------------------------
+# Kept repeaters
+# ---------------------------------------------------------------------------
+
+set check(rtl) [file normalize [file join [file dirname [info script]] .. rtl]]
+
+proc check_read_text {path} {
+    set channel [open $path]
+    set text [read $channel]
+    close $channel
+    return $text
+}
+
+proc check_rtl_parameter {text name} {
+    if {![regexp "localparam\\s+int\\s+$name\\s*=\\s*(\\d+)\\s*;" $text -> value]} {
+        error "the RTL package sets no $name"
+    }
+    return $value
+}
+
+# The repeaters that the lane's RTL instantiates, as a dict of instance
+# name to band, and the cell inside the wrapper. Each feedthrough bus has
+# a slot loop over its bits and the valid, with one wrapper a band.
+proc check_kept_repeaters {} {
+    set package [check_read_text $::check(rtl)/common/gtc_pkg.sv]
+    set lane [check_read_text $::check(rtl)/lane/gtc_lane.sv]
+    set wrapper [check_read_text $::check(rtl)/common/gtc_repeater.sv]
+    if {![regexp {(sky130_fd_sc_hd__\w+)\s+u_cell} $wrapper -> cell]} {
+        error "the repeater wrapper holds no cell u_cell"
+    }
+    set expected [dict create]
+    set sums {}
+    foreach bus {ftw fte} {
+        set label "begin : g_${bus}_slot"
+        set start [string first $label $lane]
+        if {$start < 0 || ![regexp "slot < (\\d+); slot\\+\\+\\) $label" $lane -> slots]} {
+            error "the lane's RTL has no slot loop g_${bus}_slot"
+        }
+        set stop [string first "\n  end\n" $lane $start]
+        set block [string range $lane $start $stop]
+        if {![regexp {index (<=?) (\w+);} $block -> relation limit]} {
+            error "the slot loop g_${bus}_slot has no bit loop"
+        }
+        set bits [expr {[check_rtl_parameter $package $limit] + ($relation eq "<=")}]
+        set names [lmap {- name} [regexp -all -inline "gtc_repeater\\s+(u_${bus}_rep_\\w+)" $block] { set name }]
+        if {![llength $names]} {
+            error "the slot loop g_${bus}_slot holds no repeater"
+        }
+        foreach name $names {
+            set suffix [lindex [split $name _] end]
+            if {![dict exists $::target(gtc_lane,bands) $suffix]} {
+                error "the repeater $name has no band"
+            }
+            for {set slot 0} {$slot < $slots} {incr slot} {
+                for {set bit 0} {$bit < $bits} {incr bit} {
+                    dict set expected "g_${bus}_slot\[$slot\].g_bit\[$bit\].$name.u_cell" \
+                        [dict get $::target(gtc_lane,bands) $suffix]
+                }
+            }
+        }
+        lappend sums "$bus $slots x $bits x [llength $names]"
+    }
+    return [list $expected $cell $sums]
+}
+
+if {$level eq "gtc_lane"} {
+    rule "kept repeaters" {
+        lassign [check_kept_repeaters] expected cell sums
+        lassign [check_die] x0 y0 x1 y1
+        set share [expr {$target($level,band_share) * ($x1 - $x0)}]
+        set middle [expr {($x0 + $x1) / 2.0}]
+        set limits [dict create \
+            west   [list $x0 [expr {$x0 + $share}]] \
+            middle [list [expr {$middle - $share / 2}] [expr {$middle + $share / 2}]] \
+            east   [list [expr {$x1 - $share}] $x1]]
+
+        array unset found
+        foreach inst [$check(block) getInsts] {
+            set name [string map {\\ ""} [$inst getName]]
+            if {[regexp {(^|\.)u_ft[we]_rep_} $name]} {
+                set found($name) $inst
+            }
+        }
+        foreach name [lsort [array names found]] {
+            if {![dict exists $expected $name]} {
+                lappend faults "$name is not a repeater of the RTL"
+            }
+        }
+
+        set kept 0
+        set lines {}
+        array set spread {}
+        foreach name [lsort -dictionary [dict keys $expected]] {
+            set band [dict get $expected $name]
+            if {![info exists found($name)]} {
+                lappend faults "$name is missing"
+                lappend lines [format "%-48s %-24s %9s  %-6s  %s" $name -- -- $band missing]
+                continue
+            }
+            set inst $found($name)
+            set master [[$inst getMaster] getName]
+            set box [$inst getBBox]
+            set x [check_um [expr {([$box xMin] + [$box xMax]) / 2}]]
+            set verdict ok
+            if {$master ne $cell} {
+                lappend faults "$name is $master, not $cell"
+                set verdict resized
+            }
+            if {![$inst isPlaced]} {
+                lappend faults "$name is not placed"
+                set verdict unplaced
+            } else {
+                lassign [dict get $limits $band] low high
+                if {$x < $low || $x > $high} {
+                    lappend faults [format "%s at x %.2f um is outside the %s band (%.2f to %.2f um)" $name $x $band $low $high]
+                    set verdict "out of band"
+                }
+                lappend spread($band) $x
+            }
+            if {$verdict eq "ok"} {
+                incr kept
+            }
+            lappend lines [format "%-48s %-24s %9.2f  %-6s  %s" $name $master $x $band $verdict]
+        }
+
+        set ranges {}
+        foreach band {west middle east} {
+            if {[info exists spread($band)]} {
+                set xs [lsort -real $spread($band)]
+                lappend ranges [format "%s %.1f-%.1f" $band [lindex $xs 0] [lindex $xs end]]
+            }
+        }
+        set total [dict size $expected]
+        set detail "$kept of $total ([join $sums { + }]) $cell in band; x [join $ranges {, }] um"
+        check_write kept_repeaters.txt [concat \
+            [list "Kept repeaters of $check(design)" "" \
+                [format "%-48s %-24s %9s  %-6s  %s" Instance Cell "x (um)" Band Verdict]] $lines]
+    }
+}
+
+# ---------------------------------------------------------------------------
 # Layers
 # ---------------------------------------------------------------------------
 
@@ -826,6 +982,20 @@ rule taps {
 # ---------------------------------------------------------------------------
 # Verdict
 # ---------------------------------------------------------------------------
+
+foreach name $selected {
+    if {$name ni $ran} {
+        set line [format "%-5s %-22s %s" FAIL $name "no such rule at $level"]
+        puts $line
+        lappend report $line
+        incr rules
+        incr failed
+    }
+}
+if {$rules == 0} {
+    puts "no rule ran"
+    exit 1
+}
 
 set closing "$check(level): [expr {$rules - $failed}] of $rules floorplan rules passed"
 puts $closing

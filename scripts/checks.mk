@@ -48,7 +48,15 @@ check-floorplan-lane: $(CHECK_LANE_DESIGN)
 	CHECK_LEVEL=gtc_lane CHECK_DESIGN=$(CHECK_LANE_DESIGN) CHECK_RESULTS=$(CHECKS)/gtc_lane \
 	    $(LAYOUT) scripts/check_floorplan.tcl 2>&1 | tee $(CHECKS)/gtc_lane/floorplan.log
 
-# The top counts each lane by the placed cells and taps of the lane's own
+# The kept repeaters are checked again on the finished lane, where the
+# other rules no longer apply.
+CHECK_LANE_FINAL ?= $(LANE)/7_final.odb
+
+check-repeaters-lane: $(CHECK_LANE_FINAL)
+	@mkdir -p $(CHECKS)/gtc_lane_final
+	CHECK_LEVEL=gtc_lane CHECK_DESIGN=$(CHECK_LANE_FINAL) CHECK_RESULTS=$(CHECKS)/gtc_lane_final \
+	    CHECK_RULES='kept repeaters' $(LAYOUT) scripts/check_floorplan.tcl 2>&1 | tee $(CHECKS)/gtc_lane_final/floorplan.log
+
 # database, which utilization.tcl writes out first.
 $(CHECKS)/gtc_lane_placed/utilization.txt: $(CHECK_LANE_PLACED) scripts/utilization.tcl scripts/open_design.tcl
 	@mkdir -p $(@D)
@@ -123,7 +131,7 @@ test:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: equiv-lane check-floorplan-lane check-floorplan-top utilization-top ci-bench ci-early-lane ci-early-top test
+.PHONY: equiv-lane check-floorplan-lane check-repeaters-lane check-floorplan-top utilization-top ci-bench ci-early-lane ci-early-top test
 
 equiv-lane: $(EQUIV_LANE).passed
 
