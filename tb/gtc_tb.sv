@@ -1020,12 +1020,21 @@ module gtc_tb;
     $display("checked %0d fsw beats, %0d output rows, %0d dr records; round trip %0d to %0d cycles",
              board.columns_checked, board.rows_checked, board.records_checked, board.shortest_round_trip,
              board.worst_lane_round_trip());
+
+    // round trip less the cycles with fsw_ready low, worst over the run
+    foreach (board.worst_round_trip[lane]) begin
+      $display("FIGURE round_trip_cycles_lane%0d %0d", lane, board.worst_round_trip[lane]);
+    end
+
+    // The workload's worst lane is taken over its measured frames alone
     if (test == "workload") begin
       $display("FIGURE round_trip_cycles %0d", measured_round_trip);
       $display("FIGURE measured_end_ns %0d", longint'(measured_end_ns));
       $display("FIGURE pixels_per_cycle %.4f",
                4.0 * real'(u_source.measured_words) /
                real'(u_source.last_measured - u_source.first_measured + 1));
+    end else begin
+      $display("FIGURE round_trip_cycles %0d", board.worst_lane_round_trip());
     end
     finish_run();
   end

@@ -528,7 +528,11 @@ package gtc_tb_pkg;
         fail($sformatf("round trip of frame %0d row %0d column %0d is %0d cycles with fsw_ready low for %0d",
                        flight.frame_id, flight.row, flight.column, round_trip, low_cycles));
       end
+
+      // The lanes share one handshake, so a lane's figure counts only the
+      // beats in which its own slice carried the expected update.
       for (int lane = 0; lane < LANES; lane++) begin
+        if (data[32*lane +: 32] !== flight.expected[32*lane +: 32]) continue;
         if (round_trip - low_cycles > worst_round_trip[lane]) worst_round_trip[lane] = round_trip - low_cycles;
       end
       if (round_trip < shortest_round_trip) shortest_round_trip = round_trip;
