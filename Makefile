@@ -184,3 +184,4 @@ include scripts/flat.mk
 include scripts/sim.mk
 include scripts/signoff.mk
 include flow/gtc_top/rules.mk
+include scripts/handoff.mk
