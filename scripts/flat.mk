@@ -63,3 +63,17 @@ flat-setup: flat-slow-func
 flat-hold:  flat-fast-func
 flat-shift: flat-slow-shift flat-fast-shift
 flat:       flat-setup flat-hold flat-shift
+
+# ---------------------------------------------------------------------------
+# Documents
+# ---------------------------------------------------------------------------
+
+# The documents are written from the runs' results as they stand, so a
+# failed run is documented too. A missing result fails.
+.PHONY: feedthrough-list budgets-doc
+
+feedthrough-list:
+	python3 scripts/flat_docs.py feedthrough $(FLAT)/slow_func doc/feedthrough_list.rst
+
+budgets-doc:
+	python3 scripts/flat_docs.py budgets $(FLAT)/slow_func $(FLAT)/fast_func doc/budgets.rst

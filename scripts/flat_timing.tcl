@@ -6,6 +6,17 @@ source [file join [file dirname [info script]] .. flow kit.tcl]
 
 set flat(start) [clock milliseconds]
 
+# The commit of the run, with the constraints and flat timing scripts
+# that differ from it
+if {[catch {exec git rev-parse --short=12 HEAD} flat(commit)]} {
+    set flat(commit) unknown
+} else {
+    set changed [exec git diff --name-only HEAD -- constraints scripts/flat_top.tcl [info script]]
+    if {$changed ne ""} {
+        append flat(commit) " with local changes to [join $changed {, }]"
+    }
+}
+
 # ---------------------------------------------------------------------------
 # Settings
 # ---------------------------------------------------------------------------
@@ -101,6 +112,22 @@ proc flat_write {name lines} {
     set channel [open [file join $::flat(results) $name] w]
     puts $channel [join $lines \n]
     close $channel
+}
+
+# Comma-separated rows for the document generators
+proc flat_csv {name header rows} {
+    set lines {}
+    foreach row [linsert $rows 0 $header] {
+        set cells {}
+        foreach cell $row {
+            if {[regexp {[,"]} $cell]} {
+                set cell "\"[string map {\" \"\"} $cell]\""
+            }
+            lappend cells $cell
+        }
+        lappend lines [join $cells ,]
+    }
+    flat_write $name $lines
 }
 
 # Aligned columns: numbers to the right, text to the left
@@ -292,9 +319,9 @@ foreach end [lrange $ends 0 9] {
 # ---------------------------------------------------------------------------
 
 # The lane's port constraints are evaluated in an interpreter of their
-# own, which records each port's maximum delay and leaves the timer
-# alone. The interpreter never sets clock_tree_built, so the lane's clock
-# reference stays a plain '-clock clk'.
+# own, which records each port's maximum and minimum delay and leaves the
+# timer alone. The interpreter never sets clock_tree_built, so the lane's
+# clock reference stays a plain '-clock clk'.
 proc flat_match_ports {ports args} {
     set found {}
     foreach argument $args {
@@ -313,14 +340,19 @@ proc flat_match_ports {ports args} {
     return $found
 }
 
+# A delay without -min or -max sets both.
 proc flat_record_delay {kind args} {
     set side ""
+    set clock ""
     set values {}
     for {set index 0} {$index < [llength $args]} {incr index} {
         set word [lindex $args $index]
         if {$word in {-max -min}} {
             set side [string range $word 1 end]
-        } elseif {$word in {-clock -reference_pin}} {
+        } elseif {$word eq "-clock"} {
+            incr index
+            set clock [lindex $args $index]
+        } elseif {$word eq "-reference_pin"} {
             incr index
         } elseif {[string match -* $word] && ![string is double -strict $word]} {
             continue
@@ -331,11 +363,15 @@ proc flat_record_delay {kind args} {
     # Port lists built with lappend hold one-element lists, since the
     # names carry brackets.
     lassign $values delay ports
-    if {$side in {"" max}} {
-        foreach item $ports {
-            foreach port $item {
+    foreach item $ports {
+        foreach port $item {
+            if {$side in {"" max}} {
                 dict set ::flat_budgets $port [list $kind $delay]
             }
+            if {$side in {"" min}} {
+                dict set ::flat_min_budgets $port [list $kind $delay]
+            }
+            dict set ::flat_clocks $port $clock
         }
     }
 }
@@ -343,11 +379,15 @@ proc flat_record_delay {kind args} {
 proc flat_record_uncertainty {args} {
     if {[lindex $args 0] eq "-setup"} {
         set ::flat(lane_uncertainty) [lindex $args 1]
+    } elseif {[lindex $args 0] eq "-hold"} {
+        set ::flat(lane_hold_uncertainty) [lindex $args 1]
     }
 }
 
 proc flat_lane_budgets {file ports} {
     set ::flat_budgets [dict create]
+    set ::flat_min_budgets [dict create]
+    set ::flat_clocks [dict create]
     set child [interp create]
     $child eval [list set mode $::flat(mode)]
     $child eval {proc unknown {args} { return "" }}
@@ -365,8 +405,8 @@ proc flat_lane_budgets {file ports} {
         set ::flat($name) $value
     }
     interp delete $child
-    if {![info exists ::flat(lane_uncertainty)]} {
-        flat_stop "the lane's port constraints set no setup uncertainty"
+    if {![info exists ::flat(lane_uncertainty)] || ![info exists ::flat(lane_hold_uncertainty)]} {
+        flat_stop "the lane's port constraints set no setup or no hold uncertainty"
     }
     return $::flat_budgets
 }
@@ -376,6 +416,97 @@ foreach pin [get_pins u_lane0/*] {
     lappend flat(lane_ports_list) [string range [get_full_name $pin] [string length u_lane0/] end]
 }
 set flat(budgets) [flat_lane_budgets $flat(lane_ports) $flat(lane_ports_list)]
+set flat(min_budgets) $flat_min_budgets
+
+# ---------------------------------------------------------------------------
+# Top budgets
+# ---------------------------------------------------------------------------
+
+# The top's constraints of the mode are evaluated the same way, for the
+# budget table only. Ports are filtered by direction, and a maximum delay
+# from ports is kept as the bound of those ports.
+proc flat_match_top_ports {ports args} {
+    set direction ""
+    set patterns {}
+    for {set index 0} {$index < [llength $args]} {incr index} {
+        set word [lindex $args $index]
+        if {$word eq "-filter"} {
+            incr index
+            if {![regexp {^direction\s*==\s*(input|output)$} [lindex $args $index] -> direction]} {
+                error "unknown filter [lindex $args $index]"
+            }
+        } elseif {![string match -* $word]} {
+            foreach item $word {
+                lappend patterns {*}$item
+            }
+        }
+    }
+    set found {}
+    foreach port [flat_match_ports [dict keys $ports] $patterns] {
+        if {$direction eq "" || [dict get $ports $port] eq $direction} {
+            lappend found $port
+        }
+    }
+    return $found
+}
+
+proc flat_record_bound {args} {
+    set bound [lindex $args 0]
+    set index [lsearch -exact $args -from]
+    if {![string is double -strict $bound] || $index < 0} {
+        return
+    }
+    foreach item [lindex $args $index+1] {
+        foreach port $item {
+            dict set ::flat_bounds $port $bound
+        }
+    }
+}
+
+proc flat_top_budgets {file ports} {
+    set ::flat_budgets [dict create]
+    set ::flat_min_budgets [dict create]
+    set ::flat_clocks [dict create]
+    set ::flat_bounds [dict create]
+    set child [interp create]
+    $child eval {proc unknown {args} { return "" }}
+    $child alias get_ports flat_match_top_ports $ports
+    $child alias set_input_delay flat_record_delay input
+    $child alias set_output_delay flat_record_delay output
+    $child alias set_max_delay flat_record_bound
+    if {[catch {$child eval [list source $file]} message]} {
+        flat_stop "the top's constraints can't be read: $message"
+    }
+    interp delete $child
+    set budgets [dict create]
+    foreach port [dict keys $ports] {
+        set kind [dict get $ports $port]
+        set values {}
+        foreach {name table} [list max $::flat_budgets min $::flat_min_budgets] {
+            if {[dict exists $table $port]} {
+                lassign [dict get $table $port] recorded delay
+                if {$recorded ne $kind} {
+                    flat_stop "the top's constraints give the $kind $port an $recorded delay"
+                }
+                dict set values $name $delay
+            }
+        }
+        if {![dict size $values]} {
+            continue
+        }
+        dict set budgets $port [list $kind [dict get $::flat_clocks $port] \
+            [expr {[dict exists $values min] ? [dict get $values min] : ""}] \
+            [expr {[dict exists $values max] ? [dict get $values max] : ""}] \
+            [expr {[dict exists $::flat_bounds $port] ? [dict get $::flat_bounds $port] : ""}]]
+    }
+    return $budgets
+}
+
+set top_ports [dict create]
+foreach port [get_ports *] {
+    dict set top_ports [get_full_name $port] [get_property $port direction]
+}
+set flat(top_budgets) [flat_top_budgets $flat(top_sdc) $top_ports]
 
 # Data bits of one feedthrough slot
 foreach bus {ftw fte} {
@@ -423,11 +554,19 @@ foreach lane $flat(lanes) {
 # Feedthrough segments
 # ---------------------------------------------------------------------------
 
-proc flat_slot_pins {lane bus side slot} {
+# Lane pins of one slot, or of one bit of it (a data bit or valid)
+proc flat_slot_pins {lane bus side slot {bit ""}} {
     set width $::flat(slot_width,$bus)
-    set names [list "$lane/${bus}_${side}_valid\[$slot\]"]
-    for {set bit [expr {$slot * $width}]} {$bit < ($slot + 1) * $width} {incr bit} {
-        lappend names "$lane/${bus}_${side}_data\[$bit\]"
+    set names {}
+    if {$bit in {"" valid}} {
+        lappend names "$lane/${bus}_${side}_valid\[$slot\]"
+    }
+    if {$bit eq ""} {
+        for {set index [expr {$slot * $width}]} {$index < ($slot + 1) * $width} {incr index} {
+            lappend names "$lane/${bus}_${side}_data\[$index\]"
+        }
+    } elseif {$bit ne "valid"} {
+        lappend names "$lane/${bus}_${side}_data\[[expr {$slot * $width + $bit}]\]"
     }
     return [get_pins $names]
 }
@@ -441,31 +580,35 @@ proc flat_launch_clock {pin} {
     return ""
 }
 
-# The worst path of one slot, split at the lane pins it passes. A pin's
-# time is taken at the leaf pin that drives it, so the short wire from
-# the driver to the pin and across the channel counts to the next segment.
-proc flat_feedthrough {bus slot} {
+# The lanes that a slot passes: its source, those it crosses in order,
+# the last one and the top's destination with its instance
+proc flat_slot_route {bus slot} {
     if {$bus eq "ftw"} {
         set source u_lane$slot
         set crossed {}
         for {set lane [expr {$slot - 1}]} {$lane >= 0} {incr lane -1} {
             lappend crossed u_lane$lane
         }
-        set last u_lane0
-        set destination collector
-    } else {
-        set source u_lane[expr {3 - $slot}]
-        set crossed {}
-        for {set lane [expr {4 - $slot}]} {$lane <= 3} {incr lane} {
-            lappend crossed u_lane$lane
-        }
-        set last u_lane3
-        set destination merge
+        return [list $source $crossed u_lane0 collector u_writeback_collector]
     }
-    set label "$bus slot $slot"
-    set through [list -through [flat_slot_pins $source $bus out 0]]
+    set source u_lane[expr {3 - $slot}]
+    set crossed {}
+    for {set lane [expr {4 - $slot}]} {$lane <= 3} {incr lane} {
+        lappend crossed u_lane$lane
+    }
+    return [list $source $crossed u_lane3 merge u_defect_merge]
+}
+
+# The worst path of one slot, or of one bit of it, split at the lane pins
+# it passes. A pin's time is taken at the leaf pin that drives it, so the
+# short wire from the driver to the pin and across the channel counts to
+# the next segment.
+proc flat_feedthrough {bus slot {bit ""}} {
+    lassign [flat_slot_route $bus $slot] source crossed last destination instance
+    set label "$bus slot $slot[expr {$bit eq "" ? "" : " bit $bit"}]"
+    set through [list -through [flat_slot_pins $source $bus out 0 $bit]]
     if {$slot > 0} {
-        lappend through -through [flat_slot_pins $last $bus out $slot]
+        lappend through -through [flat_slot_pins $last $bus out $slot $bit]
     }
     set ends [find_timing_paths -path_delay max {*}$through -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
     if {![llength $ends]} {
@@ -490,6 +633,10 @@ proc flat_feedthrough {bus slot} {
 
     if {![string match $source/* $startpoint]} {
         flat_fault "$label: the worst path starts at $startpoint, outside $source"
+        return {}
+    }
+    if {![string match $instance.* $endpoint]} {
+        flat_fault "$label: the worst path ends at $endpoint, outside the $destination"
         return {}
     }
     set launch [flat_launch_clock $start_pin]
@@ -521,6 +668,7 @@ proc flat_feedthrough {bus slot} {
     return [list $segments $path]
 }
 
+# Worst path of each slot
 set segment_rows {}
 set path_rows {}
 set flat(segments) 0
@@ -548,15 +696,102 @@ foreach bus {ftw fte} {
     }
 }
 
-set lines [list \
-    "Feedthrough segments, $flat(corner) corner, $flat(mode) mode, top at $flat(top_stage) with $flat(top_wires) wires" \
-    "" \
-    "Segment delays of the worst path of each slot against their budgets (ns)" \
-    ""]
+# Every net of every slot: each data bit and the valid on its own. A net
+# is over when one of its segments is, and the first 20 are listed as
+# faults.
+set net_rows {}
+set flat(nets) 0
+set flat(nets_over) 0
+set flat(nets_unloaded) 0
+foreach bus {ftw fte} {
+    for {set slot 0} {$slot < $flat(slots,$bus)} {incr slot} {
+        lassign [flat_slot_route $bus $slot] source crossed last destination
+        set bits {}
+        for {set bit 0} {$bit < $flat(slot_width,$bus)} {incr bit} {
+            lappend bits $bit
+        }
+        lappend bits valid
+        foreach bit $bits {
+            incr flat(nets)
+            set pin [flat_slot_pins $last $bus out $slot $bit]
+            set pin_name [get_full_name $pin]
+            set crossed_text [expr {[llength $crossed] ? [join $crossed ,] : "--"}]
+
+            # The collector reads the valid of slot 0 alone, so the other
+            # valids end unloaded at the top.
+            set loads [lmap load [get_pins -quiet -of_objects [get_nets -of_objects $pin]] {
+                expr {[get_property $load direction] eq "input" && ![get_property $load is_hierarchical] ? $load : [continue]}
+            }]
+            if {![llength $loads]} {
+                lappend net_rows [list $bus $slot $bit $source $crossed_text -- $pin_name -- -- -- -- -- -- -- -- unloaded]
+                incr flat(nets_unloaded)
+                continue
+            }
+            set result [flat_feedthrough $bus $slot $bit]
+            if {![llength $result]} {
+                lappend net_rows [list $bus $slot $bit $source $crossed_text -- $pin_name -- -- -- -- -- -- -- -- "no path"]
+                continue
+            }
+            lassign $result segments path
+            set delays [dict create source -- crossing {} destination --]
+            set worst ""
+            set over {}
+            foreach segment $segments {
+                lassign $segment name lane span delay budget
+                set margin [expr {$budget - $delay}]
+                if {$worst eq "" || $margin < $worst} {
+                    set worst $margin
+                }
+                if {$margin < 0} {
+                    lappend over "$name at $lane [flat_format $delay] ns of [flat_format $budget] ns"
+                }
+                if {$name eq "crossing"} {
+                    dict lappend delays crossing [flat_format $delay]
+                } else {
+                    dict set delays $name [flat_format $delay]
+                    dict set delays ${name}_budget [flat_format $budget]
+                }
+            }
+            set crossings [dict get $delays crossing]
+            while {[llength $crossings] < 3} {
+                lappend crossings --
+            }
+            set flag ""
+            if {[llength $over]} {
+                set flag OVER
+                incr flat(nets_over)
+                if {$flat(nets_over) <= 20} {
+                    flat_fault "$bus slot $slot bit $bit: [join $over {, }]"
+                }
+            }
+            lappend net_rows [list $bus $slot $bit $source $crossed_text \
+                $destination $pin_name [dict get $delays source] {*}$crossings [dict get $delays destination] \
+                [dict get $delays destination_budget] [flat_format $worst] [lindex $path 4] $flag]
+        }
+    }
+}
+if {$flat(nets_over) > 20} {
+    flat_fault "[expr {$flat(nets_over) - 20}] more feedthrough nets over budget"
+}
+
+set heading "$flat(corner) corner, $flat(mode) mode, top at $flat(top_stage) with $flat(top_wires) wires"
+set lines [list "Feedthrough segments, $heading" "" \
+    "Segment delays of the worst path of each slot against their budgets (ns)" ""]
 lappend lines {*}[flat_table {Bus Slot Segment Where Span Delay Budget Margin Flag} $segment_rows]
 lappend lines "" "Worst path of each slot (ns)" ""
 lappend lines {*}[flat_table {Slot Startpoint Endpoint Arrival Slack} $path_rows]
 flat_write feedthrough.txt $lines
+
+set net_header {Bus Slot Bit Source Crossed Destination Pin Source Crossing1 Crossing2 Crossing3 Destination Budget Margin Slack Flag}
+set lines [list "Feedthrough nets, $heading" "" \
+    "Segments of the worst path through each net (ns). The source budget is [flat_format $flat(source_time)] ns," \
+    "each crossing's [flat_format $flat(crossing)] ns, and the destination's is given. Pin is the last lane's output." ""]
+lappend lines {*}[flat_table $net_header $net_rows]
+flat_write feedthrough_nets.txt $lines
+flat_csv feedthrough.csv {bus slot segment where span delay budget margin flag} $segment_rows
+flat_csv feedthrough_nets.csv {bus slot bit source crossed destination pin source_delay crossing_1 crossing_2 crossing_3
+    destination_delay destination_budget margin slack flag} $net_rows
+flat_csv feedthrough_paths.csv {slot startpoint endpoint arrival slack} $path_rows
 
 # ---------------------------------------------------------------------------
 # Port budgets
@@ -613,6 +848,38 @@ proc flat_port_figure {lane port direction} {
     return $worst
 }
 
+# The early side, taken at the lane's pin, where the timer gives the
+# arrival of the pin's driver. Returns the earliest arrival after the
+# lane's mean clock arrival and, for an output, the largest minimum output
+# delay that the hold requirement beyond the pin allows: the mean clock
+# arrival plus the hold uncertainty, less the hold required time.
+proc flat_port_earliest {lane port direction} {
+    set pin [get_pins -quiet $lane/$port]
+    if {![llength $pin]} {
+        return {"" ""}
+    }
+    set mean $::flat(mean,$lane)
+    set earliest ""
+    set allowed ""
+    foreach edge {rise fall} {
+        set arrival [get_property $pin arrival_min_$edge]
+        if {![flat_finite $arrival]} {
+            continue
+        }
+        if {$earliest eq "" || $arrival - $mean < $earliest} {
+            set earliest [expr {$arrival - $mean}]
+        }
+        set slack [get_property $pin slack_min_$edge]
+        if {$direction eq "output" && [flat_finite $slack]} {
+            set figure [expr {$mean + $::flat(lane_hold_uncertainty) - ($arrival - $slack)}]
+            if {$allowed eq "" || $figure < $allowed} {
+                set allowed $figure
+            }
+        }
+    }
+    return [list $earliest $allowed]
+}
+
 set rows [dict create]
 foreach port $flat(lane_ports_list) {
     if {$port eq "clk"} {
@@ -632,7 +899,15 @@ foreach port $flat(lane_ports_list) {
         flat_fault "the lane's constraints give the $direction $port an $kind delay"
         continue
     }
-    dict lappend rows $row [list $port $direction $budget]
+    set minimum ""
+    if {[dict exists $flat(min_budgets) $port]} {
+        lassign [dict get $flat(min_budgets) $port] kind minimum
+        if {$kind ne $direction} {
+            flat_fault "the lane's constraints give the $direction $port an $kind minimum delay"
+            continue
+        }
+    }
+    dict lappend rows $row [list $port $direction $budget $minimum]
 }
 
 set order {}
@@ -653,40 +928,93 @@ foreach bus {ftw fte} {
     }
 }
 
+# A budget shared by the bits of a row is shown once, otherwise as its
+# range.
+proc flat_budget_text {values} {
+    set values [lsort -unique -real [lsearch -all -inline -not -exact $values ""]]
+    if {![llength $values]} {
+        return --
+    }
+    if {[llength $values] == 1} {
+        return [flat_format $values]
+    }
+    return "[flat_format [lindex $values 0]]-[flat_format [lindex $values end]]"
+}
+
+# The early side is judged at the hold corner only.
+set flat(early) [expr {$flat(side) eq "min"}]
+
 set budget_rows {}
+set early_rows {}
+set csv_rows {}
 set flat(port_rows) 0
 set flat(broken) 0
+set flat(early_rows) 0
+set flat(early_broken) 0
 foreach row $order {
     if {![dict exists $rows $row]} {
         continue
     }
     set bits [dict get $rows $row]
     set direction [lindex $bits 0 1]
-    set budgets [lsort -unique -real [lmap bit $bits { lindex $bit 2 }]]
+    set dir [expr {$direction eq "input" ? "in" : "out"}]
     set cells {}
     set worst_margin ""
     set worst_figure ""
     set worst_pin ""
+    set early_cells {}
+    set early_margin ""
+    set early_figure ""
+    set early_pin ""
+    set allowed ""
     foreach lane $flat(lanes) {
         set lane_worst ""
+        set lane_early ""
         foreach bit $bits {
-            lassign $bit port bit_direction budget
+            lassign $bit port bit_direction budget minimum
             set figure [flat_port_figure $lane $port $direction]
+            if {$figure ne ""} {
+                if {$lane_worst eq "" || $figure > $lane_worst} {
+                    set lane_worst $figure
+                }
+                set margin [expr {$budget - $figure}]
+                if {$worst_margin eq "" || $margin < $worst_margin} {
+                    set worst_margin $margin
+                    set worst_figure $figure
+                    set worst_pin $lane/$port
+                }
+            }
+            if {!$flat(early)} {
+                continue
+            }
+            lassign [flat_port_earliest $lane $port $direction] figure bit_allowed
+            if {$bit_allowed ne "" && ($allowed eq "" || $bit_allowed < $allowed)} {
+                set allowed $bit_allowed
+            }
             if {$figure eq ""} {
                 continue
             }
-            if {$lane_worst eq "" || $figure > $lane_worst} {
-                set lane_worst $figure
+            if {$lane_early eq "" || $figure < $lane_early} {
+                set lane_early $figure
             }
-            set margin [expr {$budget - $figure}]
-            if {$worst_margin eq "" || $margin < $worst_margin} {
-                set worst_margin $margin
-                set worst_figure $figure
-                set worst_pin $lane/$port
+            if {$minimum eq ""} {
+                if {$early_figure eq "" || $figure < $early_figure} {
+                    set early_figure $figure
+                    set early_pin $lane/$port
+                }
+                continue
+            }
+            set margin [expr {$direction eq "input" ? $figure - $minimum : $figure + $minimum}]
+            if {$early_margin eq "" || $margin < $early_margin} {
+                set early_margin $margin
+                set early_figure $figure
+                set early_pin $lane/$port
             }
         }
         lappend cells [flat_format $lane_worst]
+        lappend early_cells [flat_format $lane_early]
     }
+
     set flag ""
     if {$worst_margin eq ""} {
         set flag untimed
@@ -696,20 +1024,89 @@ foreach row $order {
         flat_fault "lane budget of $row broken at $worst_pin by [flat_format [expr {-$worst_margin}]] ns"
     }
     incr flat(port_rows)
-    set shown [expr {[llength $budgets] == 1 ? [flat_format $budgets] : "[flat_format [lindex $budgets 0]]-[flat_format [lindex $budgets end]]"}]
-    lappend budget_rows [list $row [expr {$direction eq "input" ? "in" : "out"}] $shown {*}$cells \
+    set shown [flat_budget_text [lmap bit $bits { lindex $bit 2 }]]
+    lappend budget_rows [list $row $dir $shown {*}$cells \
         [flat_format $worst_figure] [flat_format $worst_margin] $flag [expr {$worst_pin eq "" ? "--" : $worst_pin}]]
+
+    set early_shown --
+    set early_flag ""
+    if {$flat(early)} {
+        set early_shown [flat_budget_text [lmap bit $bits { lindex $bit 3 }]]
+        if {$early_figure eq ""} {
+            set early_flag untimed
+        } elseif {$early_shown eq "--"} {
+            set early_flag "no budget"
+        } elseif {$early_margin < 0} {
+            set early_flag BROKEN
+            incr flat(early_broken)
+            flat_fault "lane minimum budget of $row broken at $early_pin by [flat_format [expr {-$early_margin}]] ns"
+        }
+        incr flat(early_rows)
+        lappend early_rows [list $row $dir $early_shown {*}$early_cells [flat_format $early_figure] \
+            [flat_format $early_margin] $early_flag [expr {$early_pin eq "" ? "--" : $early_pin}] [flat_format $allowed]]
+    }
+    lappend csv_rows [list $row $dir [flat_budget_text [lmap bit $bits { lindex $bit 3 }]] $shown \
+        {*}$cells [flat_format $worst_figure] [flat_format $worst_margin] $flag $worst_pin \
+        {*}[expr {$flat(early) ? $early_cells : {-- -- -- --}}] [flat_format $early_figure] \
+        [flat_format $early_margin] $early_flag $early_pin [flat_format $allowed]]
 }
 
-set lines [list \
-    "Lane port budgets, $flat(corner) corner, $flat(mode) mode, top at $flat(top_stage) with $flat(top_wires) wires" \
-    "" \
-    "Mean clock arrival at each lane's registers (ns)" \
-    ""]
+# Top budgets by group of ports: the name up to its first underscore,
+# the direction, the clock and the delays
+set groups [dict create]
+foreach port [lsort -dictionary [dict keys $flat(top_budgets)]] {
+    lassign [dict get $flat(top_budgets) $port] kind clock minimum maximum bound
+    regsub {\[\d+\]$} $port "" base
+    set prefix [expr {[string first _ $base] > 0 ? [string range $base 0 [string first _ $base]] : $base}]
+    dict lappend groups [list $prefix $kind $clock $minimum $maximum $bound] $port
+}
+set top_rows {}
+dict for {key ports} $groups {
+    lassign $key prefix kind clock minimum maximum bound
+    set bases {}
+    foreach port $ports {
+        if {[regexp {^(.*)\[(\d+)\]$} $port -> base bit]} {
+            dict lappend bases $base $bit
+        } else {
+            dict set bases $port {}
+        }
+    }
+    if {[dict size $bases] > 1} {
+        set label "$prefix*"
+    } else {
+        set base [lindex [dict keys $bases] 0]
+        set indices [lsort -integer [dict get $bases $base]]
+        if {[llength $indices] > 1} {
+            set label "$base\[[lindex $indices end]:[lindex $indices 0]\]"
+        } elseif {[llength $indices]} {
+            set label "$base\[$indices\]"
+        } else {
+            set label $base
+        }
+    }
+    lappend top_rows [list $label [expr {$kind eq "input" ? "in" : "out"}] $clock [llength $ports] \
+        [flat_format $minimum] [flat_format $maximum] [flat_format $bound]]
+}
+
+set lines [list "Lane port budgets, $heading" "" "Mean clock arrival at each lane's registers (ns)" ""]
 lappend lines {*}[flat_table $flat(lanes) [list [lmap lane $flat(lanes) { flat_format $flat(mean,$lane) }]]]
 lappend lines "" "Worst figure of each bus at each lane against the lane's budget (ns)" ""
 lappend lines {*}[flat_table [list Bus Dir Budget {*}$flat(lanes) Worst Margin Flag {Worst pin}] $budget_rows]
+if {$flat(early)} {
+    lappend lines "" "Earliest arrival of each bus at each lane's pins against the lane's minimum delay (ns)." \
+        "An input must not arrive before its minimum input delay, and an output must not change" \
+        "before the negative of its minimum output delay. Allowed is the largest minimum output" \
+        "delay that the hold requirement beyond the pin allows, for information." ""
+    lappend lines {*}[flat_table [list Bus Dir Minimum {*}$flat(lanes) Earliest Margin Flag {Earliest pin} Allowed] $early_rows]
+}
+lappend lines "" "Top port budgets of $flat(top_sdc) (ns). Bound is a maximum delay from the pin." ""
+lappend lines {*}[flat_table {Ports Dir Clock Bits Minimum Maximum Bound} $top_rows]
 flat_write port_budgets.txt $lines
+
+flat_csv port_budgets.csv [list bus dir minimum maximum {*}[lmap lane $flat(lanes) { set lane latest_$lane }] \
+    latest latest_margin latest_flag latest_pin {*}[lmap lane $flat(lanes) { set lane earliest_$lane }] \
+    earliest earliest_margin earliest_flag earliest_pin allowed] $csv_rows
+flat_csv top_budgets.csv {ports dir clock bits minimum maximum bound} $top_rows
 
 # ---------------------------------------------------------------------------
 # Summary
@@ -720,6 +1117,7 @@ set verdict [expr {[llength $flat(faults)] ? "FAIL" : "PASS"}]
 set lines [list \
     [format "%-24s %s" corner "$flat(corner) ([file rootname [file tail [dict get $flat(libs) $flat(corner)]]])"] \
     [format "%-24s %s" mode $flat(mode)] \
+    [format "%-24s %s" commit $flat(commit)] \
     [format "%-24s %s" "top stage" $flat(top_stage)] \
     [format "%-24s %s" "top wires" "$flat(top_wires) ($flat(top_spef))"] \
     [format "%-24s %s" "lane netlist" $flat(lane_netlist)] \
@@ -730,6 +1128,8 @@ set lines [list \
     [format "%-24s %d" "failing endpoints" $flat(missed)] \
     [format "%-24s %d of %d over budget" "feedthrough segments" $flat(over) $flat(segments)] \
     [format "%-24s %d of %d broken" "port budget rows" $flat(broken) $flat(port_rows)] \
+    [format "%-24s %s" "minimum budget rows" [expr {$flat(early) ? "$flat(early_broken) of $flat(early_rows) broken" : "not judged at this corner"}]] \
+    [format "%-24s %d of %d over budget, %d unloaded" "feedthrough nets" $flat(nets_over) $flat(nets) $flat(nets_unloaded)] \
     [format "%-24s %.1f s" "run time" $seconds] \
     [format "%-24s %s" verdict $verdict] \
     "" \
@@ -743,9 +1143,10 @@ if {[llength $flat(faults)]} {
 flat_write summary.txt $lines
 puts [join $lines \n]
 
-puts [format "flat timing %s %s: worst %s %s ns, TNS %s ns, %d of %d segments over budget, %d of %d port rows broken, %s" \
+puts [format "flat timing %s %s: worst %s %s ns, TNS %s ns, %d of %d segments and %d of %d nets over budget, %d of %d port rows broken%s, %s" \
     $flat(corner) $flat(mode) $flat(check) [flat_format $flat(worst)] [flat_format $flat(total)] \
-    $flat(over) $flat(segments) $flat(broken) $flat(port_rows) $verdict]
+    $flat(over) $flat(segments) $flat(nets_over) $flat(nets) $flat(broken) $flat(port_rows) \
+    [expr {$flat(early) ? ", $flat(early_broken) of $flat(early_rows) minimum rows broken" : ""}] $verdict]
 if {$verdict ne "PASS"} {
     exit 1
 }

@@ -31,10 +31,14 @@ define sim_netlist
 endef
 
 # The kit's SRAM model prints every access. A run-time copy is quiet.
-$(SIM_SRAM): $(SIM_SRAM_SOURCE)
+define sim_quiet_sram
 	@mkdir -p $(@D)
 	sed 's/parameter VERBOSE = 1 ;/parameter VERBOSE = 0 ;/' $< > $@
 	grep -q 'parameter VERBOSE = 0 ;' $@
+endef
+
+$(SIM_SRAM): $(SIM_SRAM_SOURCE)
+	$(sim_quiet_sram)
 
 # ---------------------------------------------------------------------------
 # Lane scan shift
@@ -126,10 +130,109 @@ $(SIM)/fourstate/final.passed: $(SIM)/fourstate/final.inputs $(SIM_SRAM)
 SIM_FOURSTATE := $(SIM)/fourstate/rtl.passed $(if $(wildcard $(SIM_TOP_FINAL)),$(SIM)/fourstate/final.passed)
 
 # ---------------------------------------------------------------------------
+# Round trip at every lane
+# ---------------------------------------------------------------------------
+
+SIM_RT    ?= build/sim_rt
+ROUNDTRIP ?= build/roundtrip
+
+ROUNDTRIP_RUNS          := workload stalls_1 stalls_2
+ROUNDTRIP_ARGS_workload := +test=workload
+ROUNDTRIP_ARGS_stalls_1 := +test=stalls +seed=1
+ROUNDTRIP_ARGS_stalls_2 := +test=stalls +seed=2
+ROUNDTRIP_PERIOD        := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+ROUNDTRIP_LOGS          := $(foreach netlist,rtl final,$(foreach run,$(ROUNDTRIP_RUNS),$(SIM_RT)/$(netlist)/$(run).log))
+
+# The top's most recently written routed stage, chosen once
+SIM_RT_STAGES := 6_2_route 7_final 8_eco
+SIM_RT_SAVED  := $(wildcard $(addprefix $(SIM_TOP)/,$(addsuffix .odb,$(SIM_RT_STAGES))))
+SIM_RT_DESIGN ?= $(if $(SIM_RT_SAVED),$(firstword $(shell ls -t $(SIM_RT_SAVED))))
+SIM_RT_DESIGN := $(SIM_RT_DESIGN)
+SIM_RT_STAGE  := $(basename $(notdir $(SIM_RT_DESIGN)))
+
+$(SIM_RT)/sram_model.v: $(SIM_SRAM_SOURCE)
+	$(sim_quiet_sram)
+
+$(SIM_RT)/rtl.inputs: FORCE
+	$(call stamp,$(SIM_RTL) $(SIM_BENCH) tools/simulation.mk,$(SIM_VERSION))
+
+$(SIM_RT)/final.inputs: FORCE
+	@test -n "$(SIM_RT_DESIGN)" || { echo "no routed stage of the top in $(SIM_TOP)"; exit 1; }
+	@$(call sim_require,$(SIM_RT_DESIGN) $(SIM_LANE_NETLIST))
+	@test ! $(SIM_LANE_NETLIST) -nt $(SIM_RT_DESIGN) || \
+	    { echo "$(SIM_LANE_NETLIST) is newer than $(SIM_RT_DESIGN), whose lanes are an older build"; exit 1; }
+	$(call stamp,$(SIM_RT_DESIGN) $(SIM_LANE_NETLIST) $(SIM_BENCH) scripts/sim_netlist.tcl tools/simulation.mk,$(SIM_VERSION) / $(LAYOUT_VERSION))
+
+$(SIM_RT)/netlist/gtc_top.v: $(SIM_RT)/final.inputs
+	$(call sim_netlist,$(SIM_RT_DESIGN),$@)
+
+# A run keeps its log whatever its result, and the log ends with the
+# simulator's exit status, which the table judges.
+# $(call roundtrip_run,design sources)
+define roundtrip_run
+	@mkdir -p $(@D)
+	@echo "$(ROUNDTRIP_ARGS_$*) on $(notdir $(@D))"
+	@start=$$(date +%s); \
+	$(call simulate,gtc_tb,$(SIM_CELLS) $(SIM_RT)/sram_model.v $(1) $(SIM_BENCH),$(ROUNDTRIP_ARGS_$*) +period_ns=$(ROUNDTRIP_PERIOD)) > $@.run 2>&1; \
+	echo "exit $$? after $$(( $$(date +%s) - start )) s" >> $@.run
+	@mv $@.run $@
+endef
+
+$(SIM_RT)/rtl/%.log: $(SIM_RT)/rtl.inputs $(SIM_RT)/sram_model.v
+	$(call roundtrip_run,$(SIM_RTL))
+
+$(SIM_RT)/final/%.log: $(SIM_RT)/final.inputs $(SIM_RT)/sram_model.v $(SIM_RT)/netlist/gtc_top.v
+	$(call roundtrip_run,$(SIM_LANE_NETLIST) $(SIM_RT)/netlist/gtc_top.v)
+
+# One row of the table from a run's log. The run passes when the simulator
+# exits with 0, the bench prints BENCH PASS and no error, and all five
+# round-trip figures are there, each from 11 to 14 cycles.
+define ROUNDTRIP_ROW
+/^FIGURE round_trip_cycles_lane[0-3] [0-9]+$$/ { lane[substr($$2, 23)] = $$3 }
+/^FIGURE round_trip_cycles [0-9]+$$/           { figure = $$3 }
+/^BENCH PASS$$/                                { passed = 1 }
+/^BENCH (FAIL|ERROR)/                          { failed = 1 }
+/^exit [0-9]+ after [0-9]+ s$$/                { status = $$2; seconds = $$4 }
+END {
+    worst = 0
+    why   = ""
+    if (status == "") why = why " no exit status,"
+    else if (status != 0) why = why " exit " status ","
+    if (!passed || failed) why = why " no BENCH PASS,"
+    if (figure == "") why = why " no round_trip_cycles,"
+    else if (figure < 11 || figure > 14) why = why " round_trip_cycles " figure ","
+    for (n = 0; n < 4; n++) {
+        if (!(n in lane)) { why = why " no lane" n ","; lane[n] = "-"; continue }
+        if (lane[n] < 11 || lane[n] > 14) why = why " lane" n " " lane[n] ","
+        if (lane[n] > worst) worst = lane[n]
+    }
+    sub(/,$$/, "", why)
+    printf "%-20s %-7s %5s %5s %5s %5s %5s %7s %7s  %s\n", run, netlist, lane[0], lane[1], lane[2], lane[3],
+           worst, figure == "" ? "-" : figure, seconds == "" ? "-" : seconds, why == "" ? "pass" : "FAIL" why
+}
+endef
+export ROUNDTRIP_ROW
+
+$(ROUNDTRIP)/roundtrip.txt: $(ROUNDTRIP_LOGS) FORCE
+	@mkdir -p $(@D)
+	@{ echo "Round trip of each lane in cycles, less those with fsw_ready low, worst over the run"; \
+	   echo "commit    $$(git rev-parse HEAD)$$(git diff --quiet HEAD -- rtl tb model || echo ', with local changes in rtl, tb or model')"; \
+	   echo "rtl       sources sha256 $$(cat $(SIM_RTL) | sha256sum | cut -c1-64)"; \
+	   echo "final     gtc_top $(SIM_RT_STAGE) odb sha256 $$(sha256sum < $(SIM_RT_DESIGN) | cut -c1-64)"; \
+	   echo "          gtc_top $(SIM_RT_STAGE) netlist sha256 $$(sha256sum < $(SIM_RT)/netlist/gtc_top.v | cut -c1-64)"; \
+	   echo "          gtc_lane $(basename $(notdir $(SIM_LANE_NETLIST))) netlist sha256 $$(sha256sum < $(SIM_LANE_NETLIST) | cut -c1-64)"; \
+	   echo "worst is the highest lane, figure the bench's round_trip_cycles"; \
+	   echo; \
+	   printf '%-20s %-7s %5s %5s %5s %5s %5s %7s %7s  %s\n' run netlist lane0 lane1 lane2 lane3 worst figure seconds result; \
+	   $(foreach log,$(ROUNDTRIP_LOGS),awk -v run='$(ROUNDTRIP_ARGS_$(basename $(notdir $(log))))' -v netlist=$(notdir $(patsubst %/,%,$(dir $(log)))) "$$ROUNDTRIP_ROW" $(log);) \
+	} > $@.new
+	@mv $@.new $@
+
+# ---------------------------------------------------------------------------
 # Targets
 # ---------------------------------------------------------------------------
 
-.PHONY: shift-lane shift-top fourstate fourstate-final
+.PHONY: shift-lane shift-top fourstate fourstate-final roundtrip
 
 shift-lane: $(SIM)/gtc_lane/shift.passed
 shift-top:  $(SIM)/gtc_top/shift.passed
@@ -138,3 +241,7 @@ fourstate: $(SIM_FOURSTATE)
 	@$(if $(wildcard $(SIM_TOP_FINAL)),,echo "no final netlist of the top in $(SIM_TOP); the RTL alone was run")
 
 fourstate-final: $(SIM)/fourstate/final.passed
+
+roundtrip: $(ROUNDTRIP)/roundtrip.txt
+	@cat $<
+	@test $$(grep -c ' pass$$' $<) -eq $(words $(ROUNDTRIP_LOGS)) || { echo "roundtrip: a run failed, see $<"; exit 1; }
