@@ -167,7 +167,8 @@ source and k crossings, less 0.5 ns.
 The lane's constraints carry these budgets: slot k enters at 2.5 + 1.5·k ns
 and leaves one crossing later. The project's flat timing script sets each
 segment against its delay with extracted parasitics at all four positions
-(section 4).
+(section 4). Feedthrough List gives every feedthrough net with its own
+segment delays from a flat run at the slow corner.
 
 3 Crossing congestion
 =====================
