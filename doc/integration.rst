@@ -6,79 +6,230 @@
 Integration Notes
 =================
 
-1 Hand-off views
+1 Block
+=======
+
+``gtc_top`` is one hard block of 3,471.16 x 1,735.36 um in sky130
+(sky130_fd_sc_hd). It holds four placements of the hardened lane
+partition ``gtc_lane`` and seven 512x32 SRAMs (sky130_sram_2kbyte_1rw1r_32x512_8),
+routes on met1 to met5 and is reached only at its edge pins. The
+instances are placed as in the table below (floorplan of run T4), with
+coordinates of each outline's lower-left corner in the top's frame. Each
+lane is 471.96 x 470.56 um and each SRAM 683.10 x 416.54 um.
+
+.. table:: Macro placement
+
+   ========  ============  ======  =========  =========
+   Instance  Cell          Orient  x (um)     y (um)
+   ========  ============  ======  =========  =========
+   u_lane0   gtc_lane      R0        609.04      5.44
+   u_lane1   gtc_lane      R0       1100.32      5.44
+   u_lane2   gtc_lane      R0       1591.60      5.44
+   u_lane3   gtc_lane      R0       2082.88      5.44
+   u_tb0     SRAM          R180      125.58    646.86
+   u_tb1     SRAM          R180      868.94    646.86
+   u_tb2     SRAM          MX       1612.30    646.86
+   u_tb3     SRAM          MX       2355.66    646.86
+   u_lb0     SRAM          MX        497.72   1185.06
+   u_mr      SRAM          MX       1241.08   1185.06
+   u_lb1     SRAM          MX       1984.44   1185.06
+   ========  ============  ======  =========  =========
+
+The lanes sit on the core's south edge in band order with channels of
+19.32 um. The template buffers u_tb0 to u_tb3 form the tier above them,
+each mirrored so that its read port lies nearer its own lane, and the
+line buffers and the median reference form the shared tier above them.
+
+2 Hand-off views
 ================
 
-The block is handed over as the views below, all built by make from the
-repository. None of them is committed.
+``make handoff`` writes the views of both levels to ``build/handoff``
+from the final databases, the lane's ``7_final`` and the top's ``8_eco``,
+and rebuilds any stage whose inputs have changed first. Only databases
+that passed their final checks are handed over. None of the files is
+committed. The files of the top are listed below. The folder
+``build/handoff/gtc_lane`` holds the same set for the lane
+(``gtc_lane.*``), for flat timing or a rebuild of the top.
 
-.. table:: Hand-off views
+.. table:: Hand-off files of the top
 
-   ===========================  ==============================================
-   View                         File
-   ===========================  ==============================================
-   top GDS, lanes merged        build/gtc_top/views/gtc_top.gds
-   top netlist                  build/gtc_top/8_eco.v
-   top DEF                      build/gtc_top/8_eco.def
-   top constraints              constraints/gtc_top_func.sdc, _shift.sdc
-   lane GDS                     build/gtc_lane/views/gtc_lane.gds
-   lane abstract                build/gtc_lane/views/gtc_lane.lef
-   lane timing views            build/gtc_lane/views/gtc_lane_CORNER.lib
-   lane parasitics              build/gtc_lane/views/gtc_lane_CORNER.spef
-   lane netlist                 build/gtc_lane/7_final.v
-   ===========================  ==============================================
+   ==============================  ==========================================
+   File                            Content
+   ==============================  ==========================================
+   gtc_top.gds                     layout with the lanes' and SRAMs' layouts
+                                   merged
+   gtc_top.lef                     abstract, every layer blocked over the die
+   gtc_top.v                       final netlist, lanes and SRAMs as
+                                   instances, no fill cells
+   gtc_top_ss_100C_1v60.lib        timing view, slow corner
+   gtc_top_tt_025C_1v80.lib        timing view, typical corner
+   gtc_top_ff_n40C_1v95.lib        timing view, fast corner
+   gtc_top_ss_100C_1v60.spef       parasitics, largest RC
+   gtc_top_tt_025C_1v80.spef       parasitics, nominal RC
+   gtc_top_ff_n40C_1v95.spef       parasitics, smallest RC
+   gtc_top_func.sdc                constraints, functional mode
+   gtc_top_shift.sdc               constraints, scan shift mode
+   gtc_top_ports.sdc               margins, budgets and crossings, sourced
+                                   by both modes
+   ==============================  ==========================================
 
-The lane's timing views are written one corner a session from constraints
-without driving cells, so a parent times its own drivers at the lane's
-pins.
+``build/handoff/MANIFEST.txt`` lists every file with its size, its
+sha256, the file it was copied or written from, the input stamp of the
+stage that wrote that file and, where a sign-off run read the same
+file, that run's verdict. It also gives the commit and whether the
+working tree was clean. A missing or empty input, a copy that differs
+from its source or a file that no entry names fails the target, and a
+run that stops leaves no manifest.
 
-2 Connections
+The top's LEF and timing views are written by ``make handoff`` from
+``8_eco.def``. Each timing view is written in a session of its own, on
+the parasitics of its corner and with the lanes' views of the same
+corner. They follow the functional constraints without the driving
+cell of the inputs, so the parent counts its own drivers. The SRAM has a
+typical view only, so its delays take the constraints' 10% derate at
+every corner. Exceptions given with ``-to`` (the bounds and false hold
+paths between pclk and clk) are left out of the views, so the views may
+be tighter than the block. The parasitics of the top are extracted by
+OpenROAD from the same DEF, as the flow's finish and repair round read
+them. Those of the lane are the ones its timing views were written with.
+
+Note that the port constraints source the sign-off command's SDC helper
+(``/opt/signoff/sdc.tcl``) for ``at_mean_arrival``, which names the
+register nearest the mean clock arrival as the reference of every port
+delay. A parent that times the block from its netlist and SPEF needs the
+helper, or must state that reference itself.
+
+3 Connections
 =============
 
-The block routes on met1 to met5 and uses met5 for its own straps, so a
-parent connects to it only at its edges. The supply pins VPWR and VGND are
-the met5 strap ends at the die edges, and the parent's grid must join them
-there. The pins are grouped by edge: the pixel stream and the frame-store
-link on the west, the defect records on the east, the APB interface with
-pclk and presetn on the south, and clk, rst_n and the scan ports on the
-north.
+3.1 Pins
+--------
 
-``clk`` and ``pclk`` are asynchronous to each other. The port budgets count
-from the mean clock arrival at the block's port registers, so the parent's
-clock source meets them at the clock pin with the block's insertion delay
-already accounted for.
+The pins are grouped by edge, on met3 at the west and east edges and on
+met2 at the north and south edges. The writeback, the template fetch
+and the pixel stream lie on the west edge from south to north, the
+defect records on the east edge beside the lane row, the APB interface
+with ``pclk`` and ``presetn`` on the south edge east of the lane row, and
+``clk`` at the middle of the north edge with ``rst_n``, ``scan_en``,
+``test_mode`` and ``scan_in`` west of it and ``scan_out`` east of it.
+
+3.2 Clocks
+----------
+
+``clk`` (75 MHz) and ``pclk`` (25 MHz) are asynchronous to each other,
+and each has a tree of its own. The port budgets count from the mean
+clock arrival at the block's port registers, so the parent's clock
+source meets them at the clock pin with the block's insertion delay
+already accounted for. The mean arrivals that sign-off measured are
+given below (run T4), and the timing views carry the clock tree delays
+of each corner.
+
+.. table:: Mean clock arrival at the registers (run T4)
+
+   =====  ===========  ===========  ===========
+   Clock  ss (ns)      tt (ns)      ff (ns)
+   =====  ===========  ===========  ===========
+   clk    4.99         2.81         1.86
+   pclk   1.91         1.05         0.70
+   =====  ===========  ===========  ===========
+
+3.3 Port budgets
+----------------
+
+The budgets below are the input and output delays of the constraints,
+counted from the mean arrival of the clock named.
 
 .. table:: Port budgets at the parent
 
-   ================  ======  ===========  ==================================
-   Ports             Clock   Budget (ns)  Note
-   ================  ======  ===========  ==================================
-   pix_*             clk     5.3          input and output delay
-   fsr_*, fsw_*      clk     8.7          the controller registers after ECC
-   dr_*              clk     6.0          input and output delay
-   apb_*             pclk    18.0         input and output delay
-   other ports       clk     6.667        scan and test pins, resets
-   all ports, shift  all     16.0         scan shift at 25 MHz
-   ================  ======  ===========  ==================================
+   ========================  ======  ===========  ==============================
+   Ports                     Clock   Budget (ns)  Note
+   ========================  ======  ===========  ==============================
+   pix_*                     clk     5.3          input and output delay
+   fsr_*, fsw_*              clk     8.7          the controller registers after
+                                                  ECC
+   dr_*                      clk     6.0          input and output delay
+   apb_*                     pclk    18.0         input and output delay
+   test_mode, scan_in/out    clk     6.667        scan chain 19 on pclk
+   rst_n, presetn, scan_en   none    6.666        from the pin, no clock latency
+   all ports, shift          both    16.0         scan shift at 25 MHz
+   ========================  ======  ===========  ==============================
 
-3 Frame-store controller
+In shift mode the bound of ``rst_n``, ``presetn`` and ``scan_en`` is the
+core period (13.333 ns). Every output drives 15 fF in the constraints.
+
+3.4 Supplies
+------------
+
+The supply nets are VPWR and VGND. The top's grid has met4 straps of
+1.6 um and met5 straps of 5.52 um, both at a pitch of 55.2 um, and the
+met5 straps run east to west over the lanes and the SRAMs out to the die
+edges. The supply pins are the met5 strap ends at the west and east
+edges, 31 for each net on each edge, and the parent's grid must join
+all of them, because sign-off fed the static drop analysis at every
+strap end (0.38% worst drop, run T4). Inside the block the lanes' supply
+pins are their met4 straps, and the SRAMs' ``vccd1`` and ``vssd1`` are
+joined to VPWR and VGND and reached from the met5 straps through macro
+grids. The block drew 114 mW in the bench's workload (sign-off run T4).
+
+4 Frame-store controller
 ========================
 
-The frame store streams template rows in the order the block consumes them,
-with no address. It must return to column 0 of template row 0 on every
-``fsr_restart`` pulse, and drop any beat it offers and any writeback it
-still expects at that moment. The block raises ``fsr_restart`` before the
-first fetch of each frame and after each reset of the clk domain, and only
-when every fetched beat has been written back. A writeback trails its fetch
-by 11 to 14 cycles while ``fsw_ready`` is high.
+The frame store streams template rows in the order the block consumes
+them, with no address. ``fsr_restart`` is a one-cycle pulse that the
+block raises before the first fetch of every frame, the first frame
+after a reset of the clk domain included, and only once every fetched
+beat has been written back. On that pulse the frame store must drop any
+beat that it offers and any writeback that it still expects, and start
+again from column 0 of template row 0. ``fsr_ready`` is low in the
+restart cycle and in the cycle after it. A writeback trails its fetch by
+11 to 14 cycles while ``fsw_ready`` is high.
 
-4 Reset and test
+5 Reset and test
 ================
 
 ``rst_n`` and ``presetn`` may be asserted asynchronously and alone. After
-``rst_n`` is released, the block accepts no pixel or template beat until it
-has reloaded its configuration from the registers, and the next stream must
-begin with ``pix_sof``. Scan uses twenty chains: four in each lane on
-``scan_in[15:0]`` and ``scan_out[15:0]``, three clk chains of the top on bit
-16 to 18 and one pclk chain on bit 19. ``test_mode`` bypasses the reset
-synchronizers and ``scan_en`` is also the test enable of every clock gate.
+``rst_n`` is released, the block accepts no pixel or template beat until
+it has reloaded its configuration from the registers, and the next stream
+must begin with ``pix_sof``.
+
+Every flip-flop is a scan flip-flop, stitched by location into twenty
+chains as listed below. Shift mode holds ``scan_en`` and ``test_mode``
+high, shifts at 25 MHz on both clocks, and ``test_mode`` takes the resets
+past their synchronizers. ``scan_en`` is also the test enable of every
+clock gate. Outside shift, a ``scan_out`` bit shows the last flip-flop of
+its chain and has no defined value.
+
+.. table:: Scan chains
+
+   ==============  ============================  ======  ===========================
+   Bits            Chains                        Clock   Flip-flops a chain
+   ==============  ============================  ======  ===========================
+   4·i to 4·i + 3  lane i (i = 0 to 3), four     clk     453 or 454
+   16 to 18        top, three                    clk     1,110 or 1,111
+   19              top, one                      pclk    176
+   ==============  ============================  ======  ===========================
+
+6 Verification status
+=====================
+
+The manifest shows by hash which hand-off files a sign-off run read.
+The results below are those of runs L6 and T4. The lane's whole sign-off run (L6) gives SIGNOFF
+PASS. The top's whole run (T4) passes 29 checks, DRC and LVS of the
+merged GDS among them, and fails the electrical check on two slews
+(1.131 and 1.113 ns against 1.0 ns at ss), which are listed in
+signoff/pending. Flat timing across both levels (run T4) meets setup by
+0.121 ns at ss and hold by 0.060 ns at ff, while five lane buses miss
+their lane port budget at one position each, also listed in
+signoff/pending. All 20 chains shifted in the project's scan shift
+simulation of both levels (runs L6 and T4).
+
+The following were not checked:
+
+- The top's LEF, timing views and SPEF from ``make handoff`` were read by
+  no sign-off run. The LEF was compared with the DEF only for its pin
+  count (524), and the timing views were not compared with flat timing.
+- The timing views cover the functional mode only. Shift mode is timed
+  from the netlist and SPEF with ``gtc_top_shift.sdc``.
+- No parent design has instantiated the block, so the edge connections
+  of the supplies and the pins are checked only by the block's own DRC,
+  LVS and drop analysis.
