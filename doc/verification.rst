@@ -77,3 +77,61 @@ output by any input.
 The project's own checks are listed in scripts/README.rst with what each
 holds. On the final databases (runs L6 and T4) all pass but the lane port
 budgets in flat timing, which stand in signoff/pending with their figures.
+
+4 Round trip at every lane
+==========================
+
+The bench prints the round trip of each lane as the figures
+``round_trip_cycles_lane0`` to ``round_trip_cycles_lane3``. Each is the
+worst over the run of the cycles from a column's fsr handshake to its fsw
+handshake, less the cycles in between with ``fsw_ready`` low, and is
+counted as in the round-trip table of the specification (section 6,
+Pipeline and round trip). The four lanes share both handshakes, so a lane
+counts only the beats in which its own slice carried the expected update.
+Any other beat fails the run, and the four figures of a passing run are
+therefore equal. ``FIGURE round_trip_cycles`` is the worst lane. It covers
+the three measured frames in the workload run, which have no stalls, and
+the whole run in every other run.
+
+``make roundtrip`` runs the workload and both stall runs in the simulator on
+the RTL and on the final netlists, and writes build/roundtrip/roundtrip.txt
+with the five figures, time and result of each run, the commit, and the
+stage names and SHA-256 hashes of the netlists. The final netlists are the
+top's most recently written routed stage, written out without fill cells,
+with the lane's final netlist in all four placements. They run four-state
+from unknown, with the kit's cell models without timing and the kit's SRAM
+model. A run fails when the simulator exits non-zero, when the bench prints
+no BENCH PASS, or when one of the five figures is missing or lies outside
+11 to 14 cycles. The target stops when a netlist is missing or when the
+lane's netlist is newer than the top's stage.
+
+The figures below come from ``make roundtrip`` at commit b3b19ae, on the
+databases that runs L6 and T4 judged (lane stage 7_final, top stage 8_eco,
+whose DEF hashes equal those in both sign-off reports). Both levels were
+being rebuilt at the time, so copies of the two were given to the target
+through ``SIM_RT_DESIGN`` and ``SIM_LANE_NETLIST``.
+
+.. table:: Worst round trip of each lane (cycles)
+
+   ====================  =======  ======  ======  ======  ======  =================  ========
+   Run                   Netlist  Lane 0  Lane 1  Lane 2  Lane 3  round_trip_cycles  Time (s)
+   ====================  =======  ======  ======  ======  ======  =================  ========
+   test=workload         RTL      13      13      13      13      11                 9
+   test=stalls, seed=1   RTL      13      13      13      13      13                 7
+   test=stalls, seed=2   RTL      13      13      13      13      13                 5
+   test=workload         final    13      13      13      13      11                 10
+   test=stalls, seed=1   final    13      13      13      13      13                 5
+   test=stalls, seed=2   final    13      13      13      13      13                 3
+   ====================  =======  ======  ======  ======  ======  =================  ========
+
+Every lane stays within the 14 cycles of the specification on both
+netlists, and the workload's measured frames give 11. The target took 45 s
+in all, of which writing the top's netlist took under a second.
+
+All twelve runs also pass on the RTL in the simulator (44 s, each run
+compiled anew) and in Verilator (14 s after a 78 s build), with every lane
+at 11 or 13 cycles. Sign-off's gatesim writes the bench's whole output into
+its run logs, so its runs on the final netlists will carry the five lines
+from its next run on. Its logs of runs L6 and T4 predate the lane lines.
+The final netlists were run here from unknown only, while gatesim also
+starts them from random values and from all ones.
