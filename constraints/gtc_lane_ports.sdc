@@ -25,13 +25,27 @@ if {$mode ne "view"} {
 }
 set_load 0.015 [all_outputs]
 
+# The top holds every net to 1.0 ns, and a lane output's slew reaches the
+# top's first cell. The halo outputs left the lane at up to 1.2 ns, with
+# their port buffers driving 0.1 pF inside it, and the top's repair hung
+# buffers on them in the pin channel, 260 um away, because the channel
+# between the lanes has no rows (run T6).
+set_max_transition 1.0 [current_design]
+
 # ---------------------------------------------------------------------------
 # Port budgets
 # ---------------------------------------------------------------------------
 
-# The budgets are the worst arrival or required time over the four lane
-# positions in the routed top (flat timing of run T3), plus about 0.5 ns,
-# except where the first estimates from the bus plan already held.
+# Each bus has a latest and an earliest time, counted from the mean clock
+# arrival at the lane's registers, as flat timing of the routed top with
+# its lanes measured them over the four positions (run T4). The latest
+# is the larger of the first budget and the worst arrival plus 0.5 ns.
+# The earliest is the earliest arrival at the fast corner less 0.1 ns,
+# so that hold repair inside the lane no longer pads inputs that the top
+# delivers late anyway; a minimum of 0 had put a 1.1 ns delay cell on
+# rst_n. Outputs keep an earliest time of 0, since a lane output never
+# changes before the clock edge. The budget table of the integration
+# notes gives the figures behind each value.
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
@@ -44,14 +58,14 @@ proc lane_bits {bus first count} {
     return $bits
 }
 
-proc lane_input {ports delay} {
-    set_input_delay {*}$::outside -max $delay $ports
-    set_input_delay {*}$::outside -min 0.0    $ports
+proc lane_input {ports latest {earliest 0.0}} {
+    set_input_delay {*}$::outside -max $latest   $ports
+    set_input_delay {*}$::outside -min $earliest $ports
 }
 
-proc lane_output {ports delay} {
-    set_output_delay {*}$::outside -max $delay $ports
-    set_output_delay {*}$::outside -min 0.0    $ports
+proc lane_output {ports latest} {
+    set_output_delay {*}$::outside -max $latest $ports
+    set_output_delay {*}$::outside -min 0.0     $ports
 }
 
 set core_period  13.333
@@ -66,26 +80,27 @@ set crossing     1.5
 
 # Template, line-buffer and reference bytes come straight from SRAM read
 # ports, whose data follows the falling clock edge, plus the wire from the
-# template tier; worst 8.76, 9.57 and 9.16 ns at ss. In shift mode the
-# falling edge lies at 20 ns.
+# template tier. Their valid and line-start bits and the line buffers'
+# select come from top registers, which set the earliest times of tr_ and
+# px_lb_, and px_mr takes that of px_lb_ although its bytes come later.
+# In shift mode the falling edge lies at 20 ns.
 if {$mode eq "shift"} {
     set sram_late 20.0
 } else {
     set sram_late 0.0
 }
-lane_input [get_ports {tr_*}]     [expr {$sram_late + 9.3}]
-lane_input [get_ports {px_lb_*}]  [expr {$sram_late + 10.1}]
-lane_input [get_ports {px_mr[*]}] [expr {$sram_late + 9.7}]
+lane_input [get_ports {tr_*}]     [expr {$sram_late + 9.3}]  0.2
+lane_input [get_ports {px_lb_*}]  [expr {$sram_late + 10.1}] 0.45
+lane_input [get_ports {px_mr[*]}] [expr {$sram_late + 10.0}] 0.45
 
 # Top registers across the pin channel; the live pixel and configuration
-# registers sit at the west edge and reach lane 3 or lane 0 last. The
-# released reset reached lane 0 at 5.97 ns once the top was re-placed.
-lane_input [get_ports {px_live_*}] 5.9
-lane_input [get_ports {px_pr_*}]   4.0
-lane_input [get_ports {al_*}]      4.3
-lane_input [get_ports {cf_*}]      5.9
-lane_input [get_ports {hold}]      3.5
-lane_input [get_ports {rst_n}]     6.5
+# registers sit at the west edge and reach lane 3 or lane 0 last
+lane_input [get_ports {px_live_*}] 6.6 0.4
+lane_input [get_ports {px_pr_*}]   5.0 0.05
+lane_input [get_ports {al_*}]      4.3 0.2
+lane_input [get_ports {cf_*}]      5.9 0.15
+lane_input [get_ports {hold}]      3.9 0.1
+lane_input [get_ports {rst_n}]     6.5 0.3
 
 # Lane registers, keeping the source time for the clock-to-output and the
 # wire to the pin
@@ -96,28 +111,36 @@ lane_output [concat [lane_bits fte_out_data 0 31] [get_ports {fte_out_valid[0]}]
 
 # Halo registers of neighbouring lanes, half a cycle on each side of the
 # 20 um channel
-lane_input  [get_ports {hx_w_in_* hx_e_in_*}]   6.667
+lane_input  [get_ports {hx_w_in_*}]   6.667 0.1
+lane_input  [get_ports {hx_e_in_*}]   6.667 0.0
 lane_output [get_ports {hx_w_out_* hx_e_out_*}] 6.667
 
 # Feedthrough slot k has crossed k lanes when it enters, so it arrives after
 # the source time and k crossings. Its output delay leaves this lane exactly
-# one crossing after the setup margin.
+# one crossing after the setup margin. The earliest arrivals were 0.11,
+# 0.42 and 0.77 ns for ftw_ and 0.16, 0.53 and 0.83 ns for fte_.
+set ftw_earliest {0.0 0.3 0.65}
+set fte_earliest {0.05 0.4 0.7}
 for {set slot 0} {$slot < 3} {incr slot} {
     set arrival  [expr {$source_time + $slot * $crossing}]
     set required [expr {$core_period - $setup_margin - $crossing - $arrival}]
-    lane_input  [concat [lane_bits ftw_in_data [expr {32 * $slot}] 32] [get_ports "ftw_in_valid\[$slot\]"]] $arrival
+    lane_input  [concat [lane_bits ftw_in_data [expr {32 * $slot}] 32] [get_ports "ftw_in_valid\[$slot\]"]] \
+        $arrival [lindex $ftw_earliest $slot]
     lane_output [concat [lane_bits ftw_out_data [expr {32 * ($slot + 1)}] 32] [get_ports "ftw_out_valid\[[expr {$slot + 1}]\]"]] $required
-    lane_input  [concat [lane_bits fte_in_data [expr {31 * $slot}] 31] [get_ports "fte_in_valid\[$slot\]"]] $arrival
+    lane_input  [concat [lane_bits fte_in_data [expr {31 * $slot}] 31] [get_ports "fte_in_valid\[$slot\]"]] \
+        $arrival [lindex $fte_earliest $slot]
     lane_output [concat [lane_bits fte_out_data [expr {31 * ($slot + 1)}] 31] [get_ports "fte_out_valid\[[expr {$slot + 1}]\]"]] $required
 }
 
 # Scan and test pins come from the top's north edge, whose own budget is
-# 6.667 ns in function and 16 ns in shift, plus the wire down to the lane row.
+# 6.667 ns in function and 16 ns in shift, plus the wire down to the lane
+# row. Scan data reached lane 1 at 9.94 ns (run T4), and left lane 1 with
+# 9.99 ns of the top's path after it (run T6).
 if {$mode eq "shift"} {
     set test_time 17.5
 } else {
     set test_time 8.0
 }
 lane_input  [get_ports {scan_en test_mode}] $test_time
-lane_input  [get_ports {scan_in[*]}]        [expr {$test_time + 1.7}]
-lane_output [get_ports {scan_out[*]}]       [expr {$test_time + 1.3}]
+lane_input  [get_ports {scan_in[*]}]        [expr {$test_time + 2.5}] 0.2
+lane_output [get_ports {scan_out[*]}]       [expr {$test_time + 2.5}]
