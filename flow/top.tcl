@@ -252,6 +252,38 @@ proc top_blockage {box soft} {
     return $blockage
 }
 
+# Rows are cut where they cross a box, keeping the pieces on either side
+proc top_cut_rows {box} {
+    lassign [lmap value $box { flow_dbu $value }] x1 y1 x2 y2
+    set cut 0
+    foreach row [[flow_block] getRows] {
+        set bounds [$row getBBox]
+        if {[$bounds yMax] <= $y1 || [$bounds yMin] >= $y2 || [$bounds xMax] <= $x1 || [$bounds xMin] >= $x2} {
+            continue
+        }
+        set site [$row getSite]
+        set width [$site getWidth]
+        lassign [$row getOrigin] x y
+        set name [$row getName]
+        set orient [$row getOrient]
+        set direction [$row getDirection]
+        set spacing [$row getSpacing]
+        set west [expr {($x1 - $x) / $spacing}]
+        set east_x [expr {$x + int(ceil(double($x2 - $x) / $spacing)) * $spacing}]
+        set east [expr {([$bounds xMax] - $east_x) / $spacing}]
+        odb::dbRow_destroy $row
+        if {$west > 0} {
+            odb::dbRow_create [flow_block] ${name}_w $site $x $y $orient $direction $west $spacing
+        }
+        if {$east > 0} {
+            odb::dbRow_create [flow_block] ${name}_e $site $east_x $y $orient $direction $east $spacing
+        }
+        incr cut
+    }
+    puts [format "rows cut %d     %9.2f %9.2f %9.2f %9.2f" $cut {*}$box]
+    return $cut
+}
+
 # Rows shorter than the tap distance beside a macro get no tap, so cells
 # must not be placed there. Each stretch of a macro's side, with its halo,
 # is looked at towards the next macro or core edge on the same level, and
@@ -831,4 +863,240 @@ proc top_buffer_antenna_pins {report} {
         puts "antenna buffer at $name"
     }
     return [llength [lsort -unique $names]]
+}
+
+# ---------------------------------------------------------------------------
+# Lane port budgets
+# ---------------------------------------------------------------------------
+
+# A lane's timing view lets the top deliver an input as late as the lane's
+# own paths allow, which is later than the lane's budget for most buses,
+# so the repair left px_lb_ 0.9 ns over its budget at lane 0 on a weakly
+# buffered 2 mm route (run T4). Before each timing repair every lane input
+# therefore gets a maximum delay that ends at its budget, counted from the
+# lane's mean register clock, wherever that is tighter than the view's
+# own check. The SRAMs launch on the falling edge, which a maximum delay
+# counts from zero, so their paths get a limit half a period shorter.
+# The feedthrough inputs are left out, since a maximum delay to a pin ends
+# every path through it, and theirs go on through the lane.
+
+proc top_budget_ports {names args} {
+    set found {}
+    foreach argument $args {
+        foreach pattern $argument {
+            if {[string match -* $pattern]} {
+                continue
+            }
+            set pattern [string map {[ \\[ ] \\] \\ \\\\} $pattern]
+            foreach name $names {
+                if {[string match $pattern $name]} {
+                    lappend found $name
+                }
+            }
+        }
+    }
+    return $found
+}
+
+proc top_budget_record {args} {
+    set side ""
+    set values {}
+    for {set index 0} {$index < [llength $args]} {incr index} {
+        set word [lindex $args $index]
+        if {$word in {-max -min}} {
+            set side [string range $word 1 end]
+        } elseif {$word in {-clock -reference_pin}} {
+            incr index
+        } elseif {![string match -* $word] || [string is double -strict $word]} {
+            lappend values $word
+        }
+    }
+    lassign $values delay ports
+    if {$side in {"" max}} {
+        foreach item $ports {
+            foreach port $item {
+                dict set ::top_budgets $port $delay
+            }
+        }
+    }
+}
+
+# Latest input delay of each lane input in function mode, and the
+# feedthrough budgets
+proc top_lane_input_budgets {file names} {
+    set ::top_budgets [dict create]
+    set child [interp create]
+    $child eval {set mode func}
+    $child eval {proc unknown {args} { return "" }}
+    $child alias get_ports top_budget_ports $names
+    $child alias set_input_delay top_budget_record
+    $child eval [list source $file]
+    foreach name {source_time crossing} {
+        set ::top_feedthrough($name) [$child eval [list set $name]]
+    }
+    interp delete $child
+    return $::top_budgets
+}
+
+# Mean of the early and late clock tree delays of a lane's view at its
+# smallest clock slew. Flat timing puts the mean register about 0.2 ns
+# later (run T4), which only tightens the limits.
+proc top_lane_tree_delay {lib} {
+    set text [top_read_text $lib]
+    set delays {}
+    foreach type {min_clock_tree_path max_clock_tree_path} {
+        set at [string first "timing_type : $type" $text]
+        if {$at < 0 || ![regexp -start $at {values\s*\(\s*"([-0-9.eE]+)} $text -> value]} {
+            error "the lane view $lib gives no $type"
+        }
+        lappend delays $value
+    }
+    return [expr {([lindex $delays 0] + [lindex $delays 1]) / 2.0}]
+}
+
+proc top_pin_required {pin} {
+    set required ""
+    foreach edge {rise fall} {
+        set arrival [get_property $pin arrival_max_$edge]
+        set slack [get_property $pin slack_max_$edge]
+        if {![string is double -strict $arrival] || ![string is double -strict $slack] ||
+            abs($arrival) > 1e6 || abs($slack) > 1e6} {
+            continue
+        }
+        set time [expr {$arrival + $slack}]
+        if {$required eq "" || $time < $required} {
+            set required $time
+        }
+    }
+    return $required
+}
+
+proc top_lane_budgets {corner} {
+    set lane_pins [get_pins -quiet u_lane0/*]
+    set names [lmap pin $lane_pins { get_property $pin lib_pin_name }]
+    set budgets [top_lane_input_budgets constraints/gtc_lane_ports.sdc $names]
+    set tree [top_lane_tree_delay $::block(lane_views)/gtc_lane_ss_100C_1v60.lib]
+    set period [get_property [get_clocks clk] period]
+    set sram_clocks {}
+    foreach name [top_macro_names] {
+        if {![string match u_lane* $name]} {
+            lappend sram_clocks {*}[get_pins -quiet $name/clk*]
+        }
+    }
+    set limits 0
+    foreach lane [lsort [lsearch -all -inline [top_macro_names] u_lane*]] {
+        set clock [top_arrival [get_pins $lane/clk] clk $corner]
+        if {$clock eq ""} {
+            error "$lane has no clock arrival at the corner $corner"
+        }
+        set mean [expr {$clock + $tree}]
+        dict for {port budget} $budgets {
+            if {[regexp {^(ftw|fte)_in_} $port]} {
+                continue
+            }
+            set pin [get_pins -quiet $lane/$port]
+            if {![llength $pin] || [get_property $pin direction] ne "input"} {
+                continue
+            }
+            set required [top_pin_required $pin]
+            set limit [expr {$mean + $budget}]
+            if {$required eq "" || $limit >= $required} {
+                continue
+            }
+            set value [expr {$period + $limit - $required}]
+            set_max_delay $value -to $pin
+            set_max_delay [expr {$value - $period / 2.0}] -from $sram_clocks -to $pin
+            incr limits
+        }
+    }
+    puts "lane budgets: $limits lane inputs limited below their views' checks, clock tree delay [format %.3f $tree] ns"
+}
+
+# The top times a feedthrough through the lanes' views, whose crossings
+# take about 1.1 ns of their 1.5, so the repair left the merge's valid
+# count 0.47 ns over slot 3's destination budget (run T8). Before each
+# timing repair the views' source and crossing arcs take their budgets
+# instead, the source with the 0.5 ns margin that the destination budgets
+# leave, so that the repair meets the destination budgets, at the slow
+# corner. The values are divided by the late derate, which the timer
+# applies on top of them.
+proc top_feedthrough_budgets {corner derate margin} {
+    set names [lmap pin [get_pins -quiet u_lane0/*] { get_property $pin lib_pin_name }]
+    top_lane_input_budgets constraints/gtc_lane_ports.sdc $names
+    set tree [top_lane_tree_delay $::block(lane_views)/gtc_lane_ss_100C_1v60.lib]
+    set source [expr {($tree + $::top_feedthrough(source_time) + $margin) / $derate}]
+    set crossing [expr {$::top_feedthrough(crossing) / $derate}]
+    set arcs 0
+    foreach lane [lsort [lsearch -all -inline [top_macro_names] u_lane*]] {
+        foreach {bus width} {ftw 32 fte 31} {
+            set slots [llength [get_pins -quiet $lane/${bus}_out_valid*]]
+            for {set bit 0} {$bit <= $width} {incr bit} {
+                set out [expr {$bit < $width ? "${bus}_out_data\[$bit\]" : "${bus}_out_valid\[0\]"}]
+                set_assigned_delay -scene $corner -cell -max -from [get_pins $lane/clk] -to [get_pins $lane/$out] $source
+                incr arcs
+                for {set slot 1} {$slot < $slots} {incr slot} {
+                    if {$bit < $width} {
+                        set from "${bus}_in_data\[[expr {($slot - 1) * $width + $bit}]\]"
+                        set to "${bus}_out_data\[[expr {$slot * $width + $bit}]\]"
+                    } else {
+                        set from "${bus}_in_valid\[[expr {$slot - 1}]\]"
+                        set to "${bus}_out_valid\[$slot\]"
+                    }
+                    set_assigned_delay -scene $corner -cell -max -from [get_pins $lane/$from] -to [get_pins $lane/$to] $crossing
+                    incr arcs
+                }
+            }
+        }
+    }
+    puts "feedthrough budgets: $arcs lane arcs set to their budgets"
+}
+
+# ---------------------------------------------------------------------------
+# Feedthrough outputs
+# ---------------------------------------------------------------------------
+
+# A lane's crossing is budgeted with a 15 fF load at its output, but the
+# last slots leave lane 0 for the collector and lane 3 for the merge over
+# a millimetre of the top's wire. The kept repeater at the edge then drove
+# 139 fF, and fte slot 1 crossed lane 3 in 1.55 ns of 1.5 (run T6). Each of
+# these outputs gets a buffer just outside the lane, which repair keeps.
+proc top_buffer_feedthrough_outputs {cell} {
+    set count 0
+    foreach {lane pattern side} {u_lane0 ftw_out_* west u_lane3 fte_out_* east} {
+        foreach pin [get_pins -quiet $lane/$pattern] {
+            set net [get_nets -quiet -of_objects $pin]
+            if {![llength $net] || ![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+                continue
+            }
+            set iterm [[flow_block] findITerm [get_full_name $pin]]
+            set box [$iterm getBBox]
+            set y [flow_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+            if {$side eq "west"} {
+                set x [expr {[flow_microns [$box xMin]] - 8.0}]
+            } else {
+                set x [expr {[flow_microns [$box xMax]] + 8.0}]
+            }
+            set buffer [insert_buffer -buffer_cell $cell -net $net -location [list $x $y] \
+                -buffer_name feedthrough_out -net_name feedthrough_out]
+            set_dont_touch $buffer
+            incr count
+        }
+    }
+    puts "feedthrough outputs buffered: $count"
+    return $count
+}
+
+# ---------------------------------------------------------------------------
+# Electrical repair
+# ---------------------------------------------------------------------------
+
+# The timer gives a net that case analysis holds constant no slew, so the
+# repair never sees test_mode's nets, which sign-off still judges. On the
+# first routed top an inverter drove 1.1 mm of it at 1.13 ns (run T4). The
+# repair runs with the mode pin free.
+proc top_repair_design {args} {
+    set held [get_ports test_mode]
+    unset_case_analysis $held
+    repair_design {*}$args
+    set_case_analysis 0 $held
 }

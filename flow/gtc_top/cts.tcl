@@ -34,9 +34,12 @@ read_sdc $block(sdc)
 
 # Wires between the tiers and the lanes run for millimetres, so slews and
 # loads are repaired after timing, whose sizing can undo them.
+top_buffer_feedthrough_outputs $block(feedthrough_buffer)
 estimate_parasitics -placement
+top_lane_budgets slow
+top_feedthrough_budgets slow $block(late_derate) $block(feedthrough_margin)
 repair_timing -setup_margin $block(setup_margin) -hold_margin $block(hold_margin)
-repair_design -slew_margin $block(slew_margin) -cap_margin $block(cap_margin)
+top_repair_design -slew_margin $block(slew_margin) -cap_margin $block(cap_margin)
 detailed_placement
 
 # The tree's and the repair's buffers crowd the clusters in the channels,

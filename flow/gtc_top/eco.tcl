@@ -12,25 +12,23 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # Repair on the finished wires
 # ---------------------------------------------------------------------------
 
-# The finish inserts its load buffers beside their loads, and their new
-# input wires were estimated, not routed, when it repaired. On the first
-# routed top two of them saw 1.077 ns of slew against the 1.0 ns limit
-# after a 1.1 mm wire, which sign-off's timer reported and the layout
-# tool's repair, on the same parasitics, did not: its slews on these long
-# wires read a third below sign-off's. This round splits every wire longer
-# than 1 mm on the finished wires as OpenROAD extracts them, and routes
-# only what it touched. Splitting at 600 um took the scan enable's tree
-# too and lost 1.2 ns on its bound from the pin, and a slew margin of 45%
-# touched 429 nets and lost 0.36 ns of setup, so neither is used.
-set eco_wire 1000
+# A last round on the extracted wires repairs the setup paths and the
+# lane inputs that the wires put over their budgets (px_lb_ at lane 0 by
+# 0.22 ns in run T6), then slews and loads, and routes only what it
+# touched. It split every wire over 1 mm as well until the slews of
+# test_mode were traced to their cause (run T5); the split then took
+# 1.55 ns from fsw_ready's path to a clock gate (run T7) and 0.45 ns from
+# px_lb_ at lane 0 (run T9), so it is gone.
 
 foreach corner $block(repair_corners) {
     read_spef -corner $corner [flow_result parasitics/7_final_$corner.spef]
 }
 remove_fillers
 global_route -start_incremental
-repair_design -slew_margin $block(slew_margin) -cap_margin $block(cap_margin) \
-    -max_wire_length $eco_wire
+top_lane_budgets slow
+top_feedthrough_budgets slow $block(late_derate) $block(feedthrough_margin)
+repair_timing -setup -setup_margin $block(setup_margin)
+top_repair_design -slew_margin $block(slew_margin) -cap_margin $block(cap_margin)
 detailed_placement
 global_route -end_incremental
 

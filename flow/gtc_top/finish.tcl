@@ -21,7 +21,7 @@ foreach corner $block(repair_corners) {
     read_spef -corner $corner [flow_result parasitics/6_2_route_$corner.spef]
 }
 global_route -start_incremental
-repair_design -slew_margin $block(slew_margin) -cap_margin $block(cap_margin)
+top_repair_design -slew_margin $block(slew_margin) -cap_margin $block(cap_margin)
 top_buffer_antenna_pins [flow_report_file 6_2_route.antennas]
 detailed_placement
 global_route -end_incremental

@@ -204,6 +204,14 @@ foreach tier [list $template $shared] {
     }
 }
 
+# The repair's inverter pairs on routes that turn round the template
+# tier's north-west corner piled up against it, and met2 at the mouth of
+# the west passage overflowed by one track (run T5). The rows stop short
+# of that corner, so that they land a few rows away. A blockage would
+# cover the taps.
+lassign [top_box [lindex $template 0]] x1 - - y2
+top_cut_rows [list [expr {$x1 - $block(mouth)}] [expr {$y2 - $block(mouth)}] $x1 $y2]
+
 top_block_slivers $block(halo) $block(tap_distance)
 
 # ---------------------------------------------------------------------------

@@ -10,7 +10,7 @@ flow_open 4_2_scan
 set_max_fanout $block(max_fanout) [current_design]
 
 estimate_parasitics -placement
-repair_design
+top_repair_design
 repair_timing -setup
 
 flow_save 4_3_repair

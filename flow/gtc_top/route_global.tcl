@@ -41,8 +41,10 @@ if {$overflow > 0} {
 # paths.
 global_route -start_incremental
 estimate_parasitics -global_routing
+top_lane_budgets slow
+top_feedthrough_budgets slow $block(late_derate) $block(feedthrough_margin)
 repair_timing -setup_margin $block(setup_margin) -hold_margin $block(hold_margin)
-repair_design -slew_margin $block(slew_margin) -cap_margin $block(cap_margin)
+top_repair_design -slew_margin $block(slew_margin) -cap_margin $block(cap_margin)
 repair_timing -hold -hold_margin $block(hold_margin)
 detailed_placement
 global_route -end_incremental
@@ -62,7 +64,7 @@ set antennas [check_antennas -report_file [flow_report_file 6_1_groute.antenna.r
 global_route -start_incremental
 set buffers [top_buffer_antenna_pins [flow_report_file 6_1_groute.antenna.rpt]]
 estimate_parasitics -global_routing
-repair_design -slew_margin $block(slew_margin) -cap_margin $block(cap_margin)
+top_repair_design -slew_margin $block(slew_margin) -cap_margin $block(cap_margin)
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

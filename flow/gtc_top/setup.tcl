@@ -72,6 +72,7 @@ set block(macro_step)   0.46
 # pins lie, so that their wires fan out over met1 free of rails and cells.
 set block(halo)         5.0
 set block(pin_halo)     15.0
+set block(mouth)        25.0
 set block(tap_distance) 14.0
 
 # Pins keep this far from the ends of their group's stretch of edge.
@@ -188,6 +189,12 @@ set block(port_groups) {
 # top of the rails and left 41% of its tracks to wires.
 set block(signal_layers) met1-met5
 set block(route_adjustments) {met1 0.30 met2 0.30 met3 0.1 met4 0.1 met5 0.1}
+
+# Feedthroughs: the buffer beside the outer lanes' outputs, the margin
+# that the destination budgets leave, and the constraints' late derate
+set block(feedthrough_buffer) sky130_fd_sc_hd__buf_4
+set block(feedthrough_margin) 0.5
+set block(late_derate)        1.05
 
 # Diodes for what the detailed router's own bridges can't cure, with a
 # margin under the allowed ratios
