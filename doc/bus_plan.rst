@@ -210,29 +210,9 @@ vertical crossing.
 The final top (run T4) has a 170 um pin channel, a 120 um gap between the
 tiers and a 120 um west passage, rows kept 15 um clear of every macro's pin
 edge, and met1 and met2 reserves of 0.30 (run record T2). Its global route
-has no overflow on any layer of any crossing.
-
-.. table:: Crossing congestion, run T4 (final route)
-
-   ===================  =====  ===  ======  ========
-   Channel              Layer  Dir  Use %   Overflow
-   ===================  =====  ===  ======  ========
-   west passage         met2   V    35.9    0
-   west passage         met4   V    17.5    0
-   u_tb0 | u_tb1        met2   V    70.1    0
-   u_tb0 | u_tb1        met4   V    39.4    0
-   u_tb1 | u_tb2        met2   V    72.1    0
-   u_tb1 | u_tb2        met4   V    44.3    0
-   u_tb2 | u_tb3        met2   V    48.5    0
-   u_lb0 | u_mr         met2   V    44.8    0
-   u_mr | u_lb1         met2   V    45.2    0
-   pin channel          met1   H    20.3    0
-   pin channel          met2   V    15.8    0
-   pin channel          met3   H    23.6    0
-   pin channel          met5   H    2.4     0
-   lane channels        met3   H    34-52   0
-   over the SRAMs       met5   H    0-22    0
-   ===================  =====  ===  ======  ========
+has no overflow on any layer of any crossing. Crossing Congestion gives the
+tracks, use and overflow of every crossing by layer for the top's latest
+global route, generated from the route's own crossing report.
 
 4 Segment timing
 ================

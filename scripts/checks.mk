@@ -152,3 +152,16 @@ $(DOC_IMAGES)/gtc_top.png: $(firstword $(wildcard $(CHECK_TOP)/routed.png) $(CHE
 	convert $< -resize 800x -strip $@
 
 pictures: $(DOC_IMAGES)/gtc_lane.png $(DOC_IMAGES)/gtc_top.png
+
+# ---------------------------------------------------------------------------
+# Crossing congestion
+# ---------------------------------------------------------------------------
+
+# The table is written from the top's crossing report as it stands, so a
+# global route that stopped on an overflow is documented too. A missing or
+# unreadable report fails. CROSSINGS_RUN names the run in the header.
+.PHONY: crossings-doc
+
+crossings-doc:
+	python3 scripts/crossings_doc.py $(CHECK_TOP)/reports/crossings.txt doc/crossing_congestion.rst \
+	    --stage $(CHECK_TOP)/6_1_groute.odb --previous $(CHECK_TOP)/5_cts.odb $(if $(CROSSINGS_RUN),--run $(CROSSINGS_RUN))
