@@ -730,6 +730,7 @@ foreach bus {ftw fte} {
             set result [flat_feedthrough $bus $slot $bit]
             if {![llength $result]} {
                 lappend net_rows [list $bus $slot $bit $source $crossed_text -- $pin_name -- -- -- -- -- -- -- -- "no path"]
+                flat_fault "$bus slot $slot bit $bit: no timed path through $pin_name"
                 continue
             }
             lassign $result segments path
