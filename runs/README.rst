@@ -30,10 +30,22 @@ router's checker count, and area the standard-cell area.
    T2     congestion repair, route         final, signoff   0.868    0.000   0.118  0         0     169,815
    T3     lane budgets, 120 um passage     final            0.542    0.000   0.115  0         0     --
    T4     repair round on the final top    8_eco, signoff   0.398    0.000   0.099  0         0     163,490
+   L7     earliest-time budgets            final, signoff   0.375    0.000   0.132  2         0     113,080
+   T5     budgets at the top, test_mode    groute (fail)    --       --      --     1         --    --
+   T6     rows cut at the west passage     8_eco, flat      0.707    0.000   0.117  0         0     --
+   L8     scan_out latest 10.5 ns          final            0.099    0.000   0.132  --        0     --
+   T7     feedthrough buffers, round       8_eco, flat     -0.899  --        0.134  0         0     --
+   L9     lane nets held to 1.0 ns slew    SIGNOFF PASS     0.286    0.000   0.145  6         0     114,220
+   T8     repair round reordered           8_eco, flat      0.001    0.000   0.140  0         0     --
+   T9     feedthroughs timed on budgets    8_eco, signoff   0.528    0.000   0.116  0         0     170,590
    =====  ===============================  ==============  ======  =======  ======  ========  ====  ===========
 
 The area of L1 and T1 is the synthesized area with the scan swap; those of
-L3, L6, T2 and T4 are sign-off's cell_area_um2. L3, L6, T2 and T4 give the
-sign-off command's slacks, the others the router's. The top's WNS and hold
+L3, L6, L7, L9, T2, T4 and T9 are sign-off's cell_area_um2. Those runs give
+the sign-off command's slacks, the others the router's; from T5 on, the
+router's figure at the top includes the lane budgets that the flow sets
+as maximum delays (run T7's -0.899 ns is a real path, T8's +0.001 ns a
+budget). A lane's overflow is its first global route's, which the detailed
+route clears; L8's was not read. The top's WNS and hold
 are its own paths with the lanes timed by their views; flat timing across
 both levels is in the T4 record.

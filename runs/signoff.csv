@@ -2,31 +2,39 @@ name,figure,value
 gtc_lane,bench_measured_end_ns,419247
 gtc_lane,bench_pixels_per_cycle,3.9996
 gtc_lane,bench_round_trip_cycles,11
-gtc_lane,cell_area_um2,112792
+gtc_lane,bench_round_trip_cycles_lane0,13
+gtc_lane,bench_round_trip_cycles_lane1,13
+gtc_lane,bench_round_trip_cycles_lane2,13
+gtc_lane,bench_round_trip_cycles_lane3,13
+gtc_lane,cell_area_um2,114218
 gtc_lane,core_area_um2,211876
 gtc_lane,die_area_um2,222085
 gtc_lane,excepted_endpoints,0
 gtc_lane,exceptions,1
-gtc_lane,hold_slack_ns,0.134529
+gtc_lane,hold_slack_ns,0.14504
 gtc_lane,period_ns,13.333
-gtc_lane,power_mw,7.58819
-gtc_lane,setup_slack_ns,0.356556
-gtc_lane,synth_cells,9552
+gtc_lane,power_mw,7.64693
+gtc_lane,setup_slack_ns,0.286093
+gtc_lane,synth_cells,9569
 gtc_lane,timed_endpoints,9874
-gtc_lane,wire_length_um,418716
+gtc_lane,wire_length_um,437376
 gtc_top,bench_measured_end_ns,419247
 gtc_top,bench_pixels_per_cycle,3.9996
 gtc_top,bench_round_trip_cycles,11
-gtc_top,cell_area_um2,163493
+gtc_top,bench_round_trip_cycles_lane0,13
+gtc_top,bench_round_trip_cycles_lane1,13
+gtc_top,bench_round_trip_cycles_lane2,13
+gtc_top,bench_round_trip_cycles_lane3,13
+gtc_top,cell_area_um2,170591
 gtc_top,core_area_um2,5.96691e+06
 gtc_top,die_area_um2,6.02371e+06
 gtc_top,excepted_endpoints,8632
 gtc_top,exceptions,10
-gtc_top,hold_slack_ns,0.09945
+gtc_top,hold_slack_ns,0.116235
 gtc_top,max_delays_ns,19.999
 gtc_top,period_ns,13.333
-gtc_top,power_mw,114.427
-gtc_top,setup_slack_ns,0.398144
+gtc_top,power_mw,115.484
+gtc_top,setup_slack_ns,0.52828
 gtc_top,synth_cells,7660
 gtc_top,timed_endpoints,20549
-gtc_top,wire_length_um,1.66713e+06
+gtc_top,wire_length_um,1.6757e+06

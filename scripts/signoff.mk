@@ -4,8 +4,8 @@
 
 SIGNOFF_OUT ?= build/signoff
 
-OWN_CHECKS := check-floorplan-lane check-floorplan-top utilization-top equiv-lane \
-              shift-lane shift-top fourstate fourstate-final \
+OWN_CHECKS := check-floorplan-lane check-repeaters-lane check-floorplan-top utilization-top \
+              equiv-lane shift-lane shift-top fourstate fourstate-final roundtrip \
               flat-setup flat-hold flat-shift
 
 .PHONY: build-all own-checks signoff
