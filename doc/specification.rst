@@ -585,15 +585,15 @@ feedthrough slot's input and output at the same height on the two edges.
 The lane routes on met1 to met4, with met1 rails and met4 straps, and its
 supply pins are the met4 straps.
 
-.. table:: Lane size (run L4)
+.. table:: Lane size (run L9)
 
    ============================  ================================
    Item                          Value
    ============================  ================================
-   synthesized cells             9,443 at N_OFF = 15
-   cell area with scan           112,870 um² placed and routed
-   die                           471.04 x 470.56 um
-   utilization, routed           55.2%
+   synthesized cells             9,569 at N_OFF = 15
+   cell area, routed             114,220 um²
+   die                           471.96 x 470.56 um
+   utilization, routed           55.6%
    ============================  ================================
 
 10.2 Top
@@ -608,10 +608,12 @@ project's utilization script.
 
 The four lanes sit flush with the core's south edge in band order, lane 0
 at the west, with channels of 19.3 um between them. Above them runs a
-100 um pin channel for the top's repeaters and the buses along the lane
+171 um pin channel for the top's repeaters and the buses along the lane
 row. The template tier holds u_tb0 to u_tb3, mirrored so that the read
-port faces south, with a 60 um passage at the west end and 60 um between
-the SRAMs. The shared tier holds u_lb0, u_mr and u_lb1 over the middle.
+port faces south, with a 120 um passage at the west end and 60 um between
+the SRAMs, and a 122 um gap separates it from the shared tier. The rows
+stop 25 um short of u_tb0's north-west corner, where the repair's cells
+had crowded the mouth of the west passage. The shared tier holds u_lb0, u_mr and u_lb1 over the middle.
 Each tier's top edge lies 0.8 um above a multiple of 6.9 um. The pixel
 input and the fill sit at the west edge, the writeback collector in the
 west margin beside the fsw pins, the merge and the APB logic in the
@@ -620,25 +622,26 @@ and the SRAM pitch (743.4 um) cannot both line up, so each template buffer's
 read port lies 122 um (lanes 1 and 2) or 375 um (lanes 0 and 3) from its
 lane's centre.
 
-.. table:: Top size (run T1)
+.. table:: Top size (run T9)
 
    ============================  ==========================================
    Item                          Value
    ============================  ==========================================
-   top cells with scan           125,758 um² (synthesis and scan swap)
-   lane cells and taps           4 x 112,794 um²
+   top cells, synthesized        7,660
+   top cell area, routed         170,590 um² (with taps and repair)
+   lane cells and taps           4 x 114,022 um² (placed, run L9)
    SRAMs                         7 x 683.10 x 416.54 um
    core                          3,460.12 x 1,724.48 um
    die                           3,471.16 x 1,735.36 um
-   utilization, placed           44.3% (51.6% counting lane outlines)
+   utilization, placed           44.4% (51.6% counting lane outlines)
    ============================  ==========================================
 
 11 Clocking and power
 =====================
 
 One tree distributes ``clk``. It balances the lanes' clock pins, using the
-insertion delay in the lane's timing view (about 2.1 ns at the slow
-corner), against the top's registers and the SRAMs' clock pins, which hang
+insertion delay in the lane's timing view (about 2.2 ns at the slow
+corner, run L9), against the top's registers and the SRAMs' clock pins, which hang
 on the register tree rather than a macro tree of their own. ``pclk`` has a
 small tree of its own in the south-east region. Port budgets count from
 the mean clock arrival at the registers, so the tree keeps the port
@@ -648,4 +651,8 @@ The supply nets are VPWR and VGND at both levels. The top's met4 and met5
 straps run at a pitch of 55.2 um, the met5 straps 5.52 um wide over the
 lanes and the SRAMs, with macro grids down to their met4 pins. The top's
 supply pins are the strap ends at the die edges. The static IR limit of 3%
-a rail is shared, 1% in the lane and 2% at the top, with 6 mW a SRAM.
+a rail is shared, 1% in the lane and 2% at the top. The lane's drop is
+0.013%, fed only at the 64 VPWR and 81 VGND vias where the top's met5
+straps land on its met4 pins (run L9). The top's is 0.378%, in an analysis
+that draws each lane's 7.6 mW and each SRAM's power from its Liberty view
+(run T9), so no lane sees more than 0.39% in all.
