@@ -13,7 +13,7 @@ About 660 bits run between the top level and the lanes, counting each
 broadcast bit once. The lane row lies along the south edge, the template
 tier above it and the shared tier above that. Every bus from the shared
 tier or the north band reaches the lanes down the gaps of the template tier
-or the 60 um passage at its west end, then along the pin channel between
+or the 120 um passage at its west end, then along the pin channel between
 the lane row and the template tier. The lanes own met1 to met4 over their
 outlines, and the SRAMs block met1 to met4 over theirs, so met5 between the
 straps is the only way over either.
@@ -37,8 +37,9 @@ repeater wrapper, fixed in place and excluded from optimization.
    * - ``tr_``
      - 4 x 33
      - u_tbI read port, straight down across the pin channel to lane I's north
-       edge, shifted east or west by 122 um (lanes 1, 2) or 375 um (lanes 0,
-       3) because the lane pitch (489 um) and the SRAM pitch (743 um) differ
+       edge, shifted east or west by 121 um (lanes 1, 2) or 373 um (lanes 0,
+       3) because the lane pitch (491 um) and the SRAM pitch (743 um) differ
+       (floorplan of run T9)
      - none
      - met2, met4 down; met1, met3 along
      - repair
@@ -119,8 +120,10 @@ the lane's own writeback and slot k in leaves as slot k + 1 out. In
 repeaters (``u_ftw_rep_east``, ``_mid``, ``_west`` and ``u_fte_rep_west``,
 ``_mid``, ``_east``), which the lane flow places in bands at the east edge,
 the middle and the west edge at the height of their pins and marks
-dont_touch. The routed lane (run L4) holds all 585 of them as
-sky130_fd_sc_hd__buf_4.
+dont_touch. The floorplan check of the routed lane (run L9) finds all 585 of
+them as sky130_fd_sc_hd__buf_4 in their bands, which lie at x = 9.7 to
+12.4 um (west), 236.0 to 238.7 um (middle) and 459.5 to 462.8 um (east) in
+the lane.
 
 .. table:: Feedthrough nets at the top
 
@@ -207,19 +210,23 @@ use the rest. The gap between u_tb1 and u_tb2 carries the median reference
 and both line buffers' bytes for the two middle lanes and is the fullest
 vertical crossing.
 
-The final top (run T4) has a 170 um pin channel, a 120 um gap between the
-tiers and a 120 um west passage, rows kept 15 um clear of every macro's pin
-edge, and met1 and met2 reserves of 0.30 (run record T2). Its global route
-has no overflow on any layer of any crossing. Crossing Congestion gives the
-tracks, use and overflow of every crossing by layer for the top's latest
-global route, generated from the route's own crossing report.
+The final top (run T9) has a 171 um pin channel, a 122 um gap between the
+tiers, a 120 um west passage and 60 um between the template buffers. Its
+rows are kept 15 um clear of every macro's pin edge and cut in a 25 um
+square at u_tb0's north-west corner (run record T6), and its met1 and met2
+reserves are 0.30 (run record T2). Its global route has no overflow on any
+layer of any crossing, and the gap between u_tb1 and u_tb2 is still the
+fullest, at 78.9% of its free met2 tracks. Crossing Congestion gives the
+tracks, use and overflow of every crossing by layer for that route,
+generated from the route's own crossing report.
 
 4 Segment timing
 ================
 
 The project's flat timing script links both levels' netlists with their
 extracted parasitics and sets every feedthrough segment against its budget.
-On the final top (run T4) every segment of every slot is within budget at
-the slow corner. The tightest crossings are lane 0's in ftw slots 1 to 3, with
-0.23 to 0.27 ns left of their 1.5 ns, and the tightest destination is fte
-slot 3's, with 1.27 ns left.
+On the final top (run T9 with lane L9) all 28 segments of the slots' worst
+paths and all 260 feedthrough nets are within budget at the slow corner. The
+crossings leave 0.37 to 0.46 ns of their 1.5 ns, the least (0.366 ns) at
+lane 2 in ftw slot 3. The tightest destinations are fte slot 3's, with
+0.832 ns left, and fte slot 2's, with 0.866 ns left.

@@ -104,4 +104,4 @@ the testbench run or check that covers it. Testbench runs are named by their
      - medium
      - The fsw output budget seemed to leave no room for the clock's insertion delay from a north clock pin.
      - Port budgets count from the mean clock arrival at the registers, so insertion delay is not charged. The fsw registers must lie within the port skew of that mean, which the tree is built for.
-     - sign-off's clocks check (the top's port registers lie within 0.39 ns of the mean, against 0.5 ns with macros) and the flat timing script
+     - sign-off's clocks check (the top's clk port registers lie within 0.252 ns of the mean at ss in run T9, against 0.5 ns with macros) and the flat timing script

@@ -13,7 +13,7 @@ Integration Notes
 (sky130_fd_sc_hd). It holds four placements of the hardened lane
 partition ``gtc_lane`` and seven 512x32 SRAMs (sky130_sram_2kbyte_1rw1r_32x512_8),
 routes on met1 to met5 and is reached only at its edge pins. The
-instances are placed as in the table below (floorplan of run T4), with
+instances are placed as in the table below (floorplan of run T9), with
 coordinates of each outline's lower-left corner in the top's frame. Each
 lane is 471.96 x 470.56 um and each SRAM 683.10 x 416.54 um.
 
@@ -120,18 +120,22 @@ with ``pclk`` and ``presetn`` on the south edge east of the lane row, and
 and each has a tree of its own. The port budgets count from the mean
 clock arrival at the block's port registers, so the parent's clock
 source meets them at the clock pin with the block's insertion delay
-already accounted for. The mean arrivals that sign-off measured are
-given below (run T4), and the timing views carry the clock tree delays
-of each corner.
+already accounted for. The mean arrivals below were measured by the
+clocks check of sign-off run T9, and the timing views carry the clock tree
+delays of each corner.
 
-.. table:: Mean clock arrival at the registers (run T4)
+.. table:: Mean clock arrival at the registers (sign-off run T9)
 
    =====  ===========  ===========  ===========
    Clock  ss (ns)      tt (ns)      ff (ns)
    =====  ===========  ===========  ===========
-   clk    4.99         2.81         1.86
-   pclk   1.91         1.05         0.70
+   clk    6.36         3.58         2.39
+   pclk   1.73         0.94         0.63
    =====  ===========  ===========  ===========
+
+The same check found the clk port registers within 0.252 ns of the mean
+at ss (limit 0.5 ns) and the pclk port registers within 0.049 ns (limit
+1.2 ns).
 
 3.3 Port budgets
 ----------------
@@ -157,7 +161,47 @@ counted from the mean arrival of the clock named.
 In shift mode the bound of ``rst_n``, ``presetn`` and ``scan_en`` is the
 core period (13.333 ns). Every output drives 15 fF in the constraints.
 
-3.4 Supplies
+3.4 Lane port budget margins
+----------------------------
+
+Inside the block, every lane port has a latest and an earliest time,
+counted from the mean clock arrival at the lane's own registers. The
+latest time of an input bus is the larger of its first budget and its
+worst arrival over the four positions plus 0.5 ns. The margin is kept
+because a rebuild of the top, before the top was repaired against the
+budgets, moved px_lb\_ at lane 0 by 1.4 ns (9.57 ns on the top of run T2,
+11.00 ns in run T4). From run T5 on, the top's flow sets every lane input
+budget as a maximum delay before each timing repair, and from run T9 the
+lanes' feedthrough arcs take their budgets as well. Two buses keep other
+latest times. px_lb\_ stayed at 10.1 ns, and the top's route was repaired
+to meet it instead. scan_out was widened to 10.5 ns in run L8. The
+feedthrough slots keep the latest times of their segment budgets (Bus
+Plan, section 2).
+
+The earliest time of an input is its earliest arrival at the fast corner
+over the four positions, taken from flat timing of run T4, less 0.1 ns.
+This keeps the lane's hold repair from padding inputs that the top
+delivers well after the clock edge. px_mr takes the earliest time of
+px_lb\_ (0.45 ns) rather than its own 7.1 ns, because sign-off lets a
+named port entry only tighten the default entry.
+
+The smallest margins that flat timing of run T9 with lane L9 measured are
+listed below. Port Budgets, section 1, gives every bus at every position.
+
+.. table:: Smallest lane budget margins (flat timing, run T9 with lane L9)
+
+   =================  ========  ===========  ===========  ====  ===========
+   Bus                Time      Budget (ns)  Figure (ns)  Lane  Margin (ns)
+   =================  ========  ===========  ===========  ====  ===========
+   px_lb\_            latest    10.100       9.826        0     0.274
+   px_mr              latest    10.000       9.553        3     0.447
+   ftw_in slot 0      latest    2.500        1.755        1     0.745
+   px_lb\_            earliest  0.450        0.479        1     0.029
+   fte_in slot 1      earliest  0.400        0.443        2     0.043
+   scan_in            earliest  0.200        0.245        2     0.045
+   =================  ========  ===========  ===========  ====  ===========
+
+3.5 Supplies
 ------------
 
 The supply nets are VPWR and VGND. The top's grid has met4 straps of
@@ -166,10 +210,13 @@ met5 straps run east to west over the lanes and the SRAMs out to the die
 edges. The supply pins are the met5 strap ends at the west and east
 edges, 31 for each net on each edge, and the parent's grid must join
 all of them, because sign-off fed the static drop analysis at every
-strap end (0.38% worst drop, run T4). Inside the block the lanes' supply
-pins are their met4 straps, and the SRAMs' ``vccd1`` and ``vssd1`` are
-joined to VPWR and VGND and reached from the met5 straps through macro
-grids. The block drew 114 mW in the bench's workload (sign-off run T4).
+strap end (worst drop 0.378% on VPWR and 0.350% on VGND, run T9).
+Inside the block the lanes' supply pins are their met4 straps, and the
+SRAMs' ``vccd1`` and ``vssd1`` are joined to VPWR and VGND and reached
+from the met5 straps through macro grids. The block drew 115.5 mW at the
+typical corner in the bench's workload run, its lanes and SRAMs included
+(sign-off run T9). The SRAMs' power comes from their Liberty view only,
+so the power and the drop are estimates.
 
 4 Frame-store controller
 ========================
@@ -213,15 +260,20 @@ its chain and has no defined value.
 =====================
 
 The manifest shows by hash which hand-off files a sign-off run read.
-The results below are those of runs L6 and T4. The lane's whole sign-off run (L6) gives SIGNOFF
-PASS. The top's whole run (T4) passes 29 checks, DRC and LVS of the
-merged GDS among them, and fails the electrical check on two slews
-(1.131 and 1.113 ns against 1.0 ns at ss), which are listed in
-signoff/pending. Flat timing across both levels (run T4) meets setup by
-0.121 ns at ss and hold by 0.060 ns at ff, while five lane buses miss
-their lane port budget at one position each, also listed in
-signoff/pending. All 20 chains shifted in the project's scan shift
-simulation of both levels (runs L6 and T4).
+The results below are those of the final runs, L9 for the lane and T9 for
+the top. The lane's whole sign-off run (L9) gives SIGNOFF PASS with 28
+checks passed. The top's whole run (T9) passes 29 checks, DRC and LVS of
+the merged GDS among them. Its electrical check failed on one item only,
+the pending row of run T4's two slews, because nothing failed under that
+row any more. The other 19 electrical items pass, with a worst slew of
+0.711 ns at ss against 1.0 ns. The row was then removed, and
+signoff/pending with it.
+
+Flat timing across both levels (run T9 with lane L9) meets setup by
+0.101 ns at ss and hold by 0.091 ns at ff. No lane port budget is broken
+at any of the four positions, and all 260 feedthrough nets and all 28 slot
+segments are within their budgets. All 20 chains shifted in the
+project's scan shift simulation of both levels (runs L9 and T9).
 
 The following were not checked:
 
@@ -230,6 +282,11 @@ The following were not checked:
   count (524), and the timing views were not compared with flat timing.
 - The timing views cover the functional mode only. Shift mode is timed
   from the netlist and SPEF with ``gtc_top_shift.sdc``.
+- The top has not been judged by a whole sign-off run since the pending
+  row was removed.
+- ``make handoff`` has not been run on the databases of runs L9 and T9.
+  Its last manifest records commit 75bffa4 and the databases of earlier
+  runs.
 - No parent design has instantiated the block, so the edge connections
   of the supplies and the pins are checked only by the block's own DRC,
   LVS and drop analysis.

@@ -17,22 +17,23 @@ master, and checks of every handshake and of unknown control outputs. The
 round trip is stamped at the fsr and fsw ports for every lane's slice, and
 a column over 14 cycles plus the cycles of its life with ``fsw_ready`` low
 fails the run. The twelve runs are listed at the head of tb/gtc_tb.sv and
-take about 15 s together. The same runs pass on the synthesized and the
-final netlists of both levels (sign-off's gatesim, runs L6 and T4).
+take about 15 s together. Sign-off's gatesim passes all twelve on the top's
+synthesized and final netlists (run T9) and the workload run on the lane's
+(run L9), each from three random starting states and from all ones.
 
 2 Coverage and mutants
 ======================
 
 The figures below come from the sign-off command's coverage and mutants
-checks in runs L6 and T4.
+checks in runs L9 and T9.
 
-.. table:: Coverage and mutants
+.. table:: Coverage and mutants (runs L9 and T9)
 
    =====  ===========  ==========  ===================  ===================
    Level  Lines        Branches    Mutants, all         Mutants, control
    =====  ===========  ==========  ===================  ===================
    lane   100%         98.95%      29 of 30 caught      17 of 20 caught
-   top    99.85%       98.57%      29 of 30 caught      17 of 20 caught
+   top    99.84%       98.50%      29 of 30 caught      17 of 20 caught
    =====  ===========  ==========  ===================  ===================
 
 The branches left are the test-mode bypass of the reset synchronizers,
@@ -75,8 +76,9 @@ output by any input.
 ============
 
 The project's own checks are listed in scripts/README.rst with what each
-holds. On the final databases (runs L6 and T4) all pass but the lane port
-budgets in flat timing, which stand in signoff/pending with their figures.
+holds. All of them pass on the final databases (runs L9 and T9), the lane
+port budgets in flat timing and the kept repeaters of the lane among them,
+and signoff/pending has been removed.
 
 4 Round trip at every lane
 ==========================
@@ -105,13 +107,11 @@ no BENCH PASS, or when one of the five figures is missing or lies outside
 11 to 14 cycles. The target stops when a netlist is missing or when the
 lane's netlist is newer than the top's stage.
 
-The figures below come from ``make roundtrip`` at commit b3b19ae, on the
-databases that runs L6 and T4 judged (lane stage 7_final, top stage 8_eco,
-whose DEF hashes equal those in both sign-off reports). Both levels were
-being rebuilt at the time, so copies of the two were given to the target
-through ``SIM_RT_DESIGN`` and ``SIM_LANE_NETLIST``.
+The figures below come from ``make roundtrip`` on the databases of runs L9
+and T9 (lane stage 7_final, top stage 8_eco), whose netlist hashes the
+report records.
 
-.. table:: Worst round trip of each lane (cycles)
+.. table:: Worst round trip of each lane (cycles, runs L9 and T9)
 
    ====================  =======  ======  ======  ======  ======  =================  ========
    Run                   Netlist  Lane 0  Lane 1  Lane 2  Lane 3  round_trip_cycles  Time (s)
@@ -119,19 +119,18 @@ through ``SIM_RT_DESIGN`` and ``SIM_LANE_NETLIST``.
    test=workload         RTL      13      13      13      13      11                 9
    test=stalls, seed=1   RTL      13      13      13      13      13                 7
    test=stalls, seed=2   RTL      13      13      13      13      13                 5
-   test=workload         final    13      13      13      13      11                 10
-   test=stalls, seed=1   final    13      13      13      13      13                 5
+   test=workload         final    13      13      13      13      11                 8
+   test=stalls, seed=1   final    13      13      13      13      13                 4
    test=stalls, seed=2   final    13      13      13      13      13                 3
    ====================  =======  ======  ======  ======  ======  =================  ========
 
 Every lane stays within the 14 cycles of the specification on both
-netlists, and the workload's measured frames give 11. The target took 45 s
-in all, of which writing the top's netlist took under a second.
+netlists, and the workload's measured frames give 11.
 
 All twelve runs also pass on the RTL in the simulator (44 s, each run
 compiled anew) and in Verilator (14 s after a 78 s build), with every lane
 at 11 or 13 cycles. Sign-off's gatesim writes the bench's whole output into
-its run logs, so its runs on the final netlists will carry the five lines
-from its next run on. Its logs of runs L6 and T4 predate the lane lines.
-The final netlists were run here from unknown only, while gatesim also
-starts them from random values and from all ones.
+its run logs, and its logs of runs L9 and T9 carry the five lines, with
+every lane at 11 or 13 cycles on the final netlists. The final netlists
+were run here from unknown only, while gatesim also starts them from
+random values and from all ones.
