@@ -9,9 +9,9 @@ Design Review
 1 Findings
 ==========
 
-The plan was reviewed before design work by reviewers who had no part in it
-and worked concrete cases through it (findings R1 to R10). A second review
-of the plan followed (findings S1 to S6). The table gives each failing case,
+The plan's design review worked concrete cases through it before design
+work (findings R1 to R10), and a second review of the plan followed
+(findings S1 to S6). The table gives each failing case,
 its severity, the fix now in the specification or the reason for none, and
 the testbench run or check that covers it. Testbench runs are named by their
 ``+test=`` value.

@@ -617,9 +617,9 @@ had crowded the mouth of the west passage. The shared tier holds u_lb0, u_mr and
 Each tier's top edge lies 0.8 um above a multiple of 6.9 um. The pixel
 input and the fill sit at the west edge, the writeback collector in the
 west margin beside the fsw pins, the merge and the APB logic in the
-south-east region beside the dr and apb pins. The lane pitch (489.4 um)
+south-east region beside the dr and apb pins. The lane pitch (491.3 um)
 and the SRAM pitch (743.4 um) cannot both line up, so each template buffer's
-read port lies 122 um (lanes 1 and 2) or 375 um (lanes 0 and 3) from its
+read port lies 121 um (lanes 1 and 2) or 373 um (lanes 0 and 3) from its
 lane's centre.
 
 .. table:: Top size (run T9)
