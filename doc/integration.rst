@@ -267,7 +267,10 @@ the merged GDS among them. Its electrical check failed on one item only,
 the pending row of run T4's two slews, because nothing failed under that
 row any more. The other 19 electrical items pass, with a worst slew of
 0.711 ns at ss against 1.0 ns. The row was then removed, and
-signoff/pending with it.
+signoff/pending with it. The release run (run R1), from a clean checkout
+at commit 1cbe5d2, rebuilt both levels to the same DEF and GDS files and
+gave SIGNOFF PASS at both levels (28 checks for the lane, 30 for the top),
+and every own check passed.
 
 Flat timing across both levels (run T9 with lane L9) meets setup by
 0.101 ns at ss and hold by 0.091 ns at ff. No lane port budget is broken
@@ -282,11 +285,9 @@ The following were not checked:
   count (524), and the timing views were not compared with flat timing.
 - The timing views cover the functional mode only. Shift mode is timed
   from the netlist and SPEF with ``gtc_top_shift.sdc``.
-- The top has not been judged by a whole sign-off run since the pending
-  row was removed.
-- ``make handoff`` has not been run on the databases of runs L9 and T9.
-  Its last manifest records commit 75bffa4 and the databases of earlier
-  runs.
+- The hand-off folders of release 1.0 were written by ``make handoff``
+  in the release run's checkout, whose only local changes were the two
+  pictures that the build redraws.
 - No parent design has instantiated the block, so the edge connections
   of the supplies and the pins are checked only by the block's own DRC,
   LVS and drop analysis.

@@ -38,10 +38,12 @@ router's checker count, and area the standard-cell area.
    L9     lane nets held to 1.0 ns slew    SIGNOFF PASS     0.286    0.000   0.145  6         0     114,220
    T8     repair round reordered           8_eco, flat      0.001    0.000   0.140  0         0     --
    T9     feedthroughs timed on budgets    8_eco, signoff   0.528    0.000   0.116  0         0     170,590
+   R1     release 1.0, clean checkout      SIGNOFF PASS     0.528    0.000   0.116  0         0     170,590
    =====  ===============================  ==============  ======  =======  ======  ========  ====  ===========
 
 The area of L1 and T1 is the synthesized area with the scan swap; those of
-L3, L6, L7, L9, T2, T4 and T9 are sign-off's cell_area_um2. Those runs give
+L3, L6, L7, L9, T2, T4, T9 and R1 are sign-off's cell_area_um2 (R1 gives
+the top's). Those runs give
 the sign-off command's slacks, the others the router's; from T5 on, the
 router's figure at the top includes the lane budgets that the flow sets
 as maximum delays (run T7's -0.899 ns is a real path, T8's +0.001 ns a

@@ -45,9 +45,9 @@ def signoff_note(source, source_digest, records):
     for level, (verdict, inputs) in records.items():
         if source in inputs:
             if inputs[source] == source_digest:
-                notes.append(f"input of the {level} sign-off run, verdict {verdict}")
+                notes.append(f"source read by the {level} sign-off run, verdict {verdict}")
             else:
-                notes.append(f"differs from the file that the {level} sign-off run read")
+                notes.append(f"source differs from the file that the {level} sign-off run read")
     return "; ".join(notes)
 
 
