@@ -1,0 +1,33 @@
+.. ===========================================================================
+.. index.rst  Datasheet contents of the comparator
+.. ===========================================================================
+
+=============================================
+Golden-Template Defect Comparator: Datasheet
+=============================================
+
+The datasheet of the GTC is made of the documents below, read in this
+order. Each figure in them names the run that made it; runs are listed in
+the run table of the project (runs/README.rst), and release 1.0 quotes runs
+L9 and T9, repeated by the release run R1.
+
+.. table:: Documents of the datasheet
+
+   ==============================================  ==========================================================
+   Document                                        Content
+   ==============================================  ==========================================================
+   GTC Specification, sections 1 to 9              design, parameters, data formats, processing, row
+                                                   sequencing, pipeline and round trip, hold and flow
+                                                   control, lane interface, clocks, resets and test
+   GTC Interface: Ports and Registers              ports of the block, APB registers
+   GTC Specification, sections 10 and 11           floorplan, clocking and power, with sizes and IR drop
+   Bus Plan                                        top-to-lane buses, feedthroughs and their budgets
+   Crossing Congestion (generated)                 global-route use over each crossing of the final top
+   Port Budgets (generated)                        lane and top port budgets against flat timing
+   Feedthrough List (generated)                    every feedthrough net against its segment budgets
+   Integration Notes                               hand-off views, placement, clocks, supplies, scan,
+                                                   budget margins and verification status
+   Verification                                    testbench, coverage, mutants, gate-level and per-lane
+                                                   round trip results
+   Design Review                                   review findings and the check that covers each
+   ==============================================  ==========================================================
