@@ -142,10 +142,12 @@ $(MUTANTS)/original/gtc_row_sequencer/gtc_row_sequencer.v: rtl/common/gtc_pkg.sv
 # ---------------------------------------------------------------------------
 
 # Each proof waits for the one before it (order only), so that no two run
-# at once whatever -j make is given.
+# at once whatever -j make is given. A proof is redone when the original
+# netlist, the mutant list or this file changes, so a full record starts
+# from an empty $(MUTANTS).
 # $(call mutant_proof,name,design,previous name)
 define mutant_proof
-$(MUTANTS)/$(1)/result.txt: $(MUTANTS)/original/$(2)/$(2).v scripts/mutant_sources.py FORCE $(if $(filter-out start,$(3)),| $(MUTANTS)/$(3)/result.txt)
+$(MUTANTS)/$(1)/result.txt: $(MUTANTS)/original/$(2)/$(2).v scripts/mutant_sources.py tools/equivalence.mk $(if $(filter-out start,$(3)),| $(MUTANTS)/$(3)/result.txt)
 	rm -rf $(MUTANTS)/$(1)
 	mkdir -p $(MUTANTS)/$(1)/in
 	python3 scripts/mutant_sources.py write $(1) $(MUTANTS)/$(1)
