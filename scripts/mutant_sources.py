@@ -152,6 +152,7 @@ PROOFS = [
     ("flat_91", "survivor", "lane_91", "gtc_top_flat", "gtc_lane_packer"),
     ("flat_97", "survivor", "lane_97", "gtc_top_flat", "gtc_lane_window"),
     ("flat_99", "survivor", "lane_99", "gtc_top_flat", "gtc_lane_window"),
+    ("flat_101", "survivor", "top_101", "gtc_top_flat", "gtc_row_sequencer"),
 ]
 
 MUTANTS = [
