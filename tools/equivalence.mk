@@ -195,8 +195,8 @@ $(MUTANTS)/proofs.txt: $(foreach name,$(MUTANT_NAMES),$(MUTANTS)/$(name)/result.
 	@failed=0; \
 	for name in $(MUTANT_NAMES); do \
 	    kind=$$(python3 scripts/mutant_sources.py list $$name kind); code=$$(cat $(MUTANTS)/$$name/exit); \
-	    if [ $$kind = original ] && [ $$code != 0 ]; then echo "$$name: the original is not proved"; failed=1; fi; \
-	    if [ $$kind = control ] && [ $$code != 1 ]; then echo "$$name: the caught mutant is not shown different"; failed=1; fi; \
+	    if [ "$$kind" = original ] && [ "$$code" != 0 ]; then echo "$$name: the original is not proved"; failed=1; fi; \
+	    if [ "$$kind" = control ] && [ "$$code" != 1 ]; then echo "$$name: the caught mutant is not shown different"; failed=1; fi; \
 	done; \
 	test $$failed -eq 0
 
