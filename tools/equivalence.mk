@@ -45,8 +45,8 @@ MUTANTS        ?= build/mutants
 MUTANT_THREADS := 3
 MUTANT_WALL    := 600
 MUTANT_KILL    := 900
-MUTANT_ENTRIES  = $(shell python3 scripts/mutant_sources.py list)
-MUTANT_NAMES    = $(foreach entry,$(MUTANT_ENTRIES),$(firstword $(subst :, ,$(entry))))
+MUTANT_ENTRIES := $(shell python3 scripts/mutant_sources.py list)
+MUTANT_NAMES   := $(foreach entry,$(MUTANT_ENTRIES),$(firstword $(subst :, ,$(entry))))
 
 MUTANT_SRAM_LIBERTY := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 
