@@ -143,10 +143,13 @@ build/mutants/proofs.txt.
        falls in the pclk cycle in which the original takes a new word
        returns the previous word, and after a reset the copies read zero
        for one pclk cycle more. The change adds one pclk cycle to every
-       refresh. Whether a check of the lag of 16 pclk cycles that the
-       interface allows (GTC Interface: Ports and Registers, section 2)
-       could catch it depends on the original's worst lag, which the bench
-       does not measure.
+       refresh. The interface allows a lag of 16 pclk cycles (GTC
+       Interface: Ports and Registers, section 2). A scratch harness
+       outside the bench, not kept, measured a worst lag of 8 to 9 pclk
+       cycles for the original and 9 to 10 for the mutant at 75 and
+       25 MHz, so both meet the interface. A check that killed the
+       mutant would fail a design that meets its interface, so the bench
+       is not tightened, and this survivor stays listed as a weakness.
    * - top 101
      - top with boxed lanes: no answer (exit 2) in 515 s. Sequencer
        alone: different (exit 1) at tr_valid after 12 cycles, where rst_n
