@@ -87,6 +87,13 @@ assertion of ``rst_n`` until their first refresh after its release, and
 keep their values through ``presetn``. DEFECTS counts dr handshakes, and
 ROWS counts output rows whose records the merge has resolved.
 
+From release 1.1, bits 15:0 of ``dr_data`` carry the frame number of the
+record's output row (specification 3.4). It counts frames that gave an
+output row since the release of ``rst_n``, from 0, and wraps from 65,535 to
+0. Records of one frame carry one number even where a record waits behind
+a low ``dr_ready`` while the next frame's pixels arrive. Release 1.0 sent
+zero in these bits.
+
 3 Ordering where requests meet
 ==============================
 
@@ -108,6 +115,8 @@ resource, with the outcome.
    dr_ready low                                 Records wait in the merge queues. At 6 in any
                                                 queue the fetch stops, and the pipeline
                                                 drains to fsw.
+   Frame start while a record waits at dr       The waiting record keeps the frame number
+                                                of its own row (from 1.1).
    fsr_valid low                                The processing column waits; columns already
                                                 issued go on.
    fsr_valid before the credit allows           fsr_ready is low; the beat waits.

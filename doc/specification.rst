@@ -123,12 +123,22 @@ every fetched beat, except beats lost to a reset of the clk domain.
    36:25     len    run length in pixels, 1 to 2048
    24:17     peak   largest integer residual of the run, floor(abs(d) / 256)
    16        join   the run crosses at least one band edge
-   15:0      --     zero
+   15:0      frame  frame number of the output row, modulo 2^16 (from 1.1)
    ========  =====  ===========================================================
 
 A record describes one maximal run of defect pixels along a row of the
 2,048-pixel swath. The records of an output row all leave before any record
 of the next output row. Within a row the order is free.
+
+The frame field counts the frames that gave at least one output row since
+the release of ``rst_n``, modulo 2^16, and is 0 for the first such frame.
+Every record carries the number of the frame whose output row its row field
+names, whatever pixels arrive while the record waits at the port. A frame
+too short to give an output row (section 5.5) takes no number, and neither
+do rows that arrive before the first ``pix_sof`` after a reset, since they
+form no pairs. A reset of the clk domain restarts the count, so the first
+frame after it is frame 0 again. A reset of the pclk domain leaves it.
+Release 1.0 sent zero in bits 15:0.
 
 3.5 Lane run record (fte slot)
 ------------------------------
@@ -352,7 +362,8 @@ hold.
 A row pair that spans two frames gives no output. The last pair of a frame is
 processed as soon as it is ready, whatever follows. The first output row of a
 frame sets frame_first in its lane records, and the merge restarts its row
-count there.
+count there and takes the next frame number (section 3.4). A frame of one
+row gives no output row, so no frame_first, and takes no frame number.
 
 6 Pipeline and round trip
 =========================
