@@ -4,17 +4,27 @@
 
 # The checks name the level, its clocks, its held inputs and the outputs
 # that the netlist copy lacks. EQUIV_LIBERTY and EQUIV_WALL come from the
-# including file.
+# including file. A level with macros or hardened blocks names their
+# Liberty and its black boxes, and a level with several clocks adds to the
+# claim.
 EQUIV_VERSION := $(shell eqcheck --version 2>&1 | head -n 1) / $(SYNTH_VERSION)
 EQUIV_JOB     := tools/equivalence.yaml
+
+EQUIV_MACRO_LIBERTY ?=
+EQUIV_BOXES         ?=
+EQUIV_CLAIM         ?=
+
+equiv_comma := ,
+equiv_space := $(subst ,, )
 
 # ---------------------------------------------------------------------------
 # Reference
 # ---------------------------------------------------------------------------
 
 # $(call equiv_reference,top,file,removed outputs,sources)
-equiv_reference = gatesyn ref --top $(1) --lib $(EQUIV_LIBERTY) --findings $(2).findings \
-    $(addprefix --remove-port ,$(3)) -o $(2) $(4)
+equiv_reference = gatesyn ref --top $(1) \
+    $(strip $(addprefix --lib ,$(EQUIV_LIBERTY) $(EQUIV_MACRO_LIBERTY)) $(addprefix --blackbox ,$(EQUIV_BOXES))) \
+    --findings $(2).findings $(addprefix --remove-port ,$(3)) -o $(2) $(4)
 
 # ---------------------------------------------------------------------------
 # Job
@@ -22,8 +32,9 @@ equiv_reference = gatesyn ref --top $(1) --lib $(EQUIV_LIBERTY) --findings $(2).
 
 # $(call equiv_job,top,clocks,held inputs,file)
 equiv_job = sed -e 's|@TOP@|$(1)|' -e 's|@CLOCKS@|$(2)|' -e 's|@CONSTANTS@|$(3)|' \
-    -e 's|@LIBERTY@|$(realpath $(EQUIV_LIBERTY))|' -e 's|@THREADS@|$(FLOW_THREADS)|' \
-    -e 's|@WALL@|$(EQUIV_WALL)|' $(EQUIV_JOB) > $(4)
+    -e 's|@LIBERTY@|$(subst $(equiv_space),$(equiv_comma) ,$(realpath $(EQUIV_LIBERTY) $(EQUIV_MACRO_LIBERTY)))|' \
+    -e 's|@THREADS@|$(FLOW_THREADS)|' -e 's|@WALL@|$(EQUIV_WALL)|' $(EQUIV_JOB) > $(4)$(if $(EQUIV_CLAIM), && \
+    printf '%s\n' $(EQUIV_CLAIM) >> $(4))
 
 # The tool refuses a path through a symbolic link and inputs in its own
 # folder, so the job runs in the real folder with its inputs in in/.
