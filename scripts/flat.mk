@@ -14,7 +14,7 @@ FLAT_LANE_PORTS ?= constraints/gtc_lane_ports.sdc
 # rerun of an earlier stage leaves the later ones stale. Its netlist is
 # written from its DEF, and its wires are those of its extraction at the
 # corner where the top has one, else estimated from the placement.
-FLAT_STAGES   := 8_eco 7_final 6_2_route 6_1_groute 5_cts
+FLAT_STAGES   ?= 8_eco 7_final 6_2_route 6_1_groute 5_cts
 FLAT_DEFS     := $(wildcard $(addprefix $(FLAT_TOP)/,$(addsuffix .def,$(FLAT_STAGES))))
 FLAT_STAGE    := $(basename $(notdir $(firstword $(if $(FLAT_DEFS),$(shell ls -t $(FLAT_DEFS))))))
 FLAT_TOP_DEF  := $(FLAT_TOP)/$(FLAT_STAGE).def
@@ -23,8 +23,11 @@ FLAT_LANE_LEF := $(LANE)/views/gtc_lane.lef
 FLAT_TOP_NETLIST  := $(FLAT)/top/gtc_top.v
 FLAT_TOP_ESTIMATE := $(FLAT)/top/gtc_top_estimated.spef
 
-flat_top_spef  = $(or $(wildcard $(FLAT_TOP)/$(FLAT_STAGE)_$(1).spef),$(FLAT_TOP_ESTIMATE))
-flat_top_wires = $(if $(wildcard $(FLAT_TOP)/$(FLAT_STAGE)_$(1).spef),extracted,estimated)
+# The folder of the top's extracted wires
+FLAT_TOP_PARASITICS ?= $(FLAT_TOP)
+
+flat_top_spef  = $(or $(wildcard $(FLAT_TOP_PARASITICS)/$(FLAT_STAGE)_$(1).spef),$(FLAT_TOP_ESTIMATE))
+flat_top_wires = $(if $(wildcard $(FLAT_TOP_PARASITICS)/$(FLAT_STAGE)_$(1).spef),extracted,estimated)
 
 $(FLAT)/top.inputs: FORCE
 	@test -n "$(FLAT_STAGE)" || { echo "no stage of the top with a clock tree in $(FLAT_TOP)"; exit 1; }

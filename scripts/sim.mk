@@ -96,9 +96,10 @@ $(SIM)/gtc_top/shift.passed: $(SIM)/gtc_top/shift.inputs $(SIM_SRAM)
 
 # The bench's reset run drives the traffic, and a monitor bound into
 # gtc_top checks the control outputs. The sources are those that sign-off
-# reads.
-SIM_RTL       ?= $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
-SIM_BENCH     ?= $(shell python3 -c 'import json; print(*json.load(open("design.json"))["bench"]["files"])')
+# reads from SIM_DESIGN.
+SIM_DESIGN    ?= design.json
+SIM_RTL       ?= $(shell python3 -c 'import json; print(*json.load(open("$(SIM_DESIGN)"))["files"])')
+SIM_BENCH     ?= $(shell python3 -c 'import json; print(*json.load(open("$(SIM_DESIGN)"))["bench"]["files"])')
 SIM_MONITOR   := scripts/unknown_monitor.sv
 SIM_RUN       := +test=reset +seed=10
 SIM_TOP_FINAL ?= $(SIM_TOP)/8_eco.odb
@@ -140,7 +141,7 @@ ROUNDTRIP_RUNS          := workload stalls_1 stalls_2
 ROUNDTRIP_ARGS_workload := +test=workload
 ROUNDTRIP_ARGS_stalls_1 := +test=stalls +seed=1
 ROUNDTRIP_ARGS_stalls_2 := +test=stalls +seed=2
-ROUNDTRIP_PERIOD        := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+ROUNDTRIP_PERIOD        := $(shell python3 -c 'import json; print(json.load(open("$(SIM_DESIGN)"))["clocks"][0]["period_ns"])')
 ROUNDTRIP_LOGS          := $(foreach netlist,rtl final,$(foreach run,$(ROUNDTRIP_RUNS),$(SIM_RT)/$(netlist)/$(run).log))
 
 # The top's most recently written routed stage, chosen once
@@ -186,13 +187,17 @@ $(SIM_RT)/final/%.log: $(SIM_RT)/final.inputs $(SIM_RT)/sram_model.v $(SIM_RT)/n
 
 # One row of the table from a run's log. The run passes when the simulator
 # exits with 0, the bench prints BENCH PASS and no error, and all five
-# round-trip figures are there, each from 11 to 14 cycles.
+# round-trip figures are there, each from 11 to 14 cycles. A bench that
+# names the workload's measured frames round_trip_cycles_measured shows
+# that figure in the table, and its round_trip_cycles must then be the
+# worst lane.
 define ROUNDTRIP_ROW
-/^FIGURE round_trip_cycles_lane[0-3] [0-9]+$$/ { lane[substr($$2, 23)] = $$3 }
-/^FIGURE round_trip_cycles [0-9]+$$/           { figure = $$3 }
-/^BENCH PASS$$/                                { passed = 1 }
+/^FIGURE round_trip_cycles_lane[0-3] [0-9]+$$/  { lane[substr($$2, 23)] = $$3 }
+/^FIGURE round_trip_cycles [0-9]+$$/            { figure = $$3 }
+/^FIGURE round_trip_cycles_measured [0-9]+$$/   { measured = $$3 }
+/^BENCH PASS$$/                                 { passed = 1 }
 /^BENCH (FAIL|ERROR)/                          { failed = 1 }
-/^exit [0-9]+ after [0-9]+ s$$/                { status = $$2; seconds = $$4 }
+/^exit [0-9]+ after [0-9]+ s$$/                 { status = $$2; seconds = $$4 }
 END {
     worst = 0
     why   = ""
@@ -206,6 +211,11 @@ END {
         if (lane[n] < 11 || lane[n] > 14) why = why " lane" n " " lane[n] ","
         if (lane[n] > worst) worst = lane[n]
     }
+    if (measured != "") {
+        if (measured < 11 || measured > 14) why = why " round_trip_cycles_measured " measured ","
+        if (figure != "" && figure != worst) why = why " round_trip_cycles " figure " is not the worst lane,"
+        figure = measured
+    }
     sub(/,$$/, "", why)
     printf "%-20s %-7s %5s %5s %5s %5s %5s %7s %7s  %s\n", run, netlist, lane[0], lane[1], lane[2], lane[3],
            worst, figure == "" ? "-" : figure, seconds == "" ? "-" : seconds, why == "" ? "pass" : "FAIL" why
@@ -213,15 +223,21 @@ END {
 endef
 export ROUNDTRIP_ROW
 
+# The header names the sources whose local changes it flags and what the
+# figure column holds.
+ROUNDTRIP_TRACKED      ?= rtl tb model
+ROUNDTRIP_TRACKED_TEXT ?= rtl, tb or model
+ROUNDTRIP_LEGEND       ?= worst is the highest lane, figure the bench's round_trip_cycles
+
 $(ROUNDTRIP)/roundtrip.txt: $(ROUNDTRIP_LOGS) FORCE
 	@mkdir -p $(@D)
 	@{ echo "Round trip of each lane in cycles, less those with fsw_ready low, worst over the run"; \
-	   echo "commit    $$(git rev-parse HEAD)$$(git diff --quiet HEAD -- rtl tb model || echo ', with local changes in rtl, tb or model')"; \
+	   echo "commit    $$(git rev-parse HEAD)$$(git diff --quiet HEAD -- $(ROUNDTRIP_TRACKED) || echo ', with local changes in $(ROUNDTRIP_TRACKED_TEXT)')"; \
 	   echo "rtl       sources sha256 $$(cat $(SIM_RTL) | sha256sum | cut -c1-64)"; \
 	   echo "final     gtc_top $(SIM_RT_STAGE) odb sha256 $$(sha256sum < $(SIM_RT_DESIGN) | cut -c1-64)"; \
 	   echo "          gtc_top $(SIM_RT_STAGE) netlist sha256 $$(sha256sum < $(SIM_RT)/netlist/gtc_top.v | cut -c1-64)"; \
 	   echo "          gtc_lane $(basename $(notdir $(SIM_LANE_NETLIST))) netlist sha256 $$(sha256sum < $(SIM_LANE_NETLIST) | cut -c1-64)"; \
-	   echo "worst is the highest lane, figure the bench's round_trip_cycles"; \
+	   echo "$(ROUNDTRIP_LEGEND)"; \
 	   echo; \
 	   printf '%-20s %-7s %5s %5s %5s %5s %5s %7s %7s  %s\n' run netlist lane0 lane1 lane2 lane3 worst figure seconds result; \
 	   $(foreach log,$(ROUNDTRIP_LOGS),awk -v run='$(ROUNDTRIP_ARGS_$(basename $(notdir $(log))))' -v netlist=$(notdir $(patsubst %/,%,$(dir $(log)))) "$$ROUNDTRIP_ROW" $(log);) \
