@@ -5,14 +5,12 @@
 # The checks name the level, its clocks, its held inputs and the outputs
 # that the netlist copy lacks. EQUIV_LIBERTY and EQUIV_WALL come from the
 # including file. A level with macros or hardened blocks names their
-# Liberty and its black boxes, and a level with several clocks adds to the
-# claim.
+# Liberty and its black boxes.
 EQUIV_VERSION := $(shell eqcheck --version 2>&1 | head -n 1) / $(SYNTH_VERSION)
 EQUIV_JOB     := tools/equivalence.yaml
 
 EQUIV_MACRO_LIBERTY ?=
 EQUIV_BOXES         ?=
-EQUIV_CLAIM         ?=
 
 equiv_comma := ,
 equiv_space := $(subst ,, )
@@ -30,11 +28,14 @@ equiv_reference = gatesyn ref --top $(1) \
 # Job
 # ---------------------------------------------------------------------------
 
+# eqcheck takes several clocks only with control_rule off, which leaves
+# glitches and the crossings between them unchecked. The job turns it off
+# where the clocks are a list.
 # $(call equiv_job,top,clocks,held inputs,file)
 equiv_job = sed -e 's|@TOP@|$(1)|' -e 's|@CLOCKS@|$(2)|' -e 's|@CONSTANTS@|$(3)|' \
     -e 's|@LIBERTY@|$(subst $(equiv_space),$(equiv_comma) ,$(realpath $(EQUIV_LIBERTY) $(EQUIV_MACRO_LIBERTY)))|' \
-    -e 's|@THREADS@|$(FLOW_THREADS)|' -e 's|@WALL@|$(EQUIV_WALL)|' $(EQUIV_JOB) > $(4)$(if $(EQUIV_CLAIM), && \
-    printf '%s\n' $(EQUIV_CLAIM) >> $(4))
+    -e 's|@THREADS@|$(FLOW_THREADS)|' -e 's|@WALL@|$(EQUIV_WALL)|' $(EQUIV_JOB) > $(4)$(if $(findstring $(equiv_comma),$(2)), && \
+    echo 'control_rule: off' >> $(4))
 
 # The tool refuses a path through a symbolic link and inputs in its own
 # folder, so the job runs in the real folder with its inputs in in/.
