@@ -23,7 +23,18 @@ gds   = "build/frame_number/views/gtc_top.gds"
 [frozen]
 start  = "build/gtc_top/8_eco.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
+# Added to the clock tree: the 48 registers of the frame number and its
+# record copies (scan flops on the merge's clocks), the frame counter's
+# clock gate, its first buffer and the copies of five leaf buffers that
+# clock the new registers. Removed from the placement: the two inverters
+# that drove the constant of dr_data[15:0], which drive nothing once those
+# bits are registered.
+except = [
+    "u_defect_merge.next_frame*", "u_defect_merge.output_frame*", "u_defect_merge.spare_frame*",
+    "u_defect_merge.u_frame_gate.u_cell", "frame_number_clock*",
+    "rebuffer485", "rebuffer490",
+]
+reason = "the frame number's new registers, clock gate and clock buffers join the clock tree, and the constant driver of dr_data[15:0] is left driving nothing (specification 3.4)"
 
 [[goal]]
 figure = "cells_added"
