@@ -10,8 +10,6 @@ FRAME_CHECK_STAGE  := 9_frame_number
 FRAME_CHECK_DB     := $(FRAME_NUMBER)/$(FRAME_CHECK_STAGE).odb
 FRAME_CHECK_DEF    := $(FRAME_NUMBER)/$(FRAME_CHECK_STAGE).def
 FRAME_CHECK_STITCH := $(FRAME_NUMBER)/logs/frame_number.log
-FRAME_CHECK_SPEFS  := $(FRAME_NUMBER)/parasitics/$(FRAME_CHECK_STAGE)_slow.spef \
-                      $(FRAME_NUMBER)/parasitics/$(FRAME_CHECK_STAGE)_fast.spef
 FRAME_CHECK_RTL    := $(shell python3 -c 'import json; print(*json.load(open("$(FRAME_CHECK_DESIGN)"))["files"])')
 FRAME_CHECK_BENCH  := $(shell python3 -c 'import json; print(*json.load(open("$(FRAME_CHECK_DESIGN)"))["bench"]["files"])')
 
@@ -26,8 +24,12 @@ FRAME_CHECK_MAKE := $(MAKE) --no-print-directory
 
 # The ECO is timed on its own extraction alone, so a missing SPEF fails
 # here rather than falling back to wires estimated from the placement.
+FRAME_CHECK_PARASITICS := $(FRAME_NUMBER)/parasitics
+FRAME_CHECK_SPEFS      := $(FRAME_CHECK_PARASITICS)/$(FRAME_CHECK_STAGE)_slow.spef \
+                          $(FRAME_CHECK_PARASITICS)/$(FRAME_CHECK_STAGE)_fast.spef
+
 FRAME_CHECK_FLAT := $(FRAME_CHECK_MAKE) FLAT=$(FRAME_CHECKS)/flat FLAT_TOP=$(FRAME_NUMBER) \
-                    FLAT_STAGES=$(FRAME_CHECK_STAGE) FLAT_TOP_PARASITICS=$(FRAME_NUMBER)/parasitics
+                    FLAT_STAGES=$(FRAME_CHECK_STAGE) FLAT_TOP_PARASITICS=$(FRAME_CHECK_PARASITICS)
 
 .PHONY: flat-setup-frame-number flat-hold-frame-number flat-shift-frame-number flat-frame-number
 
