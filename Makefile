@@ -184,4 +184,5 @@ include scripts/flat.mk
 include scripts/sim.mk
 include scripts/signoff.mk
 include flow/gtc_top/rules.mk
+include eco/frame_number/build.mk
 include scripts/handoff.mk

@@ -168,7 +168,7 @@ final-frame-number:   $(FRAME_NUMBER_SPEFS) $(FRAME_NUMBER)/antennas.passed $(FR
 # Checks of the change
 # ---------------------------------------------------------------------------
 
--include eco/frame_number/checks.mk
+include eco/frame_number/checks.mk
 
 clean-frame-number:
 	rm -rf $(FRAME_NUMBER)
