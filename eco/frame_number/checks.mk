@@ -22,9 +22,10 @@ FRAME_CHECK_MAKE := $(MAKE) --no-print-directory
 # Flat timing
 # ---------------------------------------------------------------------------
 
-# The ECO is timed on its own extraction alone, so a missing SPEF fails
-# here rather than falling back to wires estimated from the placement.
-FRAME_CHECK_PARASITICS := $(FRAME_NUMBER)/parasitics
+# The ECO is timed on the extraction that its stage writes, as release
+# 1.0's flat timing reads its last stage's. A missing SPEF fails here
+# rather than falling back to wires estimated from the placement.
+FRAME_CHECK_PARASITICS := $(FRAME_NUMBER)
 FRAME_CHECK_SPEFS      := $(FRAME_CHECK_PARASITICS)/$(FRAME_CHECK_STAGE)_slow.spef \
                           $(FRAME_CHECK_PARASITICS)/$(FRAME_CHECK_STAGE)_fast.spef
 
