@@ -2,91 +2,135 @@
 # handoff.mk  Hand-off views of both levels
 # ===========================================================================
 
-HANDOFF      ?= build/handoff
-HANDOFF_LANE := $(HANDOFF)/gtc_lane
-HANDOFF_TOP  := $(HANDOFF)/gtc_top
-HANDOFF_WORK := $(HANDOFF)/work
+HANDOFF     ?= build/handoff
+HANDOFF_1.0 ?= build/handoff_1.0
 
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 
+# ---------------------------------------------------------------------------
+# Releases
+# ---------------------------------------------------------------------------
+
+# Release 1.1 is the frame-number ECO of release 1.0's top, with the same
+# lane. Each release names its folder, the top's final database and DEF,
+# the stages that wrote the top's netlist and GDS, the settings and views
+# that the layout tool reads, and the checks that its databases passed.
+HANDOFF_RELEASES := 1.0 1.1
+
+HANDOFF_FOLDER.1.0        := $(HANDOFF_1.0)
+HANDOFF_DB.1.0            := $(TOP)/8_eco.odb
+HANDOFF_DEF.1.0           := $(TOP)/8_eco.def
+HANDOFF_NETLIST.1.0       := $(TOP)/8_eco.v
+HANDOFF_NETLIST_STAMP.1.0 := $(TOP)/eco.inputs
+HANDOFF_GDS.1.0           := $(TOP)/views/gtc_top.gds
+HANDOFF_GDS_STAMP.1.0     := $(TOP)/gds.inputs
+HANDOFF_ENV.1.0           := $(TOP_ENV)
+HANDOFF_VIEWS.1.0         := $(TOP_CORNER_VIEWS)
+HANDOFF_CHECKS.1.0        := $(LANE)/7_final.passed $(TOP)/8_eco.passed $(TOP)/8_eco.antennas.passed
+
+HANDOFF_FOLDER.1.1        := $(HANDOFF)
+HANDOFF_DB.1.1            := $(FRAME_NUMBER_DB)
+HANDOFF_DEF.1.1           := $(FRAME_NUMBER_DEF)
+HANDOFF_NETLIST.1.1       := $(FRAME_NUMBER)/9_frame_number.v
+HANDOFF_NETLIST_STAMP.1.1 := $(FRAME_NUMBER)/stage.inputs
+HANDOFF_GDS.1.1           := $(FRAME_NUMBER_GDS)
+HANDOFF_GDS_STAMP.1.1     := $(FRAME_NUMBER)/gds.inputs
+HANDOFF_ENV.1.1           := $(FRAME_NUMBER_ENV)
+HANDOFF_VIEWS.1.1         := $(FRAME_NUMBER_VIEWS) $(LANE)/views/gtc_lane_ss_100C_1v60.lib $(TOP_LANE_CORNERS)
+HANDOFF_CHECKS.1.1        := $(LANE)/7_final.passed $(FRAME_NUMBER)/check.passed $(FRAME_NUMBER)/antennas.passed
+
 # Each entry tells the manifest how a file came about: copied or made,
 # the file it comes from and the input stamp of the stage that wrote that.
-HANDOFF_ENTRIES :=
+HANDOFF_ENTRIES.1.0 :=
+HANDOFF_ENTRIES.1.1 :=
 
 # A copy of a file that a stage writes, taken once the stage is done. A
 # side file of a stage names the stage's own target last. The file is
 # tested, since a stage can leave a side file unwritten, and copied again
 # whenever its content differs, as the stamps do, never for a date alone.
 define handoff_copy
-HANDOFF_ENTRIES += copy|$(1)|$(2)|$(3)
+HANDOFF_ENTRIES.$(1) += copy|$(2)|$(3)|$(4)
 
-$(1): $(or $(4),$(2)) FORCE
-	@test -s $(2) || { echo "hand-off input $(2) is missing or empty"; exit 1; }
+$(2): $(or $(5),$(3)) FORCE
+	@test -s $(3) || { echo "hand-off input $(3) is missing or empty"; exit 1; }
 	@mkdir -p $$(@D)
-	@cmp -s $(2) $$@ || { echo "cp $(2) $$@"; cp $(2) $$@; }
+	@cmp -s $(3) $$@ || { echo "cp $(3) $$@"; cp $(3) $$@; }
 endef
 
 # ---------------------------------------------------------------------------
 # Lane
 # ---------------------------------------------------------------------------
 
-$(eval $(call handoff_copy,$(HANDOFF_LANE)/gtc_lane.gds,$(LANE_VIEWS)/gtc_lane.gds,$(LANE)/gds.inputs))
-$(eval $(call handoff_copy,$(HANDOFF_LANE)/gtc_lane.lef,$(LANE_VIEWS)/gtc_lane.lef,$(LANE)/views.inputs))
-$(eval $(call handoff_copy,$(HANDOFF_LANE)/gtc_lane.v,$(LANE)/7_final.v,$(LANE)/finish.inputs,$(LANE)/7_final.odb))
-
+define handoff_lane
+$(eval $(call handoff_copy,$(1),$(2)/gtc_lane.gds,$(LANE_VIEWS)/gtc_lane.gds,$(LANE)/gds.inputs))
+$(eval $(call handoff_copy,$(1),$(2)/gtc_lane.lef,$(LANE_VIEWS)/gtc_lane.lef,$(LANE)/views.inputs))
+$(eval $(call handoff_copy,$(1),$(2)/gtc_lane.v,$(LANE)/7_final.v,$(LANE)/finish.inputs,$(LANE)/7_final.odb))
 $(foreach corner,$(HANDOFF_CORNERS), \
-    $(eval $(call handoff_copy,$(HANDOFF_LANE)/gtc_lane_$(corner).lib,$(LANE_VIEWS)/gtc_lane_$(corner).lib,$(LANE)/views.inputs)) \
-    $(eval $(call handoff_copy,$(HANDOFF_LANE)/gtc_lane_$(corner).spef,$(LANE_VIEWS)/gtc_lane_$(corner).spef,$(LANE)/views.inputs,$(LANE_VIEWS)/gtc_lane_$(corner).lib)))
+    $(eval $(call handoff_copy,$(1),$(2)/gtc_lane_$(corner).lib,$(LANE_VIEWS)/gtc_lane_$(corner).lib,$(LANE)/views.inputs)) \
+    $(eval $(call handoff_copy,$(1),$(2)/gtc_lane_$(corner).spef,$(LANE_VIEWS)/gtc_lane_$(corner).spef,$(LANE)/views.inputs,$(LANE_VIEWS)/gtc_lane_$(corner).lib)))
+$(foreach file,$(LANE_SDC),$(eval $(call handoff_copy,$(1),$(2)/$(notdir $(file)),$(file),-)))
+endef
 
-$(foreach file,$(LANE_SDC), \
-    $(eval $(call handoff_copy,$(HANDOFF_LANE)/$(notdir $(file)),$(file),-)))
+$(foreach release,$(HANDOFF_RELEASES),$(call handoff_lane,$(release),$(HANDOFF_FOLDER.$(release))/gtc_lane))
 
 # ---------------------------------------------------------------------------
 # Top
 # ---------------------------------------------------------------------------
 
-$(eval $(call handoff_copy,$(HANDOFF_TOP)/gtc_top.gds,$(TOP)/views/gtc_top.gds,$(TOP)/gds.inputs))
-$(eval $(call handoff_copy,$(HANDOFF_TOP)/gtc_top.v,$(TOP)/8_eco.v,$(TOP)/eco.inputs,$(TOP)/8_eco.odb))
+define handoff_top_copies
+$(eval $(call handoff_copy,$(1),$(2)/gtc_top.gds,$(HANDOFF_GDS.$(1)),$(HANDOFF_GDS_STAMP.$(1))))
+$(eval $(call handoff_copy,$(1),$(2)/gtc_top.v,$(HANDOFF_NETLIST.$(1)),$(HANDOFF_NETLIST_STAMP.$(1)),$(HANDOFF_DB.$(1))))
+$(foreach file,$(TOP_SDC),$(eval $(call handoff_copy,$(1),$(2)/$(notdir $(file)),$(file),-)))
+endef
 
-$(foreach file,$(TOP_SDC), \
-    $(eval $(call handoff_copy,$(HANDOFF_TOP)/$(notdir $(file)),$(file),-)))
+$(foreach release,$(HANDOFF_RELEASES),$(call handoff_top_copies,$(release),$(HANDOFF_FOLDER.$(release))/gtc_top))
 
 # The top's final layout is extracted by OpenROAD at each corner, as the
 # finish and the repair round read it, with the nominal rules added for
 # the typical corner.
-HANDOFF_TOP_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/gtc_top_$(corner).spef)
 HANDOFF_TOP_RULES := $(TOP_RC_RULES).max.calibre $(TOP_RC_RULES).nom.calibre $(TOP_RC_RULES).min.calibre
-HANDOFF_ENTRIES   += $(foreach spef,$(HANDOFF_TOP_SPEFS),made|$(spef)|$(TOP)/8_eco.def|$(HANDOFF_WORK)/top_extract.inputs)
 
-$(HANDOFF_WORK)/top_extract.inputs: $(TOP)/8_eco.odb FORCE
-	$(call stamp,$(TOP)/8_eco.def $(TOP_ANTENNA_LEFS) $(HANDOFF_TOP_RULES) flow/kit.tcl flow/gtc_top/extract.tcl,$(VIEW_VERSION))
+handoff_spefs = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_FOLDER.$(1))/gtc_top/gtc_top_$(corner).spef)
 
-$(HANDOFF_TOP_SPEFS) &: $(HANDOFF_WORK)/top_extract.inputs
-	@mkdir -p $(HANDOFF_TOP)
-	FLOW_EXTRACT_DEF=$(TOP)/8_eco.def FLOW_EXTRACT_LEFS="$(TOP_ANTENNA_LEFS)" \
-	    FLOW_EXTRACT_RULES="$(HANDOFF_TOP_RULES)" FLOW_EXTRACT_SPEFS="$(HANDOFF_TOP_SPEFS)" \
-	    $(VIEW) flow/gtc_top/extract.tcl 2>&1 | tee $(HANDOFF_WORK)/extract.log
-	@for spef in $(HANDOFF_TOP_SPEFS); do test -s $$spef || { echo "$$spef was not written"; exit 1; }; done
+define handoff_top_extract
+HANDOFF_ENTRIES.$(1) += $(foreach spef,$(call handoff_spefs,$(1)),made|$(spef)|$(HANDOFF_DEF.$(1))|$(2)/top_extract.inputs)
+
+$(2)/top_extract.inputs: $(HANDOFF_DB.$(1)) FORCE
+	$$(call stamp,$(HANDOFF_DEF.$(1)) $(TOP_ANTENNA_LEFS) $(HANDOFF_TOP_RULES) flow/kit.tcl flow/gtc_top/extract.tcl,$(VIEW_VERSION))
+
+$(call handoff_spefs,$(1)) &: $(2)/top_extract.inputs
+	@mkdir -p $(HANDOFF_FOLDER.$(1))/gtc_top
+	FLOW_EXTRACT_DEF=$(HANDOFF_DEF.$(1)) FLOW_EXTRACT_LEFS="$(TOP_ANTENNA_LEFS)" \
+	    FLOW_EXTRACT_RULES="$(HANDOFF_TOP_RULES)" FLOW_EXTRACT_SPEFS="$(call handoff_spefs,$(1))" \
+	    $(VIEW) flow/gtc_top/extract.tcl 2>&1 | tee $(2)/extract.log
+	@for spef in $(call handoff_spefs,$(1)); do test -s $$$$spef || { echo "$$$$spef was not written"; exit 1; }; done
+endef
+
+$(foreach release,$(HANDOFF_RELEASES),$(eval $(call handoff_top_extract,$(release),$(HANDOFF_FOLDER.$(release))/work)))
 
 # The abstract and the timing views are written from the final DEF, each
 # in a session of its own.
-$(HANDOFF_WORK)/top_views.inputs: $(TOP)/8_eco.odb FORCE
-	$(call stamp,$(TOP)/8_eco.def $(TOP_CORNER_VIEWS) $(TOP_FLOW) $(TOP_SDC) flow/gtc_top/handoff.tcl,$(LAYOUT_VERSION))
+define handoff_top_stamp
+$(2)/top_views.inputs: $(HANDOFF_DB.$(1)) $(HANDOFF_VIEWS.$(1)) FORCE
+	$$(call stamp,$(HANDOFF_DEF.$(1)) $(HANDOFF_VIEWS.$(1)) $(TOP_FLOW) $(TOP_SDC) flow/gtc_top/handoff.tcl,$(LAYOUT_VERSION))
+endef
 
 define handoff_top_view
-HANDOFF_ENTRIES += made|$(HANDOFF_TOP)/$(2)|$(TOP)/8_eco.def|$(HANDOFF_WORK)/top_views.inputs
+HANDOFF_ENTRIES.$(1) += made|$(HANDOFF_FOLDER.$(1))/gtc_top/$(3)|$(HANDOFF_DEF.$(1))|$(HANDOFF_FOLDER.$(1))/work/top_views.inputs
 
-$(HANDOFF_TOP)/$(2): $(HANDOFF_WORK)/top_views.inputs $(3)
-	@mkdir -p $(HANDOFF_TOP)
-	$(TOP_ENV) FLOW_VIEW=$(1) FLOW_VIEW_DEF=$(TOP)/8_eco.def FLOW_VIEW_SPEF=$(3) FLOW_VIEW_OUT=$$@ \
-	    $(LAYOUT) flow/gtc_top/handoff.tcl 2>&1 | tee $(HANDOFF_WORK)/view_$(1).log
+$(HANDOFF_FOLDER.$(1))/gtc_top/$(3): $(HANDOFF_FOLDER.$(1))/work/top_views.inputs $(4)
+	@mkdir -p $(HANDOFF_FOLDER.$(1))/gtc_top
+	$(HANDOFF_ENV.$(1)) FLOW_VIEW=$(2) FLOW_VIEW_DEF=$(HANDOFF_DEF.$(1)) FLOW_VIEW_SPEF=$(4) FLOW_VIEW_OUT=$$@ \
+	    $(LAYOUT) flow/gtc_top/handoff.tcl 2>&1 | tee $(HANDOFF_FOLDER.$(1))/work/view_$(2).log
 	@test -s $$@ || { echo "$$@ was not written"; exit 1; }
 endef
 
-$(eval $(call handoff_top_view,lef,gtc_top.lef,))
-$(eval $(call handoff_top_view,slow,gtc_top_ss_100C_1v60.lib,$(HANDOFF_TOP)/gtc_top_ss_100C_1v60.spef))
-$(eval $(call handoff_top_view,typ,gtc_top_tt_025C_1v80.lib,$(HANDOFF_TOP)/gtc_top_tt_025C_1v80.spef))
-$(eval $(call handoff_top_view,fast,gtc_top_ff_n40C_1v95.lib,$(HANDOFF_TOP)/gtc_top_ff_n40C_1v95.spef))
+$(foreach release,$(HANDOFF_RELEASES), \
+    $(eval $(call handoff_top_stamp,$(release),$(HANDOFF_FOLDER.$(release))/work)) \
+    $(eval $(call handoff_top_view,$(release),lef,gtc_top.lef,)) \
+    $(eval $(call handoff_top_view,$(release),slow,gtc_top_ss_100C_1v60.lib,$(HANDOFF_FOLDER.$(release))/gtc_top/gtc_top_ss_100C_1v60.spef)) \
+    $(eval $(call handoff_top_view,$(release),typ,gtc_top_tt_025C_1v80.lib,$(HANDOFF_FOLDER.$(release))/gtc_top/gtc_top_tt_025C_1v80.spef)) \
+    $(eval $(call handoff_top_view,$(release),fast,gtc_top_ff_n40C_1v95.lib,$(HANDOFF_FOLDER.$(release))/gtc_top/gtc_top_ff_n40C_1v95.spef)))
 
 # ---------------------------------------------------------------------------
 # Manifest
@@ -96,21 +140,30 @@ $(eval $(call handoff_top_view,fast,gtc_top_ff_n40C_1v95.lib,$(HANDOFF_TOP)/gtc_
 # manifest is written on every call, since the checkout may have changed,
 # and removed before the first file is touched, so that a run that stops
 # halfway leaves none behind.
-HANDOFF_CHECKS := $(LANE)/7_final.passed $(TOP)/8_eco.passed $(TOP)/8_eco.antennas.passed
-HANDOFF_FILES  := $(foreach entry,$(HANDOFF_ENTRIES),$(word 2,$(subst |, ,$(entry))))
+handoff_files = $(foreach entry,$(HANDOFF_ENTRIES.$(1)),$(word 2,$(subst |, ,$(entry))))
 
-$(HANDOFF_FILES) $(HANDOFF_WORK)/top_extract.inputs $(HANDOFF_WORK)/top_views.inputs: | handoff-start
+define handoff_manifest
+$(call handoff_files,$(1)) $(2)/work/top_extract.inputs $(2)/work/top_views.inputs: | handoff-start-$(1)
 
-handoff-start:
-	@rm -f $(HANDOFF)/MANIFEST.txt
+handoff-start-$(1):
+	@rm -f $(2)/MANIFEST.txt
 
-$(HANDOFF)/MANIFEST.txt: $(HANDOFF_FILES) $(HANDOFF_CHECKS) FORCE
-	@python3 scripts/handoff_manifest.py --out $@ --root $(HANDOFF) --signoff $(SIGNOFF_OUT) \
-	    --level $(HANDOFF_LANE) --level $(HANDOFF_TOP) $(foreach entry,$(HANDOFF_ENTRIES),'$(entry)')
+$(2)/MANIFEST.txt: $(call handoff_files,$(1)) $(HANDOFF_CHECKS.$(1)) FORCE
+	@python3 scripts/handoff_manifest.py --out $$@ --root $(2) --signoff $(SIGNOFF_OUT) \
+	    --level $(2)/gtc_lane --level $(2)/gtc_top $(foreach entry,$(HANDOFF_ENTRIES.$(1)),'$(entry)')
 
-.PHONY: handoff handoff-start clean-handoff
+.PHONY: handoff-start-$(1)
+endef
 
-handoff: $(HANDOFF)/MANIFEST.txt
+$(foreach release,$(HANDOFF_RELEASES),$(eval $(call handoff_manifest,$(release),$(HANDOFF_FOLDER.$(release)))))
+
+.PHONY: handoff handoff-1.0 clean-handoff clean-handoff-1.0
+
+handoff:     $(HANDOFF)/MANIFEST.txt
+handoff-1.0: $(HANDOFF_1.0)/MANIFEST.txt
 
 clean-handoff:
 	rm -rf $(HANDOFF)
+
+clean-handoff-1.0:
+	rm -rf $(HANDOFF_1.0)
