@@ -101,6 +101,10 @@ CI_BENCH_CHECKS := lock,design,bench,coverage,mutants
 ci-bench:
 	signoff run -j $(FLOW_THREADS) signoff/gtc_top.toml --only $(CI_BENCH_CHECKS) --out $(CI_OUT)/bench
 
+# The frame-number bench runs on the patched sources.
+ci-bench-frame-number: frame-number-sources
+	signoff run -j $(FLOW_THREADS) signoff/gtc_top_frame_number.toml --only lock,design,bench --out $(CI_OUT)/bench_frame_number
+
 ci-early-lane: $(LANE)/4_2_scan.odb
 	signoff run -j $(FLOW_THREADS) signoff/gtc_lane.toml --early $(LANE)/4_2_scan.def --out $(CI_OUT)/early_lane
 
@@ -113,7 +117,7 @@ ci-early-top: $(CHECK_TOP_NETLIST)
 
 # Steps run in this order and stop at the first failure. The closing line
 # counts the steps that ran.
-CI_STEPS := ci-bench ci-lane equiv-lane check-floorplan-lane ci-early-lane ci-early-top
+CI_STEPS := ci-bench ci-bench-frame-number ci-lane equiv-lane check-floorplan-lane ci-early-lane ci-early-top
 
 test:
 	@passed=0; failed=0; \
@@ -131,7 +135,8 @@ test:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: equiv-lane check-floorplan-lane check-repeaters-lane check-floorplan-top utilization-top ci-bench ci-early-lane ci-early-top test
+.PHONY: equiv-lane check-floorplan-lane check-repeaters-lane check-floorplan-top utilization-top ci-bench ci-bench-frame-number \
+        ci-early-lane ci-early-top test
 
 equiv-lane: $(EQUIV_LANE).passed
 
