@@ -367,20 +367,29 @@ for {set round 0} {$round < 30} {incr round} {
 # A new register's clock comes from a copy of the leaf buffer of its
 # nearest register on the same clock, driven from that buffer's input, so
 # the leaves of the start database keep their loads and the new registers
-# sit as deep in the tree as their neighbours.
+# sit as deep in the tree as their neighbours. Where that input comes from
+# a weak buffer (clkbuf_4 or less), the buffer is copied too, since a copy
+# on its net slowed every leaf below it (0.07 ns at ff, run E5).
 set leaf_copies {}
+set leaf_count 0
 proc eco_leaf_copy {leaf place} {
-    global leaf_copies
+    global leaf_copies leaf_count
     set db_block [flow_block]
     set key [$leaf getName]
     if {![dict exists $leaf_copies $key]} {
-        set index [dict size $leaf_copies]
+        set index $leaf_count
+        incr leaf_count
         set copy [odb::dbInst_create $db_block [$leaf getMaster] frame_number_clock$index]
         set net [odb::dbNet_create $db_block frame_number_clock_net$index]
         $net setSigType CLOCK
         foreach iterm [$leaf getITerms] {
             if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-                [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+                set input [$iterm getNet]
+                set parent [scan_net_driver $input]
+                if {$parent ne "NULL" && [regexp {__clkbuf_[124]$} [[[$parent getInst] getMaster] getName]]} {
+                    set input [eco_leaf_copy [$parent getInst] $place]
+                }
+                [$copy findITerm [[$iterm getMTerm] getName]] connect $input
             }
         }
         [$copy findITerm X] connect $net
@@ -438,10 +447,11 @@ proc eco_clock_gates {clock_port} {
 }
 set clk_gates [eco_clock_gates clk]
 
-# A new clock gate takes the cell and the clock net of the nearest clock
-# gate of the start database, and drives its registers through a copy of
-# that gate's first tree buffer, so its registers are clocked as late as
-# those of the gates beside it.
+# A new clock gate takes the cell of the nearest clock gate of the start
+# database, hangs from a copy of that gate's leaf buffer and drives its
+# registers through a copy of its first tree buffer, so its registers are
+# clocked as late as those of the gate beside it and the leaf keeps its
+# load.
 foreach name [lsort [dict keys $added]] {
     set inst [$db_block findInst $name]
     if {![scan_is_clock_gate $inst]} {
@@ -469,7 +479,12 @@ foreach name [lsort [dict keys $added]] {
     set clock [$inst findITerm CLK]
     dict set touched [[$clock getNet] getName] 1
     $clock disconnect
-    $clock connect [[$nearest findITerm CLK] getNet]
+    set clock_net [[$nearest findITerm CLK] getNet]
+    set leaf [scan_net_driver $clock_net]
+    if {$leaf ne "NULL" && [regexp {__clkbuf_[0-9]+$} [[[$leaf getInst] getMaster] getName]]} {
+        set clock_net [eco_leaf_copy [$leaf getInst] $place]
+    }
+    $clock connect $clock_net
     $inst swapMaster [$nearest getMaster]
     set first [lindex [eco_clock_buffers [[$nearest findITerm GCLK] getNet]] 0]
     set gated [[$inst findITerm GCLK] getNet]
