@@ -27,7 +27,10 @@ bytes, not in their content.
    PASS  flat-shift
 
 Both verdicts compared every figure with runs/signoff.csv (record check,
-22 items at the top). The lock check was not applicable, because the
-checkout lay outside the workspace that holds the reference copies of the
-locked limits; in the working checkout ``signoff lock`` passes. The
-summary of the run is kept in runs/reports/release_1.0_signoff.txt.
+22 items at the top). The lock check, which compares the locked limits
+with the project's, was not judged: the release checkout lay outside the
+workspace that holds the locked copies, so the check had nothing to
+compare and reported itself not applicable. In the working checkout
+``signoff lock`` passed. The run was a plain sign-off run, not a release
+run (``--release``). The summary of the run is kept in
+runs/reports/release_1.0_signoff.txt, without the lock check's lines.
