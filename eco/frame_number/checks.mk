@@ -100,6 +100,24 @@ roundtrip-frame-number:
 	    ROUNDTRIP_LEGEND="worst is the highest lane, figure the bench's round_trip_cycles_measured where it prints one, else its round_trip_cycles" \
 	    roundtrip
 
+# The merge alone, driven by made-up lane records over more than 65,536
+# frames of one output row, shows the frame number's wrap, which the top's
+# bench can't reach in its time. The simulator exits 0 on a failed bench,
+# so the log must hold BENCH PASS and no BENCH FAIL or ERROR.
+FRAME_CHECK_WRAP         := $(FRAME_CHECKS)/wrap
+FRAME_CHECK_WRAP_SOURCES := $(SIM_CELLS) \
+                            $(addprefix $(FRAME_NUMBER)/src/,rtl/common/gtc_pkg.sv rtl/common/gtc_clock_gate.sv \
+                            rtl/top/gtc_record_queue.sv rtl/top/gtc_defect_merge.sv model/gtc_model_pkg.sv \
+                            tb/gtc_frame_wrap_tb.sv)
+
+.PHONY: wrap-frame-number
+
+wrap-frame-number: $(FRAME_NUMBER)/src.patched
+	@mkdir -p $(FRAME_CHECK_WRAP)
+	$(call sim_run,gtc_frame_wrap_tb,$(FRAME_CHECK_WRAP_SOURCES),+seed=1,,$(FRAME_CHECK_WRAP)/wrap.log)
+	@grep -q '^BENCH PASS$$' $(FRAME_CHECK_WRAP)/wrap.log || { echo "wrap: no BENCH PASS in $(FRAME_CHECK_WRAP)/wrap.log"; exit 1; }
+	@! grep -Eq '^BENCH (FAIL|ERROR)' $(FRAME_CHECK_WRAP)/wrap.log || { echo "wrap: the bench failed, see $(FRAME_CHECK_WRAP)/wrap.log"; exit 1; }
+
 # ---------------------------------------------------------------------------
 # Equivalence
 # ---------------------------------------------------------------------------
@@ -143,8 +161,8 @@ equiv-frame-number: $(FRAME_CHECK_EQUIV).passed
 # failure of any is counted.
 FRAME_CHECK_TARGETS := check-floorplan-frame-number utilization-frame-number equiv-frame-number \
                        shift-frame-number fourstate-frame-number fourstate-final-frame-number \
-                       roundtrip-frame-number flat-setup-frame-number flat-hold-frame-number \
-                       flat-shift-frame-number
+                       roundtrip-frame-number wrap-frame-number flat-setup-frame-number \
+                       flat-hold-frame-number flat-shift-frame-number
 
 .PHONY: own-checks-frame-number
 
