@@ -105,3 +105,55 @@ the testbench run or check that covers it. Testbench runs are named by their
      - The fsw output budget seemed to leave no room for the clock's insertion delay from a north clock pin.
      - Port budgets count from the mean clock arrival at the registers, so insertion delay is not charged. The fsw registers must lie within the port skew of that mean, which the tree is built for.
      - sign-off's clocks check (the top's clk port registers lie within 0.252 ns of the mean at ss in run T9, against 0.5 ns with macros) and the flat timing script
+
+2 Review of the frame-number change
+===================================
+
+The frame-number change of release 1.1 was reviewed on the merge and record
+queue of release 1.0 with the ECO's RTL patch applied, against
+specification 3.4, 3.5, 5.5 and 7 and interface sections 2 and 3. Each
+case was worked through the RTL cycle by cycle and then simulated, on the
+merge alone with made-up lane records and on the top-level
+testbench with the ECO's model and bench patches. The table gives the one
+finding, which lies outside the merge.
+
+.. list-table:: Findings on the frame-number change
+   :header-rows: 1
+   :widths: 5 8 30 32 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - F1
+     - low
+     - ID still reads 0x47544301 in release 1.1, as in 1.0. Software that must handle both releases cannot tell from the block whether bits 15:0 of ``dr_data`` hold a frame number, and on a 1.0 block it would take every record as frame 0.
+     - Raise ID in the same ECO (for example to 0x47544302), or state in interface section 2 that the release must be known from outside the block.
+     - not covered (the apb run expects 0x47544301, which both releases give)
+
+The merge resolves output rows strictly in order, so once a frame's first
+output row is flushed no record of an earlier frame is left in a lane
+queue. ``next_frame`` advances at that flush, every record takes its
+number when it is emitted, and the number is stored beside the record in
+the output and spare registers, where later flushes cannot reach it.
+Cases worked through and found sound, with the runs that check them: a
+frame boundary while ``dr_ready`` is low, with the last two records of a
+frame held on ``dr_data`` and in the spare register while the clean first
+row of the next frame is flushed (dense), ``rst_n`` mid-frame with the
+count restarting at 0 (reset, flush and the wrap bench),
+``presetn`` alone, which leaves the count (apb), a frame without records
+followed by one with records (edges), one-row frames and rows
+before ``pix_sof``, which take no number (edges, stalls and reset), the
+carried run sent at the flush of a first row, which reads ``next_frame``
+before it advances (workload, window and the wrap bench), records of a
+frame_first row sent before that row's flush (every run), and the wrap
+from 65,535 to 0, also for the later rows of frame 65,535 (the wrap bench,
+``make wrap-frame-number``).
+
+Four mutants of the change were run to confirm that these checks fail on
+a faulty merge. ``next_frame`` without its reset fails the flush and reset
+runs, ``next_frame`` advanced on every row fails all twelve runs, the output
+register taking the new number instead of the spare's fails six runs
+(dense among them), and a number that ignores frame_first fails all twelve.
+The wrap bench fails on each of the four.
