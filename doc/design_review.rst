@@ -129,8 +129,8 @@ finding, which lies outside the merge.
    * - F1
      - low
      - ID still reads 0x47544301 in release 1.1, as in 1.0. Software that must handle both releases cannot tell from the block whether bits 15:0 of ``dr_data`` hold a frame number, and on a 1.0 block it would take every record as frame 0.
-     - Raise ID in the same ECO (for example to 0x47544302), or state in interface section 2 that the release must be known from outside the block.
-     - not covered (the apb run expects 0x47544301, which both releases give)
+     - No change to ID. The change was asked to leave the register map as released, so ID reads 0x47544301 in both releases. Interface section 2 says so, and the release of a block is known from its hand-off manifest.
+     - not covered by a test (the apb run expects 0x47544301, which both releases give)
 
 The merge resolves output rows strictly in order, so once a frame's first
 output row is flushed no record of an earlier frame is left in a lane
@@ -157,3 +157,46 @@ runs, ``next_frame`` advanced on every row fails all twelve runs, the output
 register taking the new number instead of the spare's fails six runs
 (dense among them), and a number that ignores frame_first fails all twelve.
 The wrap bench fails on each of the four.
+
+3 Review of the frame-number plan
+=================================
+
+The plan of the change was reviewed once before any work on it, on the
+requirements, the plan and the released project. The table gives its
+five findings, each with the fix now in the plan and the check or run that
+covers it.
+
+.. list-table:: Findings on the frame-number plan
+   :header-rows: 1
+   :widths: 5 8 30 32 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - C1
+     - high
+     - A one-row frame gives no output row and so no frame_first record. The edges run sends frames of 1, 2, 3, 1, 1, 2, 3 and 2 rows, so "frames since rst_n" counted at the merge reads 0 to 4 where the first definition asked 1, 2, 5, 6 and 7.
+     - The number counts frames that gave at least one output row. Short frames and rows before the first ``pix_sof`` take none (specification 3.4 and 5.5).
+     - edges (one-row frames with defects, a frame without records), stalls seeds 1 and 2 (a one-row frame beside a frame with clean first rows)
+   * - C2
+     - medium
+     - The bench already had twelve runs, the most that sign-off's design check allows, so a thirteenth run would fail it on the ECO's configuration.
+     - The new frame cases went into existing runs, and the wrap is shown by a bench of the merge alone, outside the design's runs.
+     - sign-off's design and bench checks on the ECO's configuration (run E6), and wrap-frame-number
+   * - C3
+     - medium
+     - Removing the cells that drove the constant of ``dr_data[15:0]`` fails the frozen placement if the except list names only added cells, and an except entry that matches nothing fails as well.
+     - frozen.except names the added registers, clock gate and clock buffers, and the two removed start cells, with the reason, and nothing else.
+     - sign-off's frozen check (runs E4 and E6: 7 of 7 items, no except name without a change)
+   * - C4
+     - medium
+     - The scan shift check compares each chain with the lengths logged by the placement's stitch step. The ECO adds registers to a chain, and in its own build folder that log is missing.
+     - The ECO stage logs its chain lengths in the same form, and the check traces the ECO's netlist against that log.
+     - shift-frame-number (all 20 chains of the ECO's netlist; fails against release 1.0's stitch log)
+   * - C5
+     - medium
+     - The record check needs a row for the ECO's configuration, which CI can't write. A release run started before that row lands fails, and its verdicts would come from another commit.
+     - The ECO's configuration is run once with ``--record`` and committed, and the release run starts from a clean checkout of that commit. Only the rebuild of 1.0 may start early.
+     - release run R2

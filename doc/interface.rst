@@ -92,7 +92,9 @@ record's output row (specification 3.4). It counts frames that gave an
 output row since the release of ``rst_n``, from 0, and wraps from 65,535 to
 0. Records of one frame carry one number even where a record waits behind
 a low ``dr_ready`` while the next frame's pixels arrive. Release 1.0 sent
-zero in these bits.
+zero in these bits. The register map is the same in both releases, and ID
+reads 0x47544301 in both, so software learns the release from the block's
+hand-off, not from the block.
 
 3 Ordering where requests meet
 ==============================
