@@ -39,6 +39,12 @@ router's checker count, and area the standard-cell area.
    T8     repair round reordered           8_eco, flat      0.001    0.000   0.140  0         0     --
    T9     feedthroughs timed on budgets    8_eco, signoff   0.528    0.000   0.116  0         0     170,590
    R1     release 1.0, clean checkout      SIGNOFF PASS     0.528    0.000   0.116  0         0     170,590
+   E1     frame-number cones, no repair    9_frame_number   0.141    0.000   0.068  --        0     --
+   E2     repair of the new cells          9_frame_number   0.367    0.000   0.042  --        0     --
+   E3     leaf copies for new registers    9_frame_number   0.367    0.000  -0.030  --        0     --
+   E4     gate beside the output gate      9_frame_number   0.367    0.000   0.082  --        0     --
+   E5     gate on a copy of its leaf       9_frame_number   0.367    0.000   0.035  --        0     --
+   E6     weak parent copied too           signoff          0.510    0.000   0.085  --        0     172,740
    =====  ===============================  ==============  ======  =======  ======  ========  ====  ===========
 
 The area of L1 and T1 is the synthesized area with the scan swap; those of
@@ -50,4 +56,7 @@ as maximum delays (run T7's -0.899 ns is a real path, T8's +0.001 ns a
 budget). A lane's overflow is its first global route's, which the detailed
 route clears; L8's was not read. The top's WNS and hold
 are its own paths with the lanes timed by their views; flat timing across
-both levels is in the T4 record.
+both levels is in the T4 record. E1 to E6 are the frame-number ECO on
+R1's top database (stage 9_frame_number), which is rerouted incrementally,
+so no global-route overflow is read; E6's figures are the sign-off
+command's, with its cell_area_um2.
