@@ -17,19 +17,21 @@ repeats at four threads.
    ================  =====  =====================================================
    Figure            Count  What
    ================  =====  =====================================================
-   cells added       173    48 scan flops, 1 clock gate, 7 clock buffers, 94
+   cells added       173    48 scan flops, 1 clock gate, 8 clock buffers, 93
                             gates of the cones and 23 repair buffers
    cells removed     2      rebuffer485 and rebuffer490, the inverters that drove
                             the constant of dr_data[15:0]
    cells resized     0
    cells moved       0
-   nets rerouted     208    the new nets and every start net that gained or lost
-                            a pin
+   nets rerouted     208    187 whose wires the stage destroyed, and 21
+                            neighbours that the router moved
    ================  =====  =====================================================
 
-The router rerouted every touched net from scratch after its wires were
-destroyed, and left no violation in its own checker (0 markers) and no
-antenna; no other net lost its wires. The 48 registers joined the clk chain
+The stage destroyed the wires of 187 nets, the new ones and every start
+net that gained or lost a pin, and the router wired them again with no
+violation in its own checker (0 markers) and no antenna. Sign-off counts
+208 nets rerouted: the router also moved wires of 21 neighbouring nets,
+as it is known to do on a routed database. The 48 registers joined the clk chain
 of scan_in[18], which grew from 1,111 to 1,159 flops.
 
 .. table:: Slack before and after (release 1.0's top against E6)
