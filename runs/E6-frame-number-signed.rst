@@ -23,15 +23,17 @@ repeats at four threads.
                             the constant of dr_data[15:0]
    cells resized     0
    cells moved       0
-   nets rerouted     208    187 whose wires the stage destroyed, and 21
-                            neighbours that the router moved
+   nets rerouted     208    187 whose wires the stage destroyed, and others
+                            that the router extended or moved
    ================  =====  =====================================================
 
-The stage destroyed the wires of 187 nets, the new ones and every start
-net that gained or lost a pin, and the router wired them again with no
-violation in its own checker (0 markers) and no antenna. Sign-off counts
-208 nets rerouted: the router also moved wires of 21 neighbouring nets,
-as it is known to do on a routed database. The 48 registers joined the clk chain
+The stage destroyed the wires of 187 signal nets, the new ones and every
+start net that gained or lost a pin, and the router wired them again with
+no violation in its own checker (0 markers) and no antenna. Against the
+start DEF, 18 more nets have new wires: four clock nets that gained the
+input of a copied buffer, whose wires the stage keeps and the router
+extended, and 14 signal nets that the router moved beside the change or
+that repair split. Sign-off's frozen check counts 208 nets rerouted. The 48 registers joined the clk chain
 of scan_in[18], which grew from 1,111 to 1,159 flops.
 
 .. table:: Slack before and after (release 1.0's top against E6)

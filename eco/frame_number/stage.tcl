@@ -660,9 +660,10 @@ puts "scan stitch: chains of [join [eco_chain_lengths $block(pclk_scan_inputs)] 
 # Routing
 # ---------------------------------------------------------------------------
 
-# Every net whose pins changed loses its wires and is routed again: the
-# nets of every new cell, and those that lost a removed cell or a scan
-# input.
+# Every signal net whose pins changed loses its wires and is routed again:
+# the nets of every new cell, and those that lost a removed cell or a scan
+# input. Clock nets keep their wires, and the router joins the pins that
+# they gained to them.
 foreach name [dict keys $added] {
     foreach iterm [[$db_block findInst $name] getITerms] {
         set net [$iterm getNet]
