@@ -239,3 +239,81 @@ its run logs, and its logs of runs L9 and T9 carry the five lines, with
 every lane at 11 or 13 cycles on the final netlists. The final netlists
 were run here from unknown only, while gatesim also starts them from
 random values and from all ones.
+
+5 Release 1.1: the frame number
+===============================
+
+The frame-number change of release 1.1 is verified on a patched copy of
+the RTL, model and bench (build/frame_number/src, from the patches in
+eco/frame_number). The model gives every expected record its frame
+number, and the bench checks bits 15:0 of every record in all twelve runs
+against it. The new cases went into existing runs, since sign-off allows
+twelve:
+
+.. table:: Frame-number cases and the runs that hold them
+
+   ==========================================================  ==========================
+   Case                                                        Run
+   ==========================================================  ==========================
+   every record's frame field against the model                all twelve
+   one-row frames beside a frame whose first two rows are       stalls, seeds 1 and 2
+   clean, under stalls on every channel
+   one-row frames with defects take no number, a frame with     edges
+   clean rows 0 to 2, a frame without records still numbered
+   a frame's last two records held on dr_data and in the        dense
+   spare register while the next frame's clean first row
+   is resolved
+   the count kept through presetn (the frame after it reads 5)  apb
+   rst_n cut three times in frame 1, the first frame after      reset
+   each release numbered 0
+   wrap from 65,534 through 65,535 and 0 to 1                   merge bench
+                                                               (make wrap-frame-number)
+   ==========================================================  ==========================
+
+Release 1.0's reset run waited for two rows counted from reset, which had
+already passed, so all three of its cuts fell in frame 0; the patched run
+cuts in frame 1, where a count that never restarts would show. The bench
+can't reach inside the design, so the spare register is inferred from
+ROWS and the two outstanding records. The top's runs reach about 20 frame
+numbers; the wrap is shown only by the merge's own bench with made-up lane
+records, since reaching it through the top would take about 67 million
+cycles.
+
+The patched bench fails all twelve runs on release 1.0's RTL, and the wrap
+bench fails on 1.0's merge and on the mutant below. All twelve runs take
+16.2 s in Verilator, against 15.4 s for release 1.0's bench.
+
+``FIGURE round_trip_cycles`` is now the worst lane over the whole run in
+every run (13 in the workload), and the workload's measured frames have
+their own figure, ``round_trip_cycles_measured`` (11). Sign-off's figures
+bench_round_trip_cycles and bench_round_trip_cycles_measured follow them.
+
+Sign-off's checks on the ECO's configuration (run E6) gave the figures
+below for the patched design.
+
+.. table:: Coverage and mutants of the patched top (run E6)
+
+   ===========  ==========  ===================  ===================
+   Lines        Branches    Mutants, all         Mutants, control
+   ===========  ==========  ===================  ===================
+   99.85%       98.53%      29 of 30 caught      17 of 20 caught
+   ===========  ==========  ===================  ===================
+
+Three survivors are release 1.0's (section 2: the status word taken one
+pclk cycle later, the unreset tr_valid, read_enable stuck at 1). The new
+one, next_frame[12] stuck at 0, shows only from frame 4,096 on. The merge's
+wrap bench fails on it at frame 4,096 (checked on a copy of the merge with
+that bit held at 0), but sign-off's mutant check runs the top's twelve runs
+only, so it stays a survivor there.
+
+The equivalence checker proves the ECO's routed netlist equal to the
+patched RTL in functional mode, with the lanes as black boxes and the
+SRAMs compared at their pins (make equiv-frame-number, 12 s). Sign-off's
+equiv and rtl checks compare it with the resynthesized patched RTL and
+with the patched RTL (run E6). The project's own checks run on the ECO's
+top as on release 1.0 (make own-checks-frame-number): flat timing with the
+lanes in both modes at ss and ff, lane budgets at all four positions and
+every feedthrough segment, the floorplan and scan check, utilization,
+scan shift through all 20 chains against the ECO's own stitch log, the
+four-state runs on the patched RTL and the ECO's netlist, the per-lane
+round trip on both, and the wrap bench. All pass on run E6.
