@@ -43,9 +43,14 @@ line buffers and the median reference form the shared tier above them.
 2 Hand-off views
 ================
 
-``make handoff`` writes the views of both levels to ``build/handoff``
-from the final databases, the lane's ``7_final`` and the top's ``8_eco``,
-and rebuilds any stage whose inputs have changed first. Only databases
+``make handoff`` writes the views of release 1.1 to ``build/handoff``
+from the final databases, the lane's ``7_final`` and the top's
+``9_frame_number`` (release 1.0's ``8_eco`` with the frame-number ECO),
+and rebuilds any stage whose inputs have changed first. ``make
+handoff-1.0`` writes release 1.0's views, from the top's ``8_eco``, to
+``build/handoff_1.0``. The lane is the same in both releases, and so are
+the top's ports, pins, outline and budgets. Only bits 15:0 of
+``dr_data`` differ (interface, section 2). Only databases
 that passed their final checks are handed over. None of the files is
 committed. The files of the top are listed below. The folder
 ``build/handoff/gtc_lane`` holds the same set for the lane
@@ -81,8 +86,9 @@ working tree was clean. A missing or empty input, a copy that differs
 from its source or a file that no entry names fails the target, and a
 run that stops leaves no manifest.
 
-The top's LEF and timing views are written by ``make handoff`` from
-``8_eco.def``. Each timing view is written in a session of its own, on
+The top's LEF and timing views are written by ``make handoff`` from the
+release's top DEF (``9_frame_number.def`` for 1.1, ``8_eco.def`` for
+1.0). Each timing view is written in a session of its own, on
 the parasitics of its corner and with the lanes' views of the same
 corner. They follow the functional constraints without the driving
 cell of the inputs, so the parent counts its own drivers. The SRAM has a
@@ -271,6 +277,13 @@ signoff/pending with it. The release run (run R1), from a clean checkout
 at commit 1cbe5d2, rebuilt both levels to the same DEF and GDS files and
 gave SIGNOFF PASS at both levels (28 checks for the lane, 30 for the top),
 and every own check passed.
+
+Release 1.1's top (run E6) passed 31 checks of its own sign-off
+configuration, which holds the same limits and adds a frozen check
+against release 1.0's top, and failed only the record check before its
+row was recorded. Its flat timing with the lanes meets setup by 0.101 ns
+at ss and hold by 0.052 ns at ff, with every budget and feedthrough
+segment met. The figures below are release 1.0's.
 
 Flat timing across both levels (run T9 with lane L9) meets setup by
 0.101 ns at ss and hold by 0.091 ns at ff. No lane port budget is broken
