@@ -33,3 +33,19 @@ $(FRAME_NUMBER)/9_frame_number.def $(FRAME_NUMBER)/9_frame_number.v: $(FRAME_NUM
 .PHONY: eco-frame-number
 
 eco-frame-number: $(FRAME_NUMBER)/9_frame_number.odb
+
+# Picture of the added cells among the start cells, east of the lane row
+# where the merge lies. The committed copy in doc/images is this rule's.
+FRAME_NUMBER_PICTURE     := doc/images/gtc_top_frame_number.png
+FRAME_NUMBER_PICTURE_BOX := 2960 100 3471 420
+
+$(FRAME_NUMBER)/picture.inputs: $(FRAME_NUMBER)/9_frame_number.odb FORCE
+	$(call stamp,$(TOP)/8_eco.def $(FRAME_NUMBER)/9_frame_number.def $(word 2,$(LANE_LEFS)) eco/frame_number/picture.py,$(STREAM_VERSION))
+
+$(FRAME_NUMBER_PICTURE): $(FRAME_NUMBER)/picture.inputs
+	$(STREAM) -rd start=$(TOP)/8_eco.def -rd eco=$(FRAME_NUMBER)/9_frame_number.def -rd lef=$(word 2,$(LANE_LEFS)) \
+	    -rd out=$@ -rd box="$(FRAME_NUMBER_PICTURE_BOX)" -r eco/frame_number/picture.py
+
+.PHONY: picture-frame-number
+
+picture-frame-number: $(FRAME_NUMBER_PICTURE)
