@@ -57,8 +57,10 @@ branch from which the new gate's copies hang, and arrives 0.04 ns later
 at ff.
 
 The sign-off run gave 31 checks passed and failed only the record check,
-since runs/signoff.csv had no row for the new configuration yet; a run
-with ``--record`` followed. Coverage of the patched design was 99.85% of
+since runs/signoff.csv had no row for the new configuration yet. A run
+with ``--record`` on the same database followed and gave SIGNOFF PASS
+with 31 checks, the record check not applicable as it wrote the 21
+figures of the row. Coverage of the patched design was 99.85% of
 lines and 98.53% of branches, and the mutant check caught 29 of 30 and 17
 of 20, with three survivors known from release 1.0 (status word one pclk
 later, unreset tr_valid, read_enable stuck at 1) and one new one,

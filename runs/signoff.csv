@@ -38,3 +38,24 @@ gtc_top,setup_slack_ns,0.52828
 gtc_top,synth_cells,7660
 gtc_top,timed_endpoints,20549
 gtc_top,wire_length_um,1.6757e+06
+gtc_top_frame_number,bench_measured_end_ns,419247
+gtc_top_frame_number,bench_pixels_per_cycle,3.9996
+gtc_top_frame_number,bench_round_trip_cycles,13
+gtc_top_frame_number,bench_round_trip_cycles_lane0,13
+gtc_top_frame_number,bench_round_trip_cycles_lane1,13
+gtc_top_frame_number,bench_round_trip_cycles_lane2,13
+gtc_top_frame_number,bench_round_trip_cycles_lane3,13
+gtc_top_frame_number,bench_round_trip_cycles_measured,11
+gtc_top_frame_number,cell_area_um2,172743
+gtc_top_frame_number,core_area_um2,5.96691e+06
+gtc_top_frame_number,die_area_um2,6.02371e+06
+gtc_top_frame_number,excepted_endpoints,8762
+gtc_top_frame_number,exceptions,10
+gtc_top_frame_number,hold_slack_ns,0.084776
+gtc_top_frame_number,max_delays_ns,19.999
+gtc_top_frame_number,period_ns,13.333
+gtc_top_frame_number,power_mw,115.521
+gtc_top_frame_number,setup_slack_ns,0.509637
+gtc_top_frame_number,synth_cells,7798
+gtc_top_frame_number,timed_endpoints,20856
+gtc_top_frame_number,wire_length_um,1.68902e+06
