@@ -25,8 +25,8 @@ start  = "build/gtc_top/8_eco.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 # Added to the clock tree: the 48 registers of the frame number and its
 # record copies (scan flops on the merge's clocks), the frame counter's
-# clock gate, its first buffer and the copies of five leaf buffers that
-# clock the new registers. Removed from the placement: the two inverters
+# clock gate with its first buffer, and seven copies of leaf buffers and
+# of one weak parent, which clock the new registers and the gate. Removed from the placement: the two inverters
 # that drove the constant of dr_data[15:0], which drive nothing once those
 # bits are registered.
 except = [
