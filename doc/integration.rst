@@ -278,12 +278,14 @@ at commit 1cbe5d2, rebuilt both levels to the same DEF and GDS files and
 gave SIGNOFF PASS at both levels (28 checks for the lane, 30 for the top),
 and every own check passed.
 
-Release 1.1's top (run E6) passed 31 checks of its own sign-off
-configuration, which holds the same limits and adds a frozen check
-against release 1.0's top, and failed only the record check before its
-row was recorded. Its flat timing with the lanes meets setup by 0.101 ns
-at ss and hold by 0.052 ns at ff, with every budget and feedthrough
-segment met. The figures below are release 1.0's.
+Release 1.1's top has a sign-off configuration of its own, which holds
+the same limits and adds a frozen check against release 1.0's top. Its
+release run (run R2, commit b6c712d, ``--release``) gave SIGNOFF PASS
+with 32 checks, and SIGNOFF PASS for the lane (29) and release 1.0's top
+(31), on databases that equal those of runs E6, L9 and T9. Its flat
+timing with the lanes meets setup by 0.101 ns at ss and hold by 0.052 ns
+at ff, with every budget and feedthrough segment met. The figures below
+are release 1.0's.
 
 Flat timing across both levels (run T9 with lane L9) meets setup by
 0.101 ns at ss and hold by 0.091 ns at ff. No lane port budget is broken
@@ -300,7 +302,9 @@ The following were not checked:
   from the netlist and SPEF with ``gtc_top_shift.sdc``.
 - The hand-off folders of release 1.0 were written by ``make handoff``
   in the release run's checkout, whose only local changes were the two
-  pictures that the build redraws.
+  pictures that the build redraws. Those of release 1.1 (``make
+  handoff``) and release 1.0 again (``make handoff-1.0``) were written in
+  run R2's checkout, whose only local change was the top's picture.
 - No parent design has instantiated the block, so the edge connections
   of the supplies and the pins are checked only by the block's own DRC,
   LVS and drop analysis.

@@ -23,7 +23,7 @@ repeats at four threads.
                             the constant of dr_data[15:0]
    cells resized     0
    cells moved       0
-   nets rerouted     208    187 whose wires the stage destroyed, and others
+   nets rerouted     210    187 whose wires the stage destroyed, and others
                             that the router extended or moved
    ================  =====  =====================================================
 
@@ -33,8 +33,9 @@ no violation in its own checker (0 markers) and no antenna. Against the
 start DEF, 18 more nets have new wires: four clock nets that gained the
 input of a copied buffer, whose wires the stage keeps and the router
 extended, and 14 signal nets that the router moved beside the change or
-that repair split. Sign-off's frozen check counts 208 nets rerouted. The 48 registers joined the clk chain
-of scan_in[18], which grew from 1,111 to 1,159 flops.
+that repair split. Sign-off's frozen check counts 210 nets rerouted (run
+E4's database gave 208). The 48 registers joined the clk chain of
+scan_in[18], which grew from 1,111 to 1,159 flops.
 
 .. table:: Slack before and after (release 1.0's top against E6)
 

@@ -45,6 +45,7 @@ router's checker count, and area the standard-cell area.
    E4     gate beside the output gate      9_frame_number   0.367    0.000   0.082  --        0     --
    E5     gate on a copy of its leaf       9_frame_number   0.367    0.000   0.035  --        0     --
    E6     weak parent copied too           signoff          0.510    0.000   0.085  --        0     172,740
+   R2     release 1.1, clean checkout      SIGNOFF PASS     0.510    0.000   0.085  --        0     172,740
    =====  ===============================  ==============  ======  =======  ======  ========  ====  ===========
 
 The area of L1 and T1 is the synthesized area with the scan swap; those of
@@ -58,5 +59,5 @@ route clears; L8's was not read. The top's WNS and hold
 are its own paths with the lanes timed by their views; flat timing across
 both levels is in the T4 record. E1 to E6 are the frame-number ECO on
 R1's top database (stage 9_frame_number), which is rerouted incrementally,
-so no global-route overflow is read; E6's figures are the sign-off
-command's, with its cell_area_um2.
+so no global-route overflow is read; E6's and R2's figures are the
+sign-off command's for the ECO's top, with its cell_area_um2.
