@@ -185,4 +185,5 @@ include scripts/sim.mk
 include scripts/signoff.mk
 include flow/gtc_top/rules.mk
 include eco/frame_number/build.mk
+include eco/variance_floor/build.mk
 include scripts/handoff.mk
