@@ -96,6 +96,17 @@ zero in these bits. The register map is the same in both releases, and ID
 reads 0x47544301 in both, so software learns the release from the block's
 hand-off, not from the block.
 
+From release 1.2, the defect threshold is K2 times the template variance
+but never less than K2 times one LSB² (specification 4.3). A pixel whose
+variance has decayed to 0, or whose template was loaded with a variance of
+0, is then a defect only where its squared residual exceeds about k² LSB²,
+where releases 1.0 and 1.1 flag it at every residual of 1/16 LSB or more
+until its template is reloaded. The stored variance, the template words
+on fsr and fsw, and the K2 field with its format and reset value are
+unchanged, and K2 = 0 still makes every residual of 1/16 LSB or more a
+defect. The register map, ID included, is the same as in releases 1.0
+and 1.1.
+
 3 Ordering where requests meet
 ==============================
 

@@ -13,8 +13,9 @@ The GTC is one of the two defect comparators of a wafer die-inspection image
 processor. It takes one half of a TDI sensor's swath, 2,048 pixels wide, at
 four 8-bit pixels per cycle of a 75 MHz core clock (300 Mpixel/s). Every
 pixel is resampled onto the grid of a stored golden template, its residual
-against the template mean is tested against k² times the template variance,
-and pixels that pass update the template. Runs of defect pixels leave the
+against the template mean is tested against k² times the template variance
+(from release 1.2, never less than k² times one LSB²), and pixels that pass
+update the template. Runs of defect pixels leave the
 block as defect records. An alignment solver measures the sub-pixel shift
 between image and template on every row and applies it to the next row.
 
@@ -195,13 +196,28 @@ replication above.
 For the template mean M (unsigned 8.8) and variance V (unsigned 12.4) of the
 pixel, and k² (``K2``, unsigned 4.4):
 
-   d   = x·256 - M          (signed, 17 bits)
-   ad  = abs(d)                (unsigned, 16 bits)
-   sq  = ad·ad              (unsigned, 32 bits, 16 fraction bits)
-   thr = K2·V               (unsigned, 24 bits, 8 fraction bits)
+   d   = x·256 - M              (signed, 17 bits)
+   ad  = abs(d)                 (unsigned, 16 bits)
+   sq  = ad·ad                  (unsigned, 32 bits, 16 fraction bits)
+   thr = K2·max(V, V_FLOOR)     (unsigned, 24 bits, 8 fraction bits; from 1.2)
    defect = DETECT_EN and (sq >> 8) > thr
 
-The pixel's peak value is ad >> 8.
+V_FLOOR is 16, one LSB² in the 12.4 format of V. It acts only in the test:
+the stored variance, its update (section 4.4) and the written word are as
+before. thr is at most 255 · 65,535 and fits 24 bits. With K2 = 0 it is 0,
+so every residual of 1/16 LSB or more is a defect. The pixel's peak value
+is ad >> 8.
+
+The floor is meant for pixels whose V has decayed to 0. The update rounds
+towards minus infinity, so a pixel whose samples stay within 0.25 LSB of
+its mean for a few frames (a saturated or black region, or a template
+loaded with V = 0) ends with V = 0 exactly. Without the floor its threshold is then 0,
+every residual of 1/16 LSB or more is a defect, and because defects skip
+the update, V stays 0 and the pixel is flagged in every later frame in
+which it moves by 1/16 LSB, until the host reloads its template. With the
+floor, a pixel whose V is below 16 is a defect only where (sq >> 8) exceeds
+16·K2, that is where d² exceeds about k² LSB². Releases 1.0 and 1.1
+compare with thr = K2·V.
 
 4.4 Template update
 -------------------
@@ -215,7 +231,8 @@ an arithmetic shift that rounds towards minus infinity:
    V' = V + (e >>> alpha)
 
 Both results lie between the old value and the new sample, so neither can
-overflow 16 bits.
+overflow 16 bits. V can reach 0 in every release, since the floor of
+section 4.3 applies to the threshold only.
 
 4.5 Correlation
 ---------------
@@ -276,8 +293,9 @@ many bands as the run spans. It holds at most one open run at a band edge.
 ``K2``, ``ALPHA``, ``VPHASE``, ``DETECT_EN`` and ``UPDATE_EN`` reach the core
 through a synchroniser and take effect at an output row start, with the
 first line-buffer read of the row's pair. A row uses one set of values
-throughout. The block never changes a row's values in the
-middle of the row. Software changes them while the block is idle between
+throughout, and from release 1.2 the floor of section 4.3 takes the row's
+``K2`` as the product K2·V does. The block never changes a row's values in
+the middle of the row. Software changes them while the block is idle between
 frames when it needs to know which row a change reaches.
 
 5 Row sequencing
