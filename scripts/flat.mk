@@ -42,6 +42,10 @@ $(FLAT_TOP_NETLIST) $(FLAT_TOP_ESTIMATE) &: $(FLAT)/top.inputs
 # Runs
 # ---------------------------------------------------------------------------
 
+# The lane's routed netlist, and its extraction at each corner
+FLAT_LANE_NETLIST ?= $(LANE)/7_final.v
+FLAT_LANE_WIRES   ?= $(LANE)/7_final
+
 # One flat run of a corner and a mode. It is redone on every call,
 # because the lane and the top are rebuilt by their own rules.
 define flat_run
@@ -50,8 +54,8 @@ flat-$(1)-$(2): $(FLAT_TOP_NETLIST) $(FLAT_TOP_ESTIMATE)
 	@mkdir -p $(FLAT)/$(1)_$(2)
 	FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_RESULTS=$(FLAT)/$(1)_$(2) FLAT_TOP_STAGE=$(FLAT_STAGE) \
 	    FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(call flat_top_spef,$(1)) \
-	    FLAT_TOP_WIRES=$(call flat_top_wires,$(1)) FLAT_LANE_NETLIST=$(LANE)/7_final.v \
-	    FLAT_LANE_SPEF=$(LANE)/7_final_$(1).spef FLAT_LANE_PORTS=$(FLAT_LANE_PORTS) \
+	    FLAT_TOP_WIRES=$(call flat_top_wires,$(1)) FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) \
+	    FLAT_LANE_SPEF=$(FLAT_LANE_WIRES)_$(1).spef FLAT_LANE_PORTS=$(FLAT_LANE_PORTS) \
 	    $(LAYOUT) scripts/flat_timing.tcl 2>&1 | tee $(FLAT)/$(1)_$(2)/flat.log
 endef
 

@@ -157,11 +157,15 @@ $(SIM_RT)/sram_model.v: $(SIM_SRAM_SOURCE)
 $(SIM_RT)/rtl.inputs: FORCE
 	$(call stamp,$(SIM_RTL) $(SIM_BENCH) tools/simulation.mk,$(SIM_VERSION))
 
+# The top's routed stage must be no older than the lane file that it was
+# built against, which is the lane's netlist unless set otherwise.
+SIM_RT_LANE_BUILD ?= $(SIM_LANE_NETLIST)
+
 $(SIM_RT)/final.inputs: FORCE
 	@test -n "$(SIM_RT_DESIGN)" || { echo "no routed stage of the top in $(SIM_TOP)"; exit 1; }
 	@$(call sim_require,$(SIM_RT_DESIGN) $(SIM_LANE_NETLIST))
-	@test ! $(SIM_LANE_NETLIST) -nt $(SIM_RT_DESIGN) || \
-	    { echo "$(SIM_LANE_NETLIST) is newer than $(SIM_RT_DESIGN), whose lanes are an older build"; exit 1; }
+	@test ! $(SIM_RT_LANE_BUILD) -nt $(SIM_RT_DESIGN) || \
+	    { echo "$(SIM_RT_LANE_BUILD) is newer than $(SIM_RT_DESIGN), whose lanes are an older build"; exit 1; }
 	$(call stamp,$(SIM_RT_DESIGN) $(SIM_LANE_NETLIST) $(SIM_BENCH) scripts/sim_netlist.tcl tools/simulation.mk,$(SIM_VERSION) / $(LAYOUT_VERSION))
 
 $(SIM_RT)/netlist/gtc_top.v: $(SIM_RT)/final.inputs
