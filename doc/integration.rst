@@ -219,10 +219,17 @@ all of them, because sign-off fed the static drop analysis at every
 strap end (worst drop 0.378% on VPWR and 0.350% on VGND, run T9).
 Inside the block the lanes' supply pins are their met4 straps, and the
 SRAMs' ``vccd1`` and ``vssd1`` are joined to VPWR and VGND and reached
-from the met5 straps through macro grids. The block drew 115.5 mW at the
-typical corner in the bench's workload run, its lanes and SRAMs included
-(sign-off run T9). The SRAMs' power comes from their Liberty view only,
-so the power and the drop are estimates.
+from the met5 straps through macro grids.
+
+Sign-off gives the block 115.5 mW at the typical corner in the bench's
+workload run, its lanes and SRAMs included (runs T9 and R2, in both
+releases). That figure counts each SRAM at 10.18 mW, because sign-off
+adds the 6 mW per SRAM that the analysis is set to use to the 4.18 mW
+that the SRAM's Liberty view gives. With each SRAM at 6 mW the block
+draws 86.2 mW in release 1.0 and 86.3 mW in release 1.1 (run R2,
+specification, section 11). The drop analysis draws the same
+10.18 mW per SRAM, so the drops above are upper bounds. All these figures
+rest on the SRAM's Liberty view and are estimates.
 
 4 Frame-store controller
 ========================

@@ -682,6 +682,27 @@ lanes and the SRAMs, with macro grids down to their met4 pins. The top's
 supply pins are the strap ends at the die edges. The static IR limit of 3%
 a rail is shared, 1% in the lane and 2% at the top. The lane's drop is
 0.013%, fed only at the 64 VPWR and 81 VGND vias where the top's met5
-straps land on its met4 pins (run L9). The top's is 0.378%, in an analysis
-that draws each lane's 7.6 mW and each SRAM's power from its Liberty view
-(run T9), so no lane sees more than 0.39% in all.
+straps land on its met4 pins (run L9). The top's is 0.378% (run T9, and
+the same for both tops in run R2), so no lane sees more than 0.39% in all.
+
+The power and drop analysis counts 6 mW for each SRAM. Sign-off adds that
+figure to the power that the SRAM's Liberty view gives in the workload
+(4.18 mW), so each SRAM draws 10.18 mW in the top's power figure and in
+its drop analysis, and the top's drop is an upper bound. Each lane draws
+the power of the lane's own sign-off run (7.647 mW). The table below
+splits the sign-off figure of each release's top into its four parts and
+gives the top's power with each SRAM at 6 mW, which is the sign-off figure
+less the SRAMs' Liberty power. The figures are at the typical corner in
+the bench's workload run, from the sign-off reports of run R2 (the SRAMs'
+Liberty power from the power check's table of instances). They rest on
+the SRAM's Liberty view, so they are estimates.
+
+.. table:: Power of the top in mW (run R2)
+
+   =======  ====================  ========  =========  =======  =======  ======  =========
+   Release  Top                   Sign-off  Lanes,     SRAMs,   SRAMs,   Top's   SRAMs at
+                                  figure    4 x 7.647  Liberty  7 x 6    cells   6 mW each
+   =======  ====================  ========  =========  =======  =======  ======  =========
+   1.0      gtc_top               115.484   30.588     29.269   42.000   13.627  86.215
+   1.1      gtc_top_frame_number  115.521   30.588     29.269   42.000   13.664  86.252
+   =======  ====================  ========  =========  =======  =======  ======  =========
