@@ -200,3 +200,48 @@ covers it.
      - The record check needs a row for the ECO's configuration, which CI can't write. A release run started before that row lands fails, and its verdicts would come from another commit.
      - The ECO's configuration is run once with ``--record`` and committed, and the release run starts from a clean checkout of that commit. Only the rebuild of 1.0 may start early.
      - release run R2
+
+4 Review of the variance-floor plan
+===================================
+
+The plan of the variance floor (release 1.2) was reviewed once before any
+work on it, by one reviewer with no part in the plan, on the
+requirements, the plan and the released project. The table gives its five
+findings, each with the fix now in the plan and the check or run that is
+to cover it. The lane's ECO had not been signed off when the table was
+written, so none of these checks has run on it yet.
+
+.. list-table:: Findings on the variance-floor plan
+   :header-rows: 1
+   :widths: 5 8 30 32 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - D1
+     - medium (high if the path is near critical)
+     - Both placements first planned for the floor (a multiplexer after the 8 x 16 multiplier, or a select register in the residual step) put a mux2 data input on the multiplier's path into test_threshold. That costs about 0.72 ns at ss, 0.75 ns with the 5% derate, against 0.286 ns of lane slack (run L9) and 0.101 ns flat, and the ECO stage's repair can't upsize start cells.
+     - The multiplier's fan-in stays. K2 is never negative, so K2·max(V, 16) = max(K2·V, 16·K2), and the floor is a second compare in the test step, (sq >> 8) > 16·K2, beside the first, both needed for a defect. The test step keeps its own copy of the row's K2, taken with the square step's values, because square_k2 already holds the next row's K2 while a row's last columns are in the test step (specification 4.3 and 4.9).
+     - the lane ECO stage's timing report and sign-off's timing of gtc_lane_variance_floor (runs from V1)
+   * - D2
+     - medium
+     - The ECO method of release 1.1 hangs each new register on a copy of its neighbour's leaf clock buffer, and sometimes of a weak parent. An except list that names only registers, clock gates and removed cells fails the frozen clock_tree item on the first copied buffer.
+     - frozen.except names everything the stage adds to the clock tree, copied buffers included, each with its reason.
+     - sign-off's frozen check of gtc_lane_variance_floor, with its except list
+   * - D3
+     - medium
+     - The top's levels check looks for the lane's own passing run and finds build/signoff/gtc_lane, which holds release 1.0's GDS and RTL and so matches neither the 1.2 top's lane GDS nor its patched RTL. The lane power drawn at the top comes from the same run.
+     - The 1.2 top's gtc_lane macro names the variance-floor lane's sign-off report, and make signs off that lane before the 1.2 top.
+     - sign-off's levels check of gtc_top_variance_floor, with its macro report
+   * - D4
+     - low
+     - The rule that every new check is seen to fail on 1.1 can't hold for V = 16, V = 17, K2 = 0, or V = 65535 with K2 = 255, which give the same results in both releases.
+     - Only the cases that differ (V = 0, the decayed region, and V = 15 with sq >> 8 above 15·K2 and at most 16·K2) must fail on 1.1's sources. The others must pass on both releases.
+     - release-1.1-fails-variance-floor (make target, not yet in the repository)
+   * - D5
+     - low
+     - flow/gtc_lane/abstract.tcl extracts parasitics only for the stages 6_2_route and 7_final and estimates them for any other, so views written from an ECO stage of another name would time the top on estimated wires, where flat hold has 0.052 ns of margin (run E6).
+     - The ECO lane's views are written from its extracted parasitics.
+     - the ECO stage, which writes the views from its extracted SPEF, and the stage's comparison of the new LEF with release 1.0's
