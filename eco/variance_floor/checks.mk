@@ -1,0 +1,217 @@
+# ===========================================================================
+# checks.mk  Own checks of the variance-floor ECO
+# ===========================================================================
+
+VARIANCE_FLOOR ?= build/variance_floor
+
+VARIANCE_CHECKS          ?= $(VARIANCE_FLOOR)/checks
+VARIANCE_CHECK_LANE      ?= $(VARIANCE_FLOOR)/lane
+VARIANCE_CHECK_STITCH    ?= $(VARIANCE_FLOOR)/logs/variance_floor.log
+VARIANCE_CHECK_STAGE     := 8_variance_floor
+VARIANCE_CHECK_DB        ?= $(VARIANCE_CHECK_LANE)/$(VARIANCE_CHECK_STAGE).odb
+VARIANCE_CHECK_NETLIST   ?= $(VARIANCE_CHECK_LANE)/$(VARIANCE_CHECK_STAGE).v
+VARIANCE_CHECK_WIRES     := $(VARIANCE_CHECK_LANE)/$(VARIANCE_CHECK_STAGE)
+VARIANCE_CHECK_SPEFS     := $(VARIANCE_CHECK_WIRES)_slow.spef $(VARIANCE_CHECK_WIRES)_fast.spef
+VARIANCE_CHECK_LEF       := $(VARIANCE_CHECK_LANE)/views/gtc_lane.lef
+VARIANCE_CHECK_DESIGN    := eco/variance_floor/gtc_top.json
+VARIANCE_CHECK_RTL       := $(shell python3 -c 'import json; print(*json.load(open("$(VARIANCE_CHECK_DESIGN)"))["files"])')
+VARIANCE_CHECK_BENCH     := $(shell python3 -c 'import json; print(*json.load(open("$(VARIANCE_CHECK_DESIGN)"))["bench"]["files"])')
+VARIANCE_CHECK_LANE_RTL  := $(shell python3 -c 'import json; print(*json.load(open("eco/variance_floor/gtc_lane.json"))["files"])')
+
+# Release 1.1's top, which takes the new lane unchanged
+VARIANCE_CHECK_TOP_STAGE  := 9_frame_number
+VARIANCE_CHECK_TOP_DB     := $(FRAME_NUMBER)/$(VARIANCE_CHECK_TOP_STAGE).odb
+VARIANCE_CHECK_TOP_DEF    := $(FRAME_NUMBER)/$(VARIANCE_CHECK_TOP_STAGE).def
+VARIANCE_CHECK_TOP_SPEFS  := $(FRAME_NUMBER)/$(VARIANCE_CHECK_TOP_STAGE)_slow.spef \
+                             $(FRAME_NUMBER)/$(VARIANCE_CHECK_TOP_STAGE)_fast.spef
+VARIANCE_CHECK_TOP_STITCH := $(FRAME_NUMBER)/logs/frame_number.log
+
+# Release 1.0's lane
+VARIANCE_CHECK_RELEASED_LEF    := $(LANE)/views/gtc_lane.lef
+VARIANCE_CHECK_RELEASED_STITCH := $(LANE)/logs/place_scan.log
+
+# Each check is the 1.0 check's own rule, run in a make of its own with
+# the ECO lane and release 1.1's top in place of 1.0's, and its results
+# in $(VARIANCE_CHECKS).
+VARIANCE_CHECK_MAKE := $(MAKE) --no-print-directory
+
+# ---------------------------------------------------------------------------
+# Lane abstract
+# ---------------------------------------------------------------------------
+
+# The top of release 1.1 is placed and routed against a view made from
+# release 1.0's lane abstract, so every check of the top with the new
+# lane first requires the new abstract to equal 1.0's, byte for byte.
+.PHONY: abstract-variance-floor
+
+abstract-variance-floor:
+	@$(call sim_require,$(VARIANCE_CHECK_LEF) $(VARIANCE_CHECK_RELEASED_LEF))
+	cmp $(VARIANCE_CHECK_LEF) $(VARIANCE_CHECK_RELEASED_LEF)
+
+# ---------------------------------------------------------------------------
+# Flat timing
+# ---------------------------------------------------------------------------
+
+# The lane is timed at all four places on its own extraction, and the top
+# on the extraction that its stage wrote, as release 1.1's flat timing.
+VARIANCE_CHECK_FLAT_INPUTS := $(VARIANCE_CHECK_TOP_DEF) $(VARIANCE_CHECK_TOP_SPEFS) $(VARIANCE_CHECK_NETLIST) \
+                              $(VARIANCE_CHECK_SPEFS) $(VARIANCE_CHECK_LEF)
+
+VARIANCE_CHECK_FLAT := $(VARIANCE_CHECK_MAKE) FLAT=$(VARIANCE_CHECKS)/flat FLAT_TOP=$(FRAME_NUMBER) \
+                       FLAT_STAGES=$(VARIANCE_CHECK_TOP_STAGE) FLAT_TOP_PARASITICS=$(FRAME_NUMBER) \
+                       FLAT_LANE_LEF=$(VARIANCE_CHECK_LEF) FLAT_LANE_NETLIST=$(VARIANCE_CHECK_NETLIST) \
+                       FLAT_LANE_WIRES=$(VARIANCE_CHECK_WIRES)
+
+.PHONY: flat-setup-variance-floor flat-hold-variance-floor flat-shift-variance-floor flat-variance-floor
+
+flat-setup-variance-floor: abstract-variance-floor
+	@$(call sim_require,$(VARIANCE_CHECK_FLAT_INPUTS))
+	$(VARIANCE_CHECK_FLAT) flat-slow-func
+
+flat-hold-variance-floor: abstract-variance-floor
+	@$(call sim_require,$(VARIANCE_CHECK_FLAT_INPUTS))
+	$(VARIANCE_CHECK_FLAT) flat-fast-func
+
+flat-shift-variance-floor: abstract-variance-floor
+	@$(call sim_require,$(VARIANCE_CHECK_FLAT_INPUTS))
+	$(VARIANCE_CHECK_FLAT) flat-slow-shift flat-fast-shift
+
+flat-variance-floor: abstract-variance-floor
+	@$(call sim_require,$(VARIANCE_CHECK_FLAT_INPUTS))
+	$(VARIANCE_CHECK_FLAT) flat
+
+# ---------------------------------------------------------------------------
+# Floorplan and scan
+# ---------------------------------------------------------------------------
+
+# The lane's rules on the routed ECO database, as on 1.0's finished lane.
+# Utilization is left out: its target is the floorplan's, which the clock
+# tree and the repairs already exceed in release 1.0 (53.9% against 50%
+# within 3 points).
+VARIANCE_CHECK_RULES := outline,pin edges,feedthrough heights,kept repeaters,layers,supply pins,scan flops,scan chains,taps
+
+# The chains that the check walks in the database must be those that the
+# stage logged, and must hold release 1.0's flops and the test step's
+# eight copies of K2 (u_detect.test_k2).
+VARIANCE_CHECK_ADDED_FLOPS := 8
+
+variance_chains = sed -n 's/^$(1) *chains of \(.*\) flops$$/\1/p' $(2)
+variance_sum    = echo "$(1)" | tr , '\n' | awk '{ sum += $$1 } END { print sum + 0 }'
+
+.PHONY: check-floorplan-variance-floor
+
+check-floorplan-variance-floor:
+	@$(call sim_require,$(VARIANCE_CHECK_DB) $(VARIANCE_CHECK_STITCH) $(VARIANCE_CHECK_RELEASED_STITCH))
+	CHECK_RULES='$(VARIANCE_CHECK_RULES)' $(VARIANCE_CHECK_MAKE) CHECKS=$(VARIANCE_CHECKS) \
+	    CHECK_LANE_DESIGN=$(VARIANCE_CHECK_DB) check-floorplan-lane
+	@walked="$$($(call variance_chains,PASS  scan chains,$(VARIANCE_CHECKS)/gtc_lane/floorplan.rpt))"; \
+	logged="$$($(call variance_chains,scan stitch:,$(VARIANCE_CHECK_STITCH)))"; \
+	released="$$($(call variance_chains,scan stitch:,$(VARIANCE_CHECK_RELEASED_STITCH)))"; \
+	echo "chains walked $$walked, logged $$logged, release 1.0 $$released"; \
+	test -n "$$logged" || { echo "no chain lengths in $(VARIANCE_CHECK_STITCH)"; exit 1; }; \
+	test "$$walked" = "$$logged" || { echo "the database's chains differ from the stage's log"; exit 1; }; \
+	added=$$(( $$($(call variance_sum,$$logged)) - $$($(call variance_sum,$$released)) )); \
+	test $$added -eq $(VARIANCE_CHECK_ADDED_FLOPS) || \
+	    { echo "the chains hold $$added flops more than release 1.0's, not $(VARIANCE_CHECK_ADDED_FLOPS)"; exit 1; }
+
+# ---------------------------------------------------------------------------
+# Simulations
+# ---------------------------------------------------------------------------
+
+# The lane's chains are traced in its ECO netlist against the lengths in
+# the stage's log, and the top's in release 1.1's netlist with the new
+# lane at every place.
+VARIANCE_CHECK_SIM := $(VARIANCE_CHECK_MAKE) SIM=$(VARIANCE_CHECKS)/sim SIM_DESIGN=$(VARIANCE_CHECK_DESIGN) \
+                      SIM_LANE_NETLIST=$(VARIANCE_CHECK_NETLIST) SIM_LANE_REPORT=$(VARIANCE_CHECK_STITCH) \
+                      SIM_TOP_DESIGN=$(VARIANCE_CHECK_TOP_DB) SIM_TOP_REPORT=$(VARIANCE_CHECK_TOP_STITCH) \
+                      SIM_TOP_FINAL=$(VARIANCE_CHECK_TOP_DB)
+
+.PHONY: shift-lane-variance-floor shift-top-variance-floor fourstate-variance-floor fourstate-final-variance-floor \
+        roundtrip-variance-floor
+
+shift-lane-variance-floor:
+	@$(call sim_require,$(VARIANCE_CHECK_NETLIST) $(VARIANCE_CHECK_STITCH))
+	$(VARIANCE_CHECK_SIM) shift-lane
+
+shift-top-variance-floor: abstract-variance-floor
+	@$(call sim_require,$(VARIANCE_CHECK_TOP_DB) $(VARIANCE_CHECK_TOP_STITCH) $(VARIANCE_CHECK_NETLIST) $(VARIANCE_CHECK_STITCH))
+	$(VARIANCE_CHECK_SIM) shift-top
+
+fourstate-variance-floor: $(VARIANCE_FLOOR)/src.patched
+	@$(call sim_require,$(VARIANCE_CHECK_RTL) $(VARIANCE_CHECK_BENCH))
+	$(VARIANCE_CHECK_SIM) $(VARIANCE_CHECKS)/sim/fourstate/rtl.passed
+
+fourstate-final-variance-floor: $(VARIANCE_FLOOR)/src.patched abstract-variance-floor
+	@$(call sim_require,$(VARIANCE_CHECK_TOP_DB) $(VARIANCE_CHECK_NETLIST) $(VARIANCE_CHECK_BENCH))
+	$(VARIANCE_CHECK_SIM) fourstate-final
+
+# The top's routed stage is dated against release 1.0's abstract, which
+# it was built with and which the new lane keeps, since the new netlist
+# is younger than the top by design.
+roundtrip-variance-floor: $(VARIANCE_FLOOR)/src.patched abstract-variance-floor
+	@$(call sim_require,$(VARIANCE_CHECK_TOP_DB) $(VARIANCE_CHECK_NETLIST) $(VARIANCE_CHECK_RTL) $(VARIANCE_CHECK_BENCH))
+	$(VARIANCE_CHECK_MAKE) SIM_DESIGN=$(VARIANCE_CHECK_DESIGN) SIM_RT=$(VARIANCE_CHECKS)/sim_rt \
+	    ROUNDTRIP=$(VARIANCE_CHECKS)/roundtrip SIM_RT_DESIGN=$(VARIANCE_CHECK_TOP_DB) \
+	    SIM_LANE_NETLIST=$(VARIANCE_CHECK_NETLIST) SIM_RT_LANE_BUILD=$(VARIANCE_CHECK_RELEASED_LEF) \
+	    ROUNDTRIP_TRACKED="rtl tb model eco/frame_number eco/variance_floor" \
+	    ROUNDTRIP_TRACKED_TEXT="rtl, tb, model, eco/frame_number or eco/variance_floor" \
+	    ROUNDTRIP_LEGEND="worst is the highest lane, figure the bench's round_trip_cycles_measured where it prints one, else its round_trip_cycles" \
+	    roundtrip
+
+# ---------------------------------------------------------------------------
+# Equivalence
+# ---------------------------------------------------------------------------
+
+# The ECO's netlist against the patched lane RTL in functional mode
+# (scan_en held low), with the patched synthesis's stages as hints. The
+# netlist has no database of its own beside the ECO's, so its copy
+# without scan outputs is written from the Verilog.
+VARIANCE_CHECK_EQUIV  := $(VARIANCE_CHECKS)/equiv
+VARIANCE_CHECK_STAGES := $(VARIANCE_FLOOR)/synth/stages
+
+$(VARIANCE_CHECK_EQUIV).inputs: $(VARIANCE_FLOOR)/synth/gtc_lane.v FORCE
+	@$(call sim_require,$(VARIANCE_CHECK_NETLIST) $(VARIANCE_CHECK_LANE_RTL))
+	@test -d $(VARIANCE_CHECK_STAGES) || { echo "$(VARIANCE_CHECK_STAGES) is missing"; exit 1; }
+	$(call stamp,$(VARIANCE_CHECK_NETLIST) $(VARIANCE_CHECK_LANE_RTL) $(VARIANCE_FLOOR)/synth/gtc_lane.v \
+	    eco/variance_floor/equiv_netlist.tcl tools/equivalence.mk $(EQUIV_JOB),$(EQUIV_VERSION) / $(LAYOUT_VERSION))
+
+$(VARIANCE_CHECK_EQUIV).passed: $(VARIANCE_CHECK_EQUIV).inputs
+	rm -rf $(VARIANCE_CHECK_EQUIV)
+	mkdir -p $(VARIANCE_CHECK_EQUIV)/in
+	cp -r $(VARIANCE_CHECK_STAGES) $(VARIANCE_CHECK_EQUIV)/in/stages
+	CHECK_NETLIST_IN=$(VARIANCE_CHECK_NETLIST) CHECK_NETLIST=$(VARIANCE_CHECK_EQUIV)/in/netlist.v CHECK_REMOVED_PORTS='scan_out*' \
+	    $(LAYOUT) eco/variance_floor/equiv_netlist.tcl 2>&1 | tee $(VARIANCE_CHECK_EQUIV)/netlist.log
+	$(call equiv_reference,gtc_lane,$(VARIANCE_CHECK_EQUIV)/in/reference.v,scan_out,$(VARIANCE_CHECK_LANE_RTL)) 2>&1 \
+	    | tee $(VARIANCE_CHECK_EQUIV)/reference.log
+	$(call equiv_job,gtc_lane,clk,scan_en: 0,$(VARIANCE_CHECK_EQUIV)/job.yaml)
+	$(call equiv_run,$(VARIANCE_CHECK_EQUIV)) 2>&1 | tee $(VARIANCE_CHECK_EQUIV)/run.log
+	touch $@
+
+.PHONY: equiv-variance-floor
+
+equiv-variance-floor: $(VARIANCE_CHECK_EQUIV).passed
+
+# ---------------------------------------------------------------------------
+# All checks
+# ---------------------------------------------------------------------------
+
+# Every check runs to the end with its log in $(VARIANCE_CHECKS)/logs, and
+# a failure of any is counted.
+VARIANCE_CHECK_TARGETS := abstract-variance-floor check-floorplan-variance-floor equiv-variance-floor \
+                          shift-lane-variance-floor shift-top-variance-floor fourstate-variance-floor \
+                          fourstate-final-variance-floor roundtrip-variance-floor flat-setup-variance-floor \
+                          flat-hold-variance-floor flat-shift-variance-floor
+
+.PHONY: own-checks-variance-floor
+
+own-checks-variance-floor:
+	@mkdir -p $(VARIANCE_CHECKS)/logs
+	@failed=0; \
+	for check in $(VARIANCE_CHECK_TARGETS); do \
+	    start=$$SECONDS; \
+	    if $(VARIANCE_CHECK_MAKE) $$check > $(VARIANCE_CHECKS)/logs/$$check.log 2>&1; then verdict=PASS; \
+	    else verdict=FAIL; failed=$$((failed + 1)); fi; \
+	    printf '%-5s %-32s %5d s\n' $$verdict $$check $$((SECONDS - start)); \
+	done; \
+	echo "$$failed of $(words $(VARIANCE_CHECK_TARGETS)) checks failed"; \
+	test $$failed -eq 0
