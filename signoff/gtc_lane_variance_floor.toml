@@ -19,10 +19,15 @@ gds   = "build/variance_floor/lane/views/gtc_lane.gds"
 [frozen]
 start  = "build/gtc_lane/7_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+# Added to the clock tree: the eight registers of the test step's copy of
+# the row's K2 (scan flops on the test step's gated clock) and the copy of
+# their neighbours' leaf buffer that clocks them. Removed from the
+# placement: the AND gate that formed the old defect signal, whose two
+# loads moved to the new test with the floor.
 except = [
-    "u_detect.test_k2*", "variance_floor_clock*",
+    "u_detect.test_k2*", "variance_floor_clock*", "_11019_",
 ]
-reason = "the test step's copy of the row's K2 joins the clock tree on copies of its neighbours' leaf buffers (specification 4.3)"
+reason = "the test step's copy of the row's K2 joins the clock tree on a copy of its neighbours' leaf buffer, and the old defect gate is left driving nothing once the defect takes the floor (specification 4.3)"
 
 [[goal]]
 figure = "cells_added"

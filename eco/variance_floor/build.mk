@@ -46,3 +46,10 @@ synth-variance-floor:   $(VARIANCE_FLOOR)/synth/gtc_lane.v
 
 clean-variance-floor:
 	rm -rf $(VARIANCE_FLOOR)
+include eco/variance_floor/checks.mk
+
+# ---------------------------------------------------------------------------
+# Layout stage, views and GDS
+# ---------------------------------------------------------------------------
+
+include eco/variance_floor/stage.mk
