@@ -164,16 +164,17 @@ roundtrip-variance-floor: $(VARIANCE_FLOOR)/src.patched abstract-variance-floor
 
 # The ECO's netlist against the patched lane RTL in functional mode
 # (scan_en held low), with the patched synthesis's stages as hints. The
-# netlist has no database of its own beside the ECO's, so its copy
-# without scan outputs is written from the Verilog.
+# copy without scan outputs is written from the netlist that the other
+# checks read, which must then equal the one written from the ECO's
+# database without fill.
 VARIANCE_CHECK_EQUIV  := $(VARIANCE_CHECKS)/equiv
 VARIANCE_CHECK_STAGES := $(VARIANCE_FLOOR)/synth/stages
 
 $(VARIANCE_CHECK_EQUIV).inputs: $(VARIANCE_FLOOR)/synth/gtc_lane.v FORCE
-	@$(call sim_require,$(VARIANCE_CHECK_NETLIST) $(VARIANCE_CHECK_LANE_RTL))
+	@$(call sim_require,$(VARIANCE_CHECK_NETLIST) $(VARIANCE_CHECK_DB) $(VARIANCE_CHECK_LANE_RTL))
 	@test -d $(VARIANCE_CHECK_STAGES) || { echo "$(VARIANCE_CHECK_STAGES) is missing"; exit 1; }
-	$(call stamp,$(VARIANCE_CHECK_NETLIST) $(VARIANCE_CHECK_LANE_RTL) $(VARIANCE_FLOOR)/synth/gtc_lane.v \
-	    eco/variance_floor/equiv_netlist.tcl tools/equivalence.mk $(EQUIV_JOB),$(EQUIV_VERSION) / $(LAYOUT_VERSION))
+	$(call stamp,$(VARIANCE_CHECK_NETLIST) $(VARIANCE_CHECK_DB) $(VARIANCE_CHECK_LANE_RTL) $(VARIANCE_FLOOR)/synth/gtc_lane.v \
+	    eco/variance_floor/equiv_netlist.tcl scripts/sim_netlist.tcl tools/equivalence.mk $(EQUIV_JOB),$(EQUIV_VERSION) / $(LAYOUT_VERSION))
 
 $(VARIANCE_CHECK_EQUIV).passed: $(VARIANCE_CHECK_EQUIV).inputs
 	rm -rf $(VARIANCE_CHECK_EQUIV)
@@ -185,6 +186,8 @@ $(VARIANCE_CHECK_EQUIV).passed: $(VARIANCE_CHECK_EQUIV).inputs
 	    | tee $(VARIANCE_CHECK_EQUIV)/reference.log
 	$(call equiv_job,gtc_lane,clk,scan_en: 0,$(VARIANCE_CHECK_EQUIV)/job.yaml)
 	$(call equiv_run,$(VARIANCE_CHECK_EQUIV)) 2>&1 | tee $(VARIANCE_CHECK_EQUIV)/run.log
+	$(call sim_netlist,$(VARIANCE_CHECK_DB),$(VARIANCE_CHECK_EQUIV)/database/gtc_lane.v)
+	cmp $(VARIANCE_CHECK_EQUIV)/database/gtc_lane.v $(VARIANCE_CHECK_NETLIST)
 	touch $@
 
 .PHONY: equiv-variance-floor
