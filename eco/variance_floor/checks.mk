@@ -85,9 +85,9 @@ flat-variance-floor: abstract-variance-floor
 # ---------------------------------------------------------------------------
 
 # The lane's rules on the routed ECO database, as on 1.0's finished lane.
-# Utilization is left out: its target is the floorplan's, which the clock
-# tree and the repairs already exceed in release 1.0 (53.9% against 50%
-# within 3 points).
+# Utilization is left out, because its target belongs to the floorplan
+# and release 1.0's finished lane is already at 53.9% against 50% within
+# 3 points.
 VARIANCE_CHECK_RULES := outline,pin edges,feedthrough heights,kept repeaters,layers,supply pins,scan flops,scan chains,taps
 
 # The chains that the check walks in the database must be those that the
