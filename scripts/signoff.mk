@@ -25,19 +25,33 @@ own-checks:
 	done; \
 	test $$failed -eq 0
 
-# Release 1.0 is compared with its release run before the frame-number
-# ECO is built on its top. The lane is signed off first, since the tops'
-# levels check needs its run. SIGNOFF_FLAGS goes to every run (--release
-# for a release run).
+# Releases 1.0 and 1.1 are compared with their release runs before the
+# ECOs are built on them. Each lane is signed off before the tops, since a
+# top's levels check needs its lane's run, and runs that don't need each
+# other go side by side at FLOW_THREADS each, with a log beside each run's
+# folder. SIGNOFF_FLAGS goes to every run (--release for a release run).
+SIGNOFF_LANES := gtc_lane gtc_lane_variance_floor
+SIGNOFF_TOPS  := gtc_top gtc_top_frame_number gtc_top_variance_floor
+
 signoff: build-all
+	@mkdir -p $(SIGNOFF_OUT)
 	@failed=0; \
 	$(MAKE) check-release-1.0 || failed=$$((failed + 1)); \
 	$(MAKE) final-frame-number || failed=$$((failed + 1)); \
-	signoff run signoff/gtc_lane.toml -j $(FLOW_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/gtc_lane || failed=$$((failed + 1)); \
-	signoff run signoff/gtc_top.toml -j $(FLOW_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/gtc_top || failed=$$((failed + 1)); \
-	signoff run signoff/gtc_top_frame_number.toml -j $(FLOW_THREADS) $(SIGNOFF_FLAGS) \
-	    --out $(SIGNOFF_OUT)/gtc_top_frame_number || failed=$$((failed + 1)); \
+	$(MAKE) check-release-1.1 || failed=$$((failed + 1)); \
+	$(MAKE) final-variance-floor || failed=$$((failed + 1)); \
+	for group in "$(SIGNOFF_LANES)" "$(SIGNOFF_TOPS)"; do \
+	    pids=""; \
+	    for name in $$group; do \
+	        echo "signoff run signoff/$$name.toml -j $(FLOW_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$name"; \
+	        signoff run signoff/$$name.toml -j $(FLOW_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$name \
+	            > $(SIGNOFF_OUT)/$$name.log 2>&1 & pids="$$pids $$!"; \
+	    done; \
+	    for pid in $$pids; do wait $$pid || failed=$$((failed + 1)); done; \
+	    for name in $$group; do tail -n 1 $(SIGNOFF_OUT)/$$name.log; done; \
+	done; \
 	$(MAKE) own-checks || failed=$$((failed + 1)); \
 	$(MAKE) own-checks-frame-number || failed=$$((failed + 1)); \
-	echo "sign-off: $$failed of 7 steps failed"; \
+	$(MAKE) own-checks-variance-floor || failed=$$((failed + 1)); \
+	echo "sign-off: $$failed of 12 steps failed"; \
 	test $$failed -eq 0

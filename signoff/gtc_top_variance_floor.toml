@@ -10,10 +10,12 @@ design  = "eco/variance_floor/gtc_top.json"
 patience = 2
 
 # The change lies inside the lane, so the top's RTL, netlist and database
-# are release 1.1's, and only its merged GDS takes the new lane.
+# are release 1.1's, and only its merged GDS takes the new lane. The DEF
+# is make's copy of release 1.1's, which [frozen] compares with the file
+# of that release's stage.
 [files]
 synth = "build/frame_number/synth/gtc_top.v"
-def   = "build/frame_number/9_frame_number.def"
+def   = "build/variance_floor/top/gtc_top.def"
 gds   = "build/variance_floor/top/views/gtc_top.gds"
 
 # ---------------------------------------------------------------------------

@@ -39,7 +39,18 @@ $(VARIANCE_FLOOR)/synth/gtc_lane.v: $(VARIANCE_FLOOR)/synth.inputs
 	@mkdir -p $(VARIANCE_FLOOR)/logs
 	$(SYNTH) gtc_lane $(VARIANCE_FLOOR)/synth $(VARIANCE_FLOOR_RTL) 2>&1 | tee $(VARIANCE_FLOOR)/logs/synth.log
 
-.PHONY: variance-floor-sources synth-variance-floor clean-variance-floor
+# ---------------------------------------------------------------------------
+# Release 1.1
+# ---------------------------------------------------------------------------
+
+# Release 1.2 places its lane in release 1.1's top as it is, so that top
+# must be its release run's. The list's comment lines are skipped.
+RELEASE_1.1_HASHES ?= eco/variance_floor/release_1.1.sha256
+
+check-release-1.1:
+	sha256sum --check --strict $(RELEASE_1.1_HASHES)
+
+.PHONY: variance-floor-sources synth-variance-floor check-release-1.1 clean-variance-floor
 
 variance-floor-sources: $(VARIANCE_FLOOR)/src.patched
 synth-variance-floor:   $(VARIANCE_FLOOR)/synth/gtc_lane.v
@@ -53,3 +64,5 @@ include eco/variance_floor/checks.mk
 # ---------------------------------------------------------------------------
 
 include eco/variance_floor/stage.mk
+
+include eco/variance_floor/bench.mk
