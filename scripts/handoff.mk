@@ -3,6 +3,7 @@
 # ===========================================================================
 
 HANDOFF     ?= build/handoff
+HANDOFF_1.1 ?= build/handoff_1.1
 HANDOFF_1.0 ?= build/handoff_1.0
 
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
@@ -12,12 +13,20 @@ HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 # ---------------------------------------------------------------------------
 
 # Release 1.1 is the frame-number ECO of release 1.0's top, with the same
-# lane. Each release names its folder, the top's final database and DEF,
-# the stages that wrote the top's netlist and GDS, the settings and views
-# that the layout tool reads, and the checks that its databases passed.
-HANDOFF_RELEASES := 1.0 1.1
+# lane. Release 1.2 is release 1.1's top as it is, with the variance-floor
+# ECO of the lane, whose abstract equals 1.0's. Each release names its
+# folder, the lane's views and final netlist, the top's final database
+# and DEF, the stages that wrote the top's netlist and GDS, the settings
+# and views that the layout tool reads, the checks that its databases
+# passed and the sign-off runs that the manifest reads.
+HANDOFF_RELEASES := 1.0 1.1 1.2
 
 HANDOFF_FOLDER.1.0        := $(HANDOFF_1.0)
+HANDOFF_LANE.1.0          := $(LANE)
+HANDOFF_LANE_VIEWS.1.0    := $(LANE_VIEWS)
+HANDOFF_LANE_NETLIST.1.0  := $(LANE)/7_final.v
+HANDOFF_LANE_DB.1.0       := $(LANE)/7_final.odb
+HANDOFF_LANE_STAMP.1.0    := $(LANE)/finish.inputs
 HANDOFF_DB.1.0            := $(TOP)/8_eco.odb
 HANDOFF_DEF.1.0           := $(TOP)/8_eco.def
 HANDOFF_NETLIST.1.0       := $(TOP)/8_eco.v
@@ -26,9 +35,15 @@ HANDOFF_GDS.1.0           := $(TOP)/views/gtc_top.gds
 HANDOFF_GDS_STAMP.1.0     := $(TOP)/gds.inputs
 HANDOFF_ENV.1.0           := $(TOP_ENV)
 HANDOFF_VIEWS.1.0         := $(TOP_CORNER_VIEWS)
+HANDOFF_EXTRACT_LEFS.1.0  := $(TOP_ANTENNA_LEFS)
 HANDOFF_CHECKS.1.0        := $(LANE)/7_final.passed $(TOP)/8_eco.passed $(TOP)/8_eco.antennas.passed
 
-HANDOFF_FOLDER.1.1        := $(HANDOFF)
+HANDOFF_FOLDER.1.1        := $(HANDOFF_1.1)
+HANDOFF_LANE.1.1          := $(LANE)
+HANDOFF_LANE_VIEWS.1.1    := $(LANE_VIEWS)
+HANDOFF_LANE_NETLIST.1.1  := $(LANE)/7_final.v
+HANDOFF_LANE_DB.1.1       := $(LANE)/7_final.odb
+HANDOFF_LANE_STAMP.1.1    := $(LANE)/finish.inputs
 HANDOFF_DB.1.1            := $(FRAME_NUMBER_DB)
 HANDOFF_DEF.1.1           := $(FRAME_NUMBER_DEF)
 HANDOFF_NETLIST.1.1       := $(FRAME_NUMBER)/9_frame_number.v
@@ -37,12 +52,37 @@ HANDOFF_GDS.1.1           := $(FRAME_NUMBER_GDS)
 HANDOFF_GDS_STAMP.1.1     := $(FRAME_NUMBER)/gds.inputs
 HANDOFF_ENV.1.1           := $(FRAME_NUMBER_ENV)
 HANDOFF_VIEWS.1.1         := $(FRAME_NUMBER_VIEWS) $(LANE)/views/gtc_lane_ss_100C_1v60.lib $(TOP_LANE_CORNERS)
+HANDOFF_EXTRACT_LEFS.1.1  := $(TOP_ANTENNA_LEFS)
 HANDOFF_CHECKS.1.1        := $(LANE)/7_final.passed $(FRAME_NUMBER)/check.passed $(FRAME_NUMBER)/antennas.passed
+
+HANDOFF_FOLDER.1.2        := $(HANDOFF)
+HANDOFF_LANE.1.2          := $(VARIANCE_FLOOR)
+HANDOFF_LANE_VIEWS.1.2    := $(VARIANCE_FLOOR_VIEWS)
+HANDOFF_LANE_NETLIST.1.2  := $(VARIANCE_FLOOR_STAGE).v
+HANDOFF_LANE_DB.1.2       := $(VARIANCE_FLOOR_STAGE).odb
+HANDOFF_LANE_STAMP.1.2    := $(VARIANCE_FLOOR)/stage.inputs
+HANDOFF_DB.1.2            := $(FRAME_NUMBER_DB)
+HANDOFF_DEF.1.2           := $(FRAME_NUMBER_DEF)
+HANDOFF_NETLIST.1.2       := $(FRAME_NUMBER)/9_frame_number.v
+HANDOFF_NETLIST_STAMP.1.2 := $(FRAME_NUMBER)/stage.inputs
+HANDOFF_GDS.1.2           := $(VARIANCE_FLOOR_TOP_GDS)
+HANDOFF_GDS_STAMP.1.2     := $(VARIANCE_FLOOR)/top_gds.inputs
+HANDOFF_ENV.1.2           := FLOW_RESULTS=$(FRAME_NUMBER) FLOW_HOOKS=$(LAYOUT_HOOKS) FLOW_LANE_VIEWS=$(VARIANCE_FLOOR_VIEWS) \
+                             FLOW_LANE_PLACED=$(TOP_LANE_PLACED)
+HANDOFF_VIEWS.1.2         := $(FRAME_NUMBER_VIEWS) $(foreach corner,$(HANDOFF_CORNERS),$(VARIANCE_FLOOR_VIEWS)/gtc_lane_$(corner).lib)
+HANDOFF_EXTRACT_LEFS.1.2  := $(VARIANCE_FLOOR_VIEWS)/gtc_lane.lef $(filter %.lef,$(TOP_SRAM_VIEWS))
+HANDOFF_CHECKS.1.2        := $(VARIANCE_FLOOR)/check.passed $(VARIANCE_FLOOR)/lef.same check-release-1.1 \
+                             $(FRAME_NUMBER)/check.passed $(FRAME_NUMBER)/antennas.passed
+
+# Releases 1.0 and 1.1 were handed over together after run R2, so both
+# read the three runs of that release run.
+HANDOFF_RUNS.1.0 := gtc_lane gtc_top gtc_top_frame_number
+HANDOFF_RUNS.1.1 := gtc_lane gtc_top gtc_top_frame_number
+HANDOFF_RUNS.1.2 := gtc_lane_variance_floor gtc_top_variance_floor
 
 # Each entry tells the manifest how a file came about: copied or made,
 # the file it comes from and the input stamp of the stage that wrote that.
-HANDOFF_ENTRIES.1.0 :=
-HANDOFF_ENTRIES.1.1 :=
+$(foreach release,$(HANDOFF_RELEASES),$(eval HANDOFF_ENTRIES.$(release) :=))
 
 # A copy of a file that a stage writes, taken once the stage is done. A
 # side file of a stage names the stage's own target last. The file is
@@ -62,12 +102,12 @@ endef
 # ---------------------------------------------------------------------------
 
 define handoff_lane
-$(eval $(call handoff_copy,$(1),$(2)/gtc_lane.gds,$(LANE_VIEWS)/gtc_lane.gds,$(LANE)/gds.inputs))
-$(eval $(call handoff_copy,$(1),$(2)/gtc_lane.lef,$(LANE_VIEWS)/gtc_lane.lef,$(LANE)/views.inputs))
-$(eval $(call handoff_copy,$(1),$(2)/gtc_lane.v,$(LANE)/7_final.v,$(LANE)/finish.inputs,$(LANE)/7_final.odb))
+$(eval $(call handoff_copy,$(1),$(2)/gtc_lane.gds,$(HANDOFF_LANE_VIEWS.$(1))/gtc_lane.gds,$(HANDOFF_LANE.$(1))/gds.inputs))
+$(eval $(call handoff_copy,$(1),$(2)/gtc_lane.lef,$(HANDOFF_LANE_VIEWS.$(1))/gtc_lane.lef,$(HANDOFF_LANE.$(1))/views.inputs))
+$(eval $(call handoff_copy,$(1),$(2)/gtc_lane.v,$(HANDOFF_LANE_NETLIST.$(1)),$(HANDOFF_LANE_STAMP.$(1)),$(HANDOFF_LANE_DB.$(1))))
 $(foreach corner,$(HANDOFF_CORNERS), \
-    $(eval $(call handoff_copy,$(1),$(2)/gtc_lane_$(corner).lib,$(LANE_VIEWS)/gtc_lane_$(corner).lib,$(LANE)/views.inputs)) \
-    $(eval $(call handoff_copy,$(1),$(2)/gtc_lane_$(corner).spef,$(LANE_VIEWS)/gtc_lane_$(corner).spef,$(LANE)/views.inputs,$(LANE_VIEWS)/gtc_lane_$(corner).lib)))
+    $(eval $(call handoff_copy,$(1),$(2)/gtc_lane_$(corner).lib,$(HANDOFF_LANE_VIEWS.$(1))/gtc_lane_$(corner).lib,$(HANDOFF_LANE.$(1))/views.inputs)) \
+    $(eval $(call handoff_copy,$(1),$(2)/gtc_lane_$(corner).spef,$(HANDOFF_LANE_VIEWS.$(1))/gtc_lane_$(corner).spef,$(HANDOFF_LANE.$(1))/views.inputs,$(HANDOFF_LANE_VIEWS.$(1))/gtc_lane_$(corner).lib)))
 $(foreach file,$(LANE_SDC),$(eval $(call handoff_copy,$(1),$(2)/$(notdir $(file)),$(file),-)))
 endef
 
@@ -96,11 +136,11 @@ define handoff_top_extract
 HANDOFF_ENTRIES.$(1) += $(foreach spef,$(call handoff_spefs,$(1)),made|$(spef)|$(HANDOFF_DEF.$(1))|$(2)/top_extract.inputs)
 
 $(2)/top_extract.inputs: $(HANDOFF_DB.$(1)) FORCE
-	$$(call stamp,$(HANDOFF_DEF.$(1)) $(TOP_ANTENNA_LEFS) $(HANDOFF_TOP_RULES) flow/kit.tcl flow/gtc_top/extract.tcl,$(VIEW_VERSION))
+	$$(call stamp,$(HANDOFF_DEF.$(1)) $(HANDOFF_EXTRACT_LEFS.$(1)) $(HANDOFF_TOP_RULES) flow/kit.tcl flow/gtc_top/extract.tcl,$(VIEW_VERSION))
 
 $(call handoff_spefs,$(1)) &: $(2)/top_extract.inputs
 	@mkdir -p $(HANDOFF_FOLDER.$(1))/gtc_top
-	FLOW_EXTRACT_DEF=$(HANDOFF_DEF.$(1)) FLOW_EXTRACT_LEFS="$(TOP_ANTENNA_LEFS)" \
+	FLOW_EXTRACT_DEF=$(HANDOFF_DEF.$(1)) FLOW_EXTRACT_LEFS="$(HANDOFF_EXTRACT_LEFS.$(1))" \
 	    FLOW_EXTRACT_RULES="$(HANDOFF_TOP_RULES)" FLOW_EXTRACT_SPEFS="$(call handoff_spefs,$(1))" \
 	    $(VIEW) flow/gtc_top/extract.tcl 2>&1 | tee $(2)/extract.log
 	@for spef in $(call handoff_spefs,$(1)); do test -s $$$$spef || { echo "$$$$spef was not written"; exit 1; }; done
@@ -150,6 +190,7 @@ handoff-start-$(1):
 
 $(2)/MANIFEST.txt: $(call handoff_files,$(1)) $(HANDOFF_CHECKS.$(1)) FORCE
 	@python3 scripts/handoff_manifest.py --out $$@ --root $(2) --signoff $(SIGNOFF_OUT) \
+	    $(foreach run,$(HANDOFF_RUNS.$(1)),--run $(run)) \
 	    --level $(2)/gtc_lane --level $(2)/gtc_top $(foreach entry,$(HANDOFF_ENTRIES.$(1)),'$(entry)')
 
 .PHONY: handoff-start-$(1)
@@ -157,13 +198,17 @@ endef
 
 $(foreach release,$(HANDOFF_RELEASES),$(eval $(call handoff_manifest,$(release),$(HANDOFF_FOLDER.$(release)))))
 
-.PHONY: handoff handoff-1.0 clean-handoff clean-handoff-1.0
+.PHONY: handoff handoff-1.1 handoff-1.0 clean-handoff clean-handoff-1.1 clean-handoff-1.0
 
 handoff:     $(HANDOFF)/MANIFEST.txt
+handoff-1.1: $(HANDOFF_1.1)/MANIFEST.txt
 handoff-1.0: $(HANDOFF_1.0)/MANIFEST.txt
 
 clean-handoff:
 	rm -rf $(HANDOFF)
+
+clean-handoff-1.1:
+	rm -rf $(HANDOFF_1.1)
 
 clean-handoff-1.0:
 	rm -rf $(HANDOFF_1.0)

@@ -26,29 +26,55 @@ def git(*arguments):
     return result.stdout
 
 
-# Input hashes and verdict of every sign-off run on record
-def signoff_records(folder):
+# Verdict, input hashes and unrun checks of each named run, or of every
+# run on record when none is named. A named run without a report is kept
+# as None, so the manifest can say that it is missing.
+def signoff_records(folder, names):
+    if not names:
+        names = sorted(os.listdir(folder)) if os.path.isdir(folder) else []
+        names = [name for name in names if os.path.isfile(os.path.join(folder, name, "report.json"))]
     records = {}
-    if not os.path.isdir(folder):
-        return records
-    for level in sorted(os.listdir(folder)):
-        report = os.path.join(folder, level, "report.json")
-        if os.path.isfile(report):
-            with open(report) as stream:
-                data = json.load(stream)
-            records[level] = (data["verdict"], data["inputs"])
+    for name in names:
+        report = os.path.join(folder, name, "report.json")
+        if not os.path.isfile(report):
+            records[name] = None
+            continue
+        with open(report) as stream:
+            data = json.load(stream)
+        records[name] = (data["verdict"], data["inputs"], data.get("not_run", []), data.get("release", False), digest(report))
     return records
 
 
 def signoff_note(source, source_digest, records):
     notes = []
-    for level, (verdict, inputs) in records.items():
+    for level, record in records.items():
+        if record is None:
+            continue
+        verdict, inputs, not_run = record[:3]
         if source in inputs:
             if inputs[source] == source_digest:
-                notes.append(f"source read by the {level} sign-off run, verdict {verdict}")
+                note = f"source read by the {level} sign-off run, verdict {verdict}"
+                if not_run:
+                    note += f" with {len(not_run)} checks not run"
+                notes.append(note)
             else:
                 notes.append(f"source differs from the file that the {level} sign-off run read")
     return "; ".join(notes)
+
+
+def run_lines(folder, records):
+    width = max(len(level) for level in records)
+    lines = [f"sign-off runs in {folder}"]
+    for level, record in records.items():
+        if record is None:
+            lines.append(f"{level:<{width}}  no run, {os.path.join(folder, level, 'report.json')} is missing")
+            continue
+        verdict, _, not_run, release, report_digest = record
+        text = f"{level:<{width}}  verdict {verdict}, {'release run' if release else 'not a release run'}"
+        if not_run:
+            text += f", not run: {', '.join(not_run)}"
+        lines.append(f"{text}, report {report_digest[:12]}")
+    return lines
 
 
 def stage_note(stamp):
@@ -64,13 +90,18 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--root", required=True, help="hand-off folder, to which names are relative")
     parser.add_argument("--signoff", required=True, help="folder of the sign-off runs")
+    parser.add_argument("--run", action="append", default=[], help="a sign-off run that judged the release")
     parser.add_argument("--level", action="append", required=True, help="a level's hand-off folder")
     parser.add_argument("entries", nargs="+", help="KIND|FILE|SOURCE|STAMP")
     arguments = parser.parse_args()
     entries = arguments.entries
 
     failures = []
-    records = signoff_records(arguments.signoff)
+    try:
+        records = signoff_records(arguments.signoff, arguments.run)
+    except (OSError, ValueError, KeyError) as error:
+        failures.append(f"a sign-off report in {arguments.signoff} can't be read: {error}")
+        records = {}
     listed = set()
     rows = []
 
@@ -143,8 +174,10 @@ def main():
         f"commit  {commit}",
         f"tree    {tree}",
         "",
-        f"{'file':<{width}}  {'bytes':>10}  sha256",
     ]
+    if records:
+        lines += run_lines(arguments.signoff, records) + [""]
+    lines.append(f"{'file':<{width}}  {'bytes':>10}  sha256")
     for name, size, file_digest, origin in sorted(rows):
         lines.append(f"{name:<{width}}  {size:>10}  {file_digest}")
         lines.append(f"{'':<{width}}  {'':>10}  {origin}")
