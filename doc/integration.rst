@@ -43,18 +43,39 @@ line buffers and the median reference form the shared tier above them.
 2 Hand-off views
 ================
 
-``make handoff`` writes the views of release 1.1 to ``build/handoff``
-from the final databases, the lane's ``7_final`` and the top's
-``9_frame_number`` (release 1.0's ``8_eco`` with the frame-number ECO),
-and rebuilds any stage whose inputs have changed first. ``make
-handoff-1.0`` writes release 1.0's views, from the top's ``8_eco``, to
-``build/handoff_1.0``. The lane is the same in both releases, and so are
-the top's ports, pins, outline and budgets. Only bits 15:0 of
-``dr_data`` differ (interface, section 2). Only databases
-that passed their final checks are handed over. None of the files is
-committed. The files of the top are listed below. The folder
-``build/handoff/gtc_lane`` holds the same set for the lane
-(``gtc_lane.*``), for flat timing or a rebuild of the top.
+``make handoff`` writes the views of release 1.2 to ``build/handoff``.
+Release 1.2 is release 1.1's top (``9_frame_number``, the frame-number
+ECO of release 1.0's ``8_eco``) as it is, with the lane of the
+variance-floor ECO (``8_variance_floor``, the change of the defect test
+in specification, section 4.3). The lane's abstract is byte for byte
+release 1.0's, and the top's ports, pins, outline, netlist, DEF and
+budgets are release 1.1's. The lane's layout, netlist, timing views and
+parasitics change, and with them the top's merged GDS and timing views.
+Releases 1.0 and 1.1 differ only in bits 15:0 of ``dr_data`` (interface,
+section 2).
+
+Each release is written by a target of its own, as listed below. A target
+rebuilds any stage whose inputs have changed first, and hands over only
+databases that passed their final checks. For release 1.2 these are the
+lane stage's checks in both modes, the comparison of its LEF with release
+1.0's, the top's checks and antenna check, and the comparison of release
+1.1's DEF and GDS with the hashes of its release run (run R2). None of
+the files is committed.
+
+.. table:: Hand-off targets
+
+   ===========  =================  ======================  ===================================
+   Target       Folder             Lane                    Top
+   ===========  =================  ======================  ===================================
+   handoff      build/handoff      ``8_variance_floor``    ``9_frame_number``, GDS merged with
+                                                           the variance-floor lane
+   handoff-1.1  build/handoff_1.1  ``7_final``             ``9_frame_number``
+   handoff-1.0  build/handoff_1.0  ``7_final``             ``8_eco``
+   ===========  =================  ======================  ===================================
+
+The files of the top are listed below. The folder ``gtc_lane`` beside
+``gtc_top`` holds the same set for the lane (``gtc_lane.*``), for flat
+timing or a rebuild of the top.
 
 .. table:: Hand-off files of the top
 
@@ -78,26 +99,36 @@ committed. The files of the top are listed below. The folder
                                    by both modes
    ==============================  ==========================================
 
-``build/handoff/MANIFEST.txt`` lists every file with its size, its
-sha256, the file it was copied or written from, the input stamp of the
-stage that wrote that file and, where a sign-off run read the same
-file, that run's verdict. It also gives the commit and whether the
-working tree was clean. A missing or empty input, a copy that differs
-from its source or a file that no entry names fails the target, and a
-run that stops leaves no manifest.
+``MANIFEST.txt`` in each folder lists every file with its size, its
+sha256, the file it was copied or written from and the input stamp of the
+stage that wrote that file. It names the sign-off runs of the release
+(``gtc_lane_variance_floor`` and ``gtc_top_variance_floor`` for 1.2, and
+for 1.1 and 1.0 the three runs of run R2, ``gtc_lane``, ``gtc_top`` and
+``gtc_top_frame_number``) with the verdict of each, or says that the run
+has no report in ``build/signoff``. Where a named run read the same file,
+the file's entry gives that run's verdict. The manifest also gives the
+commit and whether the working tree was clean. A missing or empty input,
+a copy that differs from its source, an unreadable sign-off report or a
+file that no entry names fails the target, and a run that stops leaves
+no manifest.
 
-The top's LEF and timing views are written by ``make handoff`` from the
-release's top DEF (``9_frame_number.def`` for 1.1, ``8_eco.def`` for
-1.0). Each timing view is written in a session of its own, on
-the parasitics of its corner and with the lanes' views of the same
-corner. They follow the functional constraints without the driving
-cell of the inputs, so the parent counts its own drivers. The SRAM has a
-typical view only, so its delays take the constraints' 10% derate at
-every corner. Exceptions given with ``-to`` (the bounds and false hold
-paths between pclk and clk) are left out of the views, so the views may
-be tighter than the block. The parasitics of the top are extracted by
-OpenROAD from the same DEF, as the flow's finish and repair round read
-them. Those of the lane are the ones its timing views were written with.
+The top's LEF and timing views are written by the target from the
+release's top DEF (``9_frame_number.def`` for 1.2 and 1.1, ``8_eco.def``
+for 1.0). Each timing view is written in a session of its own, on the
+parasitics of its corner and with the lanes' views of the same corner,
+which for 1.2 are those of the variance-floor lane. They follow the
+functional constraints without the driving cell of the inputs, so the
+parent counts its own drivers. The SRAM has a typical view only, so its
+delays take the constraints' 10% derate at every corner. Exceptions given
+with ``-to`` (the bounds and false hold paths between pclk and clk) are
+left out of the views, so the views may be tighter than the block. The
+parasitics of the top are extracted by OpenROAD from the same DEF, as
+the flow's finish and repair round read them. Those of the lane are the
+ones its timing views were written with. Because the lane's abstract is
+unchanged, release 1.2's top LEF and SPEF equal release 1.1's. The
+extraction writes the time of its run into the header line ``*DATE`` of
+each SPEF, so a SPEF written again differs from an earlier one in that
+line.
 
 Note that the port constraints source the sign-off command's SDC helper
 (``/opt/signoff/sdc.tcl``) for ``at_mean_arrival``, which names the
@@ -309,9 +340,17 @@ The following were not checked:
   from the netlist and SPEF with ``gtc_top_shift.sdc``.
 - The hand-off folders of release 1.0 were written by ``make handoff``
   in the release run's checkout, whose only local changes were the two
-  pictures that the build redraws. Those of release 1.1 (``make
+  pictures that the build redraws. Those of release 1.1 (then ``make
   handoff``) and release 1.0 again (``make handoff-1.0``) were written in
   run R2's checkout, whose only local change was the top's picture.
+- Release 1.2's folder and those of 1.1 and 1.0 were written at commit
+  06b3d5f in the shared checkout, whose build held run R2's databases
+  (``make check-release-1.1`` passed). Of the 24 files of 1.1 and of 1.0,
+  21 equal run R2's by sha256, and the three top SPEFs differ from run
+  R2's in the ``*DATE`` line alone. No sign-off run of
+  ``gtc_lane_variance_floor`` or ``gtc_top_variance_floor`` was in
+  ``build/signoff`` at that time, so release 1.2's manifest names none
+  as passed, and the shared ``gtc_top`` run had no report.
 - No parent design has instantiated the block, so the edge connections
   of the supplies and the pins are checked only by the block's own DRC,
   LVS and drop analysis.
