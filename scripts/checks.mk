@@ -105,6 +105,10 @@ ci-bench:
 ci-bench-frame-number: frame-number-sources
 	signoff run -j $(FLOW_THREADS) signoff/gtc_top_frame_number.toml --only lock,design,bench --out $(CI_OUT)/bench_frame_number
 
+# The variance-floor bench runs on release 1.2's patched sources.
+ci-bench-variance-floor: variance-floor-sources
+	signoff run -j $(FLOW_THREADS) signoff/gtc_top_variance_floor.toml --only lock,design,bench --out $(CI_OUT)/bench_variance_floor
+
 ci-early-lane: $(LANE)/4_2_scan.odb
 	signoff run -j $(FLOW_THREADS) signoff/gtc_lane.toml --early $(LANE)/4_2_scan.def --out $(CI_OUT)/early_lane
 
@@ -117,7 +121,7 @@ ci-early-top: $(CHECK_TOP_NETLIST)
 
 # Steps run in this order and stop at the first failure. The closing line
 # counts the steps that ran.
-CI_STEPS := ci-bench ci-bench-frame-number ci-lane equiv-lane check-floorplan-lane ci-early-lane ci-early-top
+CI_STEPS := ci-bench ci-bench-frame-number ci-bench-variance-floor ci-lane equiv-lane check-floorplan-lane ci-early-lane ci-early-top
 
 test:
 	@passed=0; failed=0; \
@@ -136,7 +140,7 @@ test:
 	test $$failed -eq 0
 
 .PHONY: equiv-lane check-floorplan-lane check-repeaters-lane check-floorplan-top utilization-top ci-bench ci-bench-frame-number \
-        ci-early-lane ci-early-top test
+        ci-bench-variance-floor ci-early-lane ci-early-top test
 
 equiv-lane: $(EQUIV_LANE).passed
 
