@@ -123,3 +123,24 @@ $(VARIANCE_FLOOR_TOP_DEF): $(FRAME_NUMBER_DEF) FORCE
 views-variance-floor: $(VARIANCE_FLOOR_ABSTRACT) $(VARIANCE_FLOOR)/lef.same
 gds-variance-floor:   $(VARIANCE_FLOOR_LANE_GDS) $(VARIANCE_FLOOR_TOP_GDS) $(VARIANCE_FLOOR_TOP_DEF)
 final-variance-floor: $(VARIANCE_FLOOR)/check.passed views-variance-floor gds-variance-floor
+
+# ---------------------------------------------------------------------------
+# Picture
+# ---------------------------------------------------------------------------
+
+# Added cells among the start cells around the detect unit's test step,
+# drawn by the frame-number ECO's script. The committed copy in
+# doc/images is this rule's.
+VARIANCE_FLOOR_PICTURE     := doc/images/gtc_lane_variance_floor.png
+VARIANCE_FLOOR_PICTURE_BOX := 40 340 250 471
+
+$(VARIANCE_FLOOR)/picture.inputs: $(VARIANCE_FLOOR_STAGE).odb FORCE
+	$(call stamp,$(LANE)/7_final.def $(VARIANCE_FLOOR_STAGE).def $(word 2,$(LANE_LEFS)) eco/frame_number/picture.py,$(STREAM_VERSION))
+
+$(VARIANCE_FLOOR_PICTURE): $(VARIANCE_FLOOR)/picture.inputs
+	$(STREAM) -rd start=$(LANE)/7_final.def -rd eco=$(VARIANCE_FLOOR_STAGE).def -rd lef=$(word 2,$(LANE_LEFS)) \
+	    -rd out=$@ -rd box="$(VARIANCE_FLOOR_PICTURE_BOX)" -r eco/frame_number/picture.py
+
+.PHONY: picture-variance-floor
+
+picture-variance-floor: $(VARIANCE_FLOOR_PICTURE)
