@@ -109,6 +109,11 @@ ci-bench-frame-number: frame-number-sources
 ci-bench-variance-floor: variance-floor-sources
 	signoff run -j $(FLOW_THREADS) signoff/gtc_top_variance_floor.toml --only lock,design,bench --out $(CI_OUT)/bench_variance_floor
 
+# The variance-floor lane's lock, design and bench on the patched
+# sources. Its bench is the top's bench, judged at the lane's instance.
+ci-design-lane-variance-floor: variance-floor-sources
+	signoff run signoff/gtc_lane_variance_floor.toml --only lock,design,bench -j $(FLOW_THREADS) --out $(CI_OUT)/design_lane_variance_floor
+
 ci-early-lane: $(LANE)/4_2_scan.odb
 	signoff run -j $(FLOW_THREADS) signoff/gtc_lane.toml --early $(LANE)/4_2_scan.def --out $(CI_OUT)/early_lane
 
@@ -121,7 +126,7 @@ ci-early-top: $(CHECK_TOP_NETLIST)
 
 # Steps run in this order and stop at the first failure. The closing line
 # counts the steps that ran.
-CI_STEPS := ci-bench ci-bench-frame-number ci-bench-variance-floor ci-lane equiv-lane check-floorplan-lane ci-early-lane ci-early-top
+CI_STEPS := ci-bench ci-bench-frame-number ci-bench-variance-floor ci-design-lane-variance-floor ci-lane equiv-lane check-floorplan-lane ci-early-lane ci-early-top
 
 test:
 	@passed=0; failed=0; \
@@ -140,7 +145,7 @@ test:
 	test $$failed -eq 0
 
 .PHONY: equiv-lane check-floorplan-lane check-repeaters-lane check-floorplan-top utilization-top ci-bench ci-bench-frame-number \
-        ci-bench-variance-floor ci-early-lane ci-early-top test
+        ci-bench-variance-floor ci-design-lane-variance-floor ci-early-lane ci-early-top test
 
 equiv-lane: $(EQUIV_LANE).passed
 
