@@ -252,23 +252,23 @@ twelve:
 
 .. table:: Frame-number cases and the runs that hold them
 
-   ==========================================================  ==========================
-   Case                                                        Run
-   ==========================================================  ==========================
-   every record's frame field against the model                all twelve
-   one-row frames beside a frame whose first two rows are       stalls, seeds 1 and 2
+   ============================================================  ==========================
+   Case                                                          Run
+   ============================================================  ==========================
+   every record's frame field against the model                  all twelve
+   one-row frames beside a frame whose first two rows are        stalls, seeds 1 and 2
    clean, under stalls on every channel
-   one-row frames with defects take no number, a frame with     edges
+   one-row frames with defects take no number, a frame with      edges
    clean rows 0 to 2, a frame without records still numbered
-   a frame's last two records held on dr_data and in the        dense
+   a frame's last two records held on dr_data and in the         dense
    spare register while the next frame's clean first row
    is resolved
-   the count kept through presetn (the frame after it reads 5)  apb
-   rst_n cut three times in frame 1, the first frame after      reset
+   the count kept through presetn (the frame after it reads 5)   apb
+   rst_n cut three times in frame 1, the first frame after       reset
    each release numbered 0
-   wrap from 65,534 through 65,535 and 0 to 1                   merge bench
-                                                               (make wrap-frame-number)
-   ==========================================================  ==========================
+   wrap from 65,534 through 65,535 and 0 to 1                    merge bench
+                                                                 (make wrap-frame-number)
+   ============================================================  ==========================
 
 Release 1.0's reset run waited for two rows counted from reset, which had
 already passed, so all three of its cuts fell in frame 0; the patched run
@@ -317,3 +317,202 @@ every feedthrough segment, the floorplan and scan check, utilization,
 scan shift through all 20 chains against the ECO's own stitch log, the
 four-state runs on the patched RTL and the ECO's netlist, the per-lane
 round trip on both, and the wrap bench. All pass on run E6.
+
+6 Release 1.2: the variance floor
+=================================
+
+The variance floor of release 1.2 is verified on a patched copy of the
+RTL, model and bench (build/variance_floor/src), made by the frame-number
+patches and then by those in eco/variance_floor. The model tests every
+pixel against K2·max(V, 16), and every writeback and record is checked
+against it in all twelve runs, as before. The bench also works out each
+test itself from the fetched template word, the resampled pixel and the
+row's settings, and fails the run where the model's flag differs. With
+release 1.1's model in place of the patched one, the workload failed at
+the first pixel where the two thresholds differ (V = 0, K2 = 117), so the
+floor reaches the bench through the model.
+
+6.1 Kinds of test
+-----------------
+
+The bench sorts every pixel test into one of the kinds below, by the
+variance of the fetched word and the row's ``K2`` and ``DETECT_EN``. Only
+the first four can give a different result in releases 1.1 and 1.2.
+
+.. table:: Kinds of pixel test
+
+   ===========  ===========================================================
+   Kind         Test
+   ===========  ===========================================================
+   decayed      V = 0 and K2 > 0, where the bench saw the update write the 0
+   loaded_zero  V = 0 and K2 > 0, as loaded into the template
+   low          V of 1 to 14 and K2 > 0
+   v15          V = 15 and K2 > 0
+   v16, v17     V = 16 or 17 and K2 > 0
+   k2_zero      K2 = 0, any V
+   largest      V = 65,535 with K2 = 255
+   other        every other test, and every test with ``DETECT_EN`` = 0
+   ===========  ===========================================================
+
+For each kind the bench counts the tests, the tests whose (sq >> 8)
+exceeds K2·V but not K2·max(V, 16) (between, where 1.1 flags and 1.2
+passes), the defects, the edge tests (a residual one step of d from the
+other verdict, on the passing and on the flagged side), the expected
+records that hold the kind, and the mismatches. A mismatched writeback
+counts for its pixel's kind. A mismatched or missing record counts for the
+first kind below the floor in its span or beside it, since a pixel flagged
+in error joins the runs of its neighbours, and otherwise for every kind in
+its span. Every run ends with a CASE line for each kind. A scene checks
+that the kinds it was built for occurred, and fails its run otherwise:
+with V = 14 in place of 15 in a scratch copy, the workload failed with
+"floor scene gave no between of kind v15".
+
+A record of a later output row, told by its row and frame fields, now
+ends the oldest row's missing records with an error. This changes nothing
+in a passing run, but a run with ``+keep_going`` now stays in step after a
+pixel flagged in error has joined a run, and the counts of later rows
+stay right.
+
+6.2 Cases and runs
+------------------
+
+The new cases went into four of the existing runs. Pixels of the cases
+lie between quiet pixels (no residual, V = 1,000), which no release flags,
+so that no run of defects joins two cases.
+
+.. table:: Variance-floor cases and the runs that hold them
+
+   ========================================================  ====================
+   Case                                                      Run
+   ========================================================  ====================
+   every test against the floor, through the model           all twelve
+   seven frames at K2 = 144, 255, 1, 0, 255, 16 and 15,      workload
+   each with V = 0 (as loaded), 5, 15, 16, 17 and 65,535 at
+   residuals of 0, 1/16 LSB, both sides of K2·V and of
+   K2·max(V, 16) and one between them
+   a region that decays from V = 12 to 0 in four frames      workload
+   (ALPHA = 1, no residual) and then sees ±1 LSB for three
+   frames under ALPHA = 7, which keeps V at 0. Release 1.2
+   flags it only in the frame with K2 = 15.
+   three frames of three output rows under the run's         stalls, seeds 1 and 2
+   stalls, with K2, ALPHA and UPDATE_EN drawn (K2 = 0 in
+   the last), V drawn from 0 to 20 or 65,535 at every
+   second column and the residual near its thresholds
+   K2 from 144 to 16 in the middle of a frame, with V = 0    apb
+   and (sq >> 8) = 1,000 at column 511 of every band,
+   which only the new value's floor flags
+   ========================================================  ====================
+
+The lane's sign-off runs the workload alone, so its scene holds every
+kind. Column 511 in the APB run is tested while the next row's ``K2`` is
+already loaded one step earlier in the lane, and the RTL takes the row's
+value along with the pixel for the floor. A scratch copy of the RTL whose
+floor read the earlier step's ``K2`` failed the APB run at row 2, column
+511, the last row before the change. Pixels below the floor also arise
+in the scenes of releases 1.0 and 1.1, where frames with ALPHA = 0 set V
+to the sample, which is 0 for residuals under 0.25 LSB, and these count
+in their kinds too.
+
+The counts below are the CASE lines of the sign-off run with ``--only
+lock,design,bench`` on signoff/gtc_top_variance_floor.toml with the
+patches of commit e39a023 (out folder build/signoff_vf_bench), in which
+all twelve runs passed. Each cell gives tests, between and defects, and every mismatch
+count was 0.
+
+.. table:: Tests of each kind in the runs with new cases (tests / between / defects)
+
+   ===========  ==================  ==================  ==================  ==============
+   Kind         workload            stalls, seed 1      stalls, seed 2      apb
+   ===========  ==================  ==================  ==================  ==============
+   decayed      1,470 / 943 / 343   1,525 / 20 / 1,489  0                   0
+   loaded_zero  144 / 96 / 24       300 / 200 / 100     352 / 264 / 88      196 / 136 / 32
+   low          7,389 / 1,958 /     3,921 / 2,417 /     3,820 / 2,428 /     0
+                2,125               1,270               1,128
+   v15          504 / 80 / 150      320 / 168 / 108     268 / 152 / 88      0
+   v16          423 / 0 / 175       2,896 / 0 / 2,745   216 / 0 / 140       0
+   v17          394 / 0 / 160       236 / 0 / 136       264 / 0 / 228       0
+   k2_zero      2,048 / 0 / 96      6,144 / 0 / 2,228   6,144 / 0 / 2,288   0
+   largest      48 / 0 / 24         0                   0                   0
+   ===========  ==================  ==================  ==================  ==============
+
+In the workload, v16, v17, k2_zero and largest each had 8 or more edge
+tests on the passing side and 24 or more on the flagged side.
+
+6.3 Release 1.1 against the new bench
+-------------------------------------
+
+``make release-1.1-fails-variance-floor`` builds release 1.1's sources
+with the variance-floor model and bench, without the RTL patch, and runs
+the workload, both stall runs and the APB run in the simulator with
+``+keep_going``. It writes build/variance_floor/on_release_1.1/cases.txt
+and passes only when every run ends in BENCH FAIL with all nine CASE
+lines, every kind below the floor that has between tests has mismatches,
+no other kind has any, decayed, loaded_zero and v15 mismatch in some run,
+and v16, v17, k2_zero and largest were tested. The target passed at
+commit 8984594 in 12 s, with the same table as a first run at commit
+7080ec4. The kinds that failed are listed below; v16, v17,
+k2_zero, largest and other had no mismatch in any run.
+
+.. table:: Mismatches on release 1.1 (make release-1.1-fails-variance-floor)
+
+   ========  ===========  =====  =======  ==========
+   Run       Kind         Tests  Between  Mismatches
+   ========  ===========  =====  =======  ==========
+   workload  decayed      529    303      561
+   workload  loaded_zero  144    96       180
+   workload  low          1,789  439      844
+   workload  v15          312    76       148
+   stalls 1  loaded_zero  260    192      372
+   stalls 1  low          3,800  2,352    4,704
+   stalls 1  v15          228    140      280
+   stalls 2  loaded_zero  268    204      364
+   stalls 2  low          3,824  2,452    4,886
+   stalls 2  v15          216    132      264
+   apb       loaded_zero  196    136      264
+   ========  ===========  =====  =======  ==========
+
+The simulator draws other random values than Verilator, so its counts
+differ from those of the sign-off run, and neither stall run had a
+decayed pixel there. On release 1.2's sources (the variance-floor RTL
+patch added to the target's patch list) the same target failed with 18
+findings: the 11 rows above passed, no run ended in BENCH FAIL, and
+decayed, loaded_zero and v15 had no mismatch in any run.
+
+6.4 Run time, coverage and mutants
+----------------------------------
+
+Sign-off's bench check reported 12.2 s of simulation for the twelve runs
+in the run above, and 18.6 s in the CI step's run (make
+ci-bench-variance-floor, 45 s in all with the build), against the budget
+of 40 s. Both ran while other jobs loaded the machine. Run one after the
+other in Verilator on the same loaded machine, twice each, the twelve
+runs took 13.3 and 14.3 s with release 1.1's bench and 13.8 and 16.5 s
+with release 1.2's.
+
+Sign-off's coverage and mutants checks gave the figures below, for the
+top from signoff/gtc_top_variance_floor.toml (out folder
+build/signoff_vf_mut) and for the lane from
+signoff/gtc_lane_variance_floor.toml (out folder build/signoff_vf_mut_lane),
+both with the patches of commit e39a023.
+
+.. table:: Coverage and mutants of release 1.2
+
+   =====  ===========  ==========  ===================  ===================
+   Level  Lines        Branches    Mutants, all         Mutants, control
+   =====  ===========  ==========  ===================  ===================
+   lane   100%         98.95%      29 of 30 caught      17 of 20 caught
+   top    99.85%       98.53%      29 of 30 caught      18 of 20 caught
+   =====  ===========  ==========  ===================  ===================
+
+The lines and branches left are those of section 2. The draw held two
+mutants of the new compare, both caught: at the top, (sq >> 8) >
+16·K2 inverted in lane 3 (by the flush run), and at the lane the same
+compare stuck at 0 (by the workload). No survivor lies in the changed
+logic. The top's three survivors are those of release 1.1 (section 5: the
+status word taken one pclk cycle later, next_frame[12] stuck at 0, the
+unreset tr_valid), and the lane's four are release 1.0's lane survivors of
+section 2 (the correlator starting at column 3, frame_first loaded on
+pixels without the start-of-line marker, bit 1 of the pre-read counter
+stuck at 1, the window column never reset), under new numbers. One control
+mutant of the lane was set aside by sign-off's rule for RAM pins and
+redrawn. No test was added for a survivor.
