@@ -245,3 +245,193 @@ written, so none of these checks has run on it yet.
      - flow/gtc_lane/abstract.tcl extracts parasitics only for the stages 6_2_route and 7_final and estimates them for any other, so views written from an ECO stage of another name would time the top on estimated wires, where flat hold has 0.052 ns of margin (run E6).
      - The ECO lane's views are written from its extracted parasitics.
      - the ECO stage, which writes the views from its extracted SPEF, and the stage's comparison of the new LEF with release 1.0's
+
+5 Review of the variance-floor change
+=====================================
+
+The variance-floor change of release 1.2 was reviewed by one engineer who
+had no part in it, case by case, on the RTL patch applied after the
+frame-number patches, the lane RTL, the specification (sections 4.3, 4.4,
+4.9, 6 and 9.3), the interface, and the lane ECO stage with its results in
+build/variance_floor. Those results come from the stage with the edge
+blockages that followed run V2, which has no run record yet. The model and
+bench patches were read as they stood at the end of the review.
+
+What was run is listed below. Each bench and script was throwaway work
+under /var/cache/gtc/vf_review and is not in the repository.
+
+* A bench of the patched detect unit alone in the simulator, four-state,
+  with the kit's clock-gate model. It drives rows of 4 to 9 columns with a
+  new K2 on every row, a column missing at random (one in five), advance
+  low one cycle in four, and rst_n asserted twice with pixels in flight,
+  and checks every flag, peak and writeback word against the
+  specification's equations, and every valid, flag and writeback word for
+  X. Five seeds passed. Four mutants of the detect unit failed it: the
+  floor read from square_k2, the floor compare as >=, test_k2 clocked in
+  the square step, and release 1.0's detect unit.
+* A proof with Yosys's SAT solver that the net which now drives the defect
+  register and the keep gate in the ECO netlist (variance_floor_net21,
+  73 gates back to registers) equals test_detect && (test_square >
+  test_threshold) && (test_square > 16·test_k2) for every input value,
+  and that release 1.0's defect net (_03503_, 59 gates) equals the same
+  term without the floor. The proof fails on a floor of 16·K2 + 1.
+* A comparison of every instance and pin of the ECO netlist with release
+  1.0's 7_final netlist, a trace of each test_k2 clock pin to its clock
+  gate and of each new scan enable to ``scan_en``, and a walk of the four
+  chains of both netlists from ``scan_in`` to ``scan_out`` through SCD
+  pins, buffers, inverters and delay cells. The walk failed on a copy of
+  the ECO netlist with one SCD pin moved.
+* An exhaustive check over every K2 and V that K2·V fits 24 bits and that
+  max(K2·V, 16·K2) equals K2·max(V, 16), and a byte compare of the ECO
+  lane's LEF with release 1.0's.
+
+The equivalence checker's report on the ECO netlist, the stage's logs and
+reports, the own checks' logs and cones.py were only read. A SAT proof of
+the RTL compare with the 16-bit squarer in it did not finish in 30 minutes
+and was stopped, so the widths rest on the exhaustive check and the bench.
+
+5.1 Row boundary with a new K2
+------------------------------
+
+square_k2 takes row_k2 at the edge that moves column 0 of a row from the
+residual step into the square step. At that same edge the row's previous
+column, if any, moves from the square step into the test step and takes
+test_k2 from square_k2 before it changes, as test_threshold takes K2·V.
+Both registers sit behind clock gates that include ``advance``, so a stall
+holds them together, and test_k2 is on the test step's gate, so a column
+missing from the square step leaves the test step's pixel and its K2 in
+place. In the ECO netlist all eight test_k2 flops hang from a copy of a
+leaf buffer of u_detect.u_gate_test, the gate of the other 106 test-step
+registers.
+
+In the bench each seed gave about 760 cycles with a row's last column in
+the test step and the next row's column 0 in the square step, about 190 of
+them with ``advance`` low, and in 58 to 80 of them the next row's K2 would
+have changed the flag. Every flag matched. The mutant that reads
+square_k2 for the floor failed at such a pixel (V = 0, K2 = 254, flagged
+where its own row's floor passes it). In the top's bench only the APB run
+changes K2 within a frame (verification, section 6.2). The lane's own
+sign-off runs the workload alone, whose K2 changes only between frames,
+so the lane's sign-off bench does not hold this case.
+
+5.2 V around the floor
+----------------------
+
+The bench drew V from 0, 1, 15, 16, 17, 255, 4,095, 40,000 and 65,535 and
+K2 from 0, 1, 2, 15, 16, 17, 128, 254 and 255 besides random values, with
+abs(d) within three steps of the value whose (sq >> 8) meets K2·max(V, 16),
+K2·V or 16·K2, on both signs of d. All flags and updates matched, and
+the >= mutant failed at (sq >> 8) = 16·K2 exactly. test_square is at most
+16,776,704 and K2·V at most 16,711,425, both under 2^24, and 16·K2 is at
+most 4,080. Every compare is between unsigned 24-bit values, so none
+overflows. K2 = 0 makes both thresholds 0, so every residual of 1/16 LSB
+or more is a defect, as the specification says.
+
+5.3 rst_n in the middle of a row
+--------------------------------
+
+rst_n clears the five stage valids only. test_k2, like the test step's
+other registers, keeps whatever it held, X after power-up or the previous
+row's K2 after a reset in a row. The update and writeback registers load
+only with test_valid and pixel_valid high, and test_valid rises only
+after a pixel has passed the test step's gate, which loads test_k2 in the
+same edge, so no stale or unknown K2 reaches a flag, keep, the mean
+update or the writeback word. In the bench every register but the valids
+started at X, the row inputs were X until the first row, and the
+template, window and markers were X whenever they were not valid. No X
+and no mismatch was seen after either reset in any seed.
+
+5.4 Scan shift through the new flops
+------------------------------------
+
+The stage logs chains of 453, 462, 453 and 454 flops, where release 1.0's
+stitch logged 453, 454, 453 and 454. The walk of the ECO netlist gives the
+same lengths, 1,822 flops in all, every flop on exactly one chain, each
+chain one unbroken path from ``scan_in[i]`` to ``scan_out[i]`` with no net
+inversion. The table gives the new flops in chain order, with the flops
+before and after them.
+
+.. table:: The test_k2 flops on the lane's chains (ECO netlist)
+
+   =====  ==========================  ===========  ====================
+   Chain  Flops in order              Scan enable  Before, after
+   =====  ==========================  ===========  ====================
+   1      test_k2[1], [3], [5], [6],  net820       square_k2[2],
+          [7], [4], [2]                            square_k2[1]
+   1      test_k2[0]                  net1178      in_lb_older[5],
+                                                   in_lb_sol
+   =====  ==========================  ===========  ====================
+
+Each scan enable is the net of the flop before it, four inverters below
+``scan_en``. The stage's log lines "X follows Y on its chain" give the
+place of each insertion at the time it was made, so test_k2[1] and
+test_k2[3] each appear twice as the flop followed. The chain has no fork;
+later insertions went between a flop and the one inserted after it before
+(finding G1). The worst hold into a test_k2 pin at ff is 0.19 ns.
+
+5.5 The mend, the removed cell and the method
+---------------------------------------------
+
+Against release 1.0's netlist, the ECO netlist differs in exactly four
+pins of start cells: the keep gate's input (_11020_ A) and the defect
+register's D move from _03503_ to variance_floor_net21, and two SCD pins
+take the new flops' outputs. _11019_ was the AND of test_detect and the
+old compare (net683) and drove only _03503_, whose two loads both moved,
+so it was dead. The new and3 takes the same net683 and test_detect with
+the floor compare. Everything downstream of the mended net is release
+1.0's logic of the defect, so with the proofs above the keep, mean update
+and writeback logic are as the RTL asks. The floor compare is a carry
+chain of eight maj3 gates over test_k2 and the start netlist's inverters
+of test_square[4] to test_square[11], with its carry in from a nor4 of
+test_square[3:0]. Two nor4 gates and an and3 of the start netlist's nor2
+and two inverters of the top bits take test_square[23:12], and a nand4
+joins them with the carry. Those 11 start nets are among the 12 that
+cones.py matched by function.
+
+cones.py picks the mended net and the start nets it reuses by agreement
+over 4,096 random register states, half of them with each bus cut below
+a random bit. A net that agrees on every pattern and differs elsewhere
+would give a wrong netlist, and a second mended net that the change
+needed would make it stop, not go wrong. The equivalence checker's run on
+the ECO netlist against the patched RTL (mode replace, outputs compared
+from any power-up, scan_en held at 0, exit 0) would catch any such
+functional error, and the shift checks cover what scan_en at 0 hides. No
+case was found that both would miss. The netlist comparison above is not
+among the planned checks, and it is the one that shows that nothing else
+changed in a start cell's pins (finding G3).
+
+5.6 Findings
+------------
+
+The own checks' first run failed 3 of 11 checks, none of them on a fault
+of the design (finding G2). The table gives the findings.
+
+.. list-table:: Findings on the variance-floor change
+   :header-rows: 1
+   :widths: 5 8 30 32 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - low
+     - The stage's log names the flop that each new register was inserted behind at that moment, so two lines each name test_k2[1] and test_k2[3]. It reads as a fork in chain 1, and the final order (5.4) is not in the log.
+     - The stage logs each new flop's final predecessor and successor once all are stitched. No change to the netlist.
+     - the chain walk of 5.4, and the shift checks
+   * - G2
+     - medium
+     - The own checks' first run failed the abstract compare, the top's scan shift (which needs that compare) and the round-trip workload. The LEF was compared before the views were written again (they are now byte-equal), and the workload ran with the model patch still empty, so it expected 1.1's update (mean 4ee0 where the lane wrote 4ee4 at V = 0x000b).
+     - No change to the design. make own-checks-variance-floor runs again on the final views and with the model and bench patches before any sign-off of the ECO.
+     - make own-checks-variance-floor (not yet run again)
+   * - G3
+     - low
+     - Nothing planned shows that the stage left every other pin of a start cell alone. The equivalence and shift checks would catch a wrong functional or scan connection, but not, for instance, a test pin moved to an equal net.
+     - Compare the ECO netlist's instances and pins with release 1.0's and list every difference. Here it gives 1 cell removed, 23 added and 4 pins changed, as in 5.5.
+     - not covered by a check in the repository
+   * - G4
+     - low
+     - Chain 1 of every lane (``scan_out`` bits 4·i + 1) now holds 462 flops, where the integration notes (section 5) say 453 or 454. The top's clk chains of 1,110 and 1,111 flops still set the shift length.
+     - The integration notes of release 1.2 give 453, 454 or 462.
+     - the stage's chain log and shift-lane-variance-floor
