@@ -590,7 +590,7 @@ foreach name [lsort [dict keys $added]] {
         dict set touched [$net getName] 1
     }
     lappend chain_members $inst
-    puts "variance_floor: [$inst getName] follows [$nearest getName] on its chain"
+    puts "variance_floor: [$inst getName] goes in behind [$nearest getName]"
 }
 
 # The chains' lengths in the form of the stitch step's report
@@ -694,6 +694,35 @@ foreach name [dict keys $added] {
 set faults [scan_check_chains $block(scan_inputs) $block(scan_outputs)]
 flow_fail_on $faults [flow_report_file $eco(stage).scan.faults]
 puts "scan stitch: chains of [join [eco_chain_lengths $block(scan_inputs)] {, }] flops"
+
+# The order around each new flop once every one is stitched, since the
+# lines above name the flop that was nearest when each went in
+foreach scan_input $block(scan_inputs) {
+    set net [[$db_block findBTerm $scan_input] getNet]
+    set order [list $scan_input]
+    while {1} {
+        set flops {}
+        set ends {}
+        foreach item [scan_reach $net] {
+            if {[lindex $item 0] eq "flop"} {
+                lappend flops [lindex $item 1]
+            } elseif {[string match scan_out* [lindex $item 1]]} {
+                lappend ends [lindex $item 1]
+            }
+        }
+        if {[llength $flops] != 1} {
+            lappend order {*}$ends
+            break
+        }
+        lappend order [[lindex $flops 0] getName]
+        set net [[[lindex $flops 0] findITerm Q] getNet]
+    }
+    for {set index 1} {$index < [llength $order] - 1} {incr index} {
+        if {[dict exists $added [lindex $order $index]]} {
+            puts "variance_floor: $scan_input chain: [lindex $order [expr {$index - 1}]] -> [lindex $order $index] -> [lindex $order [expr {$index + 1}]]"
+        }
+    }
+}
 
 # ---------------------------------------------------------------------------
 # Routing
