@@ -200,7 +200,18 @@ equiv-variance-floor: $(VARIANCE_CHECK_EQUIV).passed
 
 # Every check runs to the end with its log in $(VARIANCE_CHECKS)/logs, and
 # a failure of any is counted.
-VARIANCE_CHECK_TARGETS := abstract-variance-floor check-floorplan-variance-floor equiv-variance-floor \
+# Sign-off's frozen check can't compare release 1.2's top with release
+# 1.1's, since it refuses a start equal to the final layout, so the DEF
+# that sign-off reads is compared with run R2's hash instead.
+.PHONY: top-unchanged-variance-floor
+
+top-unchanged-variance-floor: $(VARIANCE_FLOOR_TOP_DEF)
+	@hash=$$(grep -v '^#' $(RELEASE_1.1_HASHES) | grep ' build/frame_number/9_frame_number.def$$' | cut -d ' ' -f 1); \
+	test -n "$$hash" || { echo "no hash of 9_frame_number.def in $(RELEASE_1.1_HASHES)"; exit 1; }; \
+	echo "$$hash  $(VARIANCE_FLOOR_TOP_DEF)" | sha256sum --check --strict
+
+VARIANCE_CHECK_TARGETS := top-unchanged-variance-floor release-1.1-fails-variance-floor \
+                          abstract-variance-floor check-floorplan-variance-floor equiv-variance-floor \
                           shift-lane-variance-floor shift-top-variance-floor fourstate-variance-floor \
                           fourstate-final-variance-floor roundtrip-variance-floor flat-setup-variance-floor \
                           flat-hold-variance-floor flat-shift-variance-floor
