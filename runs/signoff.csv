@@ -18,6 +18,26 @@ gtc_lane,setup_slack_ns,0.286093
 gtc_lane,synth_cells,9569
 gtc_lane,timed_endpoints,9874
 gtc_lane,wire_length_um,437376
+gtc_lane_variance_floor,bench_measured_end_ns,419247
+gtc_lane_variance_floor,bench_pixels_per_cycle,3.9996
+gtc_lane_variance_floor,bench_round_trip_cycles,13
+gtc_lane_variance_floor,bench_round_trip_cycles_lane0,13
+gtc_lane_variance_floor,bench_round_trip_cycles_lane1,13
+gtc_lane_variance_floor,bench_round_trip_cycles_lane2,13
+gtc_lane_variance_floor,bench_round_trip_cycles_lane3,13
+gtc_lane_variance_floor,bench_round_trip_cycles_measured,11
+gtc_lane_variance_floor,cell_area_um2,114566
+gtc_lane_variance_floor,core_area_um2,211876
+gtc_lane_variance_floor,die_area_um2,222085
+gtc_lane_variance_floor,excepted_endpoints,0
+gtc_lane_variance_floor,exceptions,1
+gtc_lane_variance_floor,hold_slack_ns,0.144567
+gtc_lane_variance_floor,period_ns,13.333
+gtc_lane_variance_floor,power_mw,6.94715
+gtc_lane_variance_floor,setup_slack_ns,0.284018
+gtc_lane_variance_floor,synth_cells,9593
+gtc_lane_variance_floor,timed_endpoints,9914
+gtc_lane_variance_floor,wire_length_um,439280
 gtc_top,bench_measured_end_ns,419247
 gtc_top,bench_pixels_per_cycle,3.9996
 gtc_top,bench_round_trip_cycles,11
@@ -59,3 +79,24 @@ gtc_top_frame_number,setup_slack_ns,0.509637
 gtc_top_frame_number,synth_cells,7798
 gtc_top_frame_number,timed_endpoints,20856
 gtc_top_frame_number,wire_length_um,1.68902e+06
+gtc_top_variance_floor,bench_measured_end_ns,419247
+gtc_top_variance_floor,bench_pixels_per_cycle,3.9996
+gtc_top_variance_floor,bench_round_trip_cycles,13
+gtc_top_variance_floor,bench_round_trip_cycles_lane0,13
+gtc_top_variance_floor,bench_round_trip_cycles_lane1,13
+gtc_top_variance_floor,bench_round_trip_cycles_lane2,13
+gtc_top_variance_floor,bench_round_trip_cycles_lane3,13
+gtc_top_variance_floor,bench_round_trip_cycles_measured,11
+gtc_top_variance_floor,cell_area_um2,172743
+gtc_top_variance_floor,core_area_um2,5.96691e+06
+gtc_top_variance_floor,die_area_um2,6.02371e+06
+gtc_top_variance_floor,excepted_endpoints,8762
+gtc_top_variance_floor,exceptions,10
+gtc_top_variance_floor,hold_slack_ns,0.084776
+gtc_top_variance_floor,max_delays_ns,19.999
+gtc_top_variance_floor,period_ns,13.333
+gtc_top_variance_floor,power_mw,111.745
+gtc_top_variance_floor,setup_slack_ns,0.509637
+gtc_top_variance_floor,synth_cells,7798
+gtc_top_variance_floor,timed_endpoints,20856
+gtc_top_variance_floor,wire_length_um,1.68902e+06
