@@ -46,6 +46,9 @@ router's checker count, and area the standard-cell area.
    E5     gate on a copy of its leaf       9_frame_number   0.367    0.000   0.035  --        0     --
    E6     weak parent copied too           signoff          0.510    0.000   0.085  --        0     172,740
    R2     release 1.1, clean checkout      SIGNOFF PASS     0.510    0.000   0.085  --        0     172,740
+   V1     variance floor, flow margins     lane ECO stage   0.121    0.000   0.173  --        0     --
+   V2     repair at zero margin            lane ECO stage   0.101    0.000   0.141  --        0     --
+   V3     new cells off the core edges     signoff          0.284    0.000   0.145  --        0     114,570
    =====  ===============================  ==============  ======  =======  ======  ========  ====  ===========
 
 The area of L1 and T1 is the synthesized area with the scan swap; those of
@@ -60,4 +63,8 @@ are its own paths with the lanes timed by their views; flat timing across
 both levels is in the T4 record. E1 to E6 are the frame-number ECO on
 R1's top database (stage 9_frame_number), which is rerouted incrementally,
 so no global-route overflow is read; E6's and R2's figures are the
-sign-off command's for the ECO's top, with its cell_area_um2.
+sign-off command's for the ECO's top, with its cell_area_um2. V1 to V3
+are the variance-floor ECO on R1's lane database (stage
+8_variance_floor), also rerouted incrementally; V1 and V2 give the
+router's lane slacks, V3 the sign-off command's for the ECO lane, with its
+cell_area_um2.
