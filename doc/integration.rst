@@ -350,7 +350,11 @@ The following were not checked:
   R2's in the ``*DATE`` line alone. No sign-off run of
   ``gtc_lane_variance_floor`` or ``gtc_top_variance_floor`` was in
   ``build/signoff`` at that time, so release 1.2's manifest names none
-  as passed, and the shared ``gtc_top`` run had no report.
+  as passed, and the shared ``gtc_top`` run had no report. Written again
+  at commit 250963d from a clean tree, release 1.2's folder held the same
+  24 files, and its manifest gave the lane's run as PASS and the top's as
+  FAIL (its frozen check alone, which the command refuses for release
+  1.1's DEF). Neither was a release run.
 - No parent design has instantiated the block, so the edge connections
   of the supplies and the pins are checked only by the block's own DRC,
   LVS and drop analysis.
