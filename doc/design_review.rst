@@ -208,8 +208,8 @@ The plan of the variance floor (release 1.2) was reviewed once before any
 work on it, by one reviewer with no part in the plan, on the
 requirements, the plan and the released project. The table gives its five
 findings, each with the fix now in the plan and the check or run that is
-to cover it. The lane's ECO had not been signed off when the table was
-written, so none of these checks has run on it yet.
+to cover it. The results of those checks on the ECO (runs V1 to V3)
+follow the table.
 
 .. list-table:: Findings on the variance-floor plan
    :header-rows: 1
@@ -239,12 +239,23 @@ written, so none of these checks has run on it yet.
      - low
      - The rule that every new check is seen to fail on 1.1 can't hold for V = 16, V = 17, K2 = 0, or V = 65535 with K2 = 255, which give the same results in both releases.
      - Only the cases that differ (V = 0, the decayed region, and V = 15 with sq >> 8 above 15·K2 and at most 16·K2) must fail on 1.1's sources. The others must pass on both releases.
-     - release-1.1-fails-variance-floor (make target, not yet in the repository)
+     - make release-1.1-fails-variance-floor (verification, section 6)
    * - D5
      - low
      - flow/gtc_lane/abstract.tcl extracts parasitics only for the stages 6_2_route and 7_final and estimates them for any other, so views written from an ECO stage of another name would time the top on estimated wires, where flat hold has 0.052 ns of margin (run E6).
      - The ECO lane's views are written from its extracted parasitics.
      - the ECO stage, which writes the views from its extracted SPEF, and the stage's comparison of the new LEF with release 1.0's
+
+On run V3 the covering checks gave these results. D1: the multiplier's
+path is as in release 1.0, the lane's setup is +0.284 ns at ss (1.0
++0.286 ns) and the worst path through the new compare has +1.38 ns. D2:
+sign-off's frozen check passed all seven items with except naming the
+eight test_k2 registers, the one copied leaf buffer and the removed AND
+gate. D3: the 1.2 top's levels check passed on the variance-floor lane's
+own report. D4: release 1.1's RTL with the new model and bench mismatches
+on every kind that differs and on no other. D5: the views are written
+from the ECO database's own extraction, and the LEF equals release 1.0's
+byte for byte.
 
 5 Review of the variance-floor change
 =====================================
@@ -254,7 +265,7 @@ had no part in it, case by case, on the RTL patch applied after the
 frame-number patches, the lane RTL, the specification (sections 4.3, 4.4,
 4.9, 6 and 9.3), the interface, and the lane ECO stage with its results in
 build/variance_floor. Those results come from the stage with the edge
-blockages that followed run V2, which has no run record yet. The model and
+blockages of run V3. The model and
 bench patches were read as they stood at the end of the review.
 
 What was run is listed below. Each bench and script was throwaway work
@@ -419,12 +430,12 @@ of the design (finding G2). The table gives the findings.
      - low
      - The stage's log names the flop that each new register was inserted behind at that moment, so two lines each name test_k2[1] and test_k2[3]. It reads as a fork in chain 1, and the final order (5.4) is not in the log.
      - The stage logs each new flop's final predecessor and successor once all are stitched. No change to the netlist.
-     - the chain walk of 5.4, and the shift checks
+     - the stage's log since run V3, and the shift checks
    * - G2
      - medium
      - The own checks' first run failed the abstract compare, the top's scan shift (which needs that compare) and the round-trip workload. The LEF was compared before the views were written again (they are now byte-equal), and the workload ran with the model patch still empty, so it expected 1.1's update (mean 4ee0 where the lane wrote 4ee4 at V = 0x000b).
      - No change to the design. make own-checks-variance-floor runs again on the final views and with the model and bench patches before any sign-off of the ECO.
-     - make own-checks-variance-floor (not yet run again)
+     - make own-checks-variance-floor, 13 of 13 passed on run V3's database with the patched model and bench
    * - G3
      - low
      - Nothing planned shows that the stage left every other pin of a start cell alone. The equivalence and shift checks would catch a wrong functional or scan connection, but not, for instance, a test pin moved to an equal net.

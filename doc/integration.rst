@@ -295,10 +295,15 @@ its chain and has no defined value.
    ==============  ============================  ======  ===========================
    Bits            Chains                        Clock   Flip-flops a chain
    ==============  ============================  ======  ===========================
-   4·i to 4·i + 3  lane i (i = 0 to 3), four     clk     453 or 454
-   16 to 18        top, three                    clk     1,110 or 1,111
+   4·i to 4·i + 3  lane i (i = 0 to 3), four     clk     453, 462, 453, 454
+   16 to 18        top, three                    clk     1,110, 1,111, 1,159
    19              top, one                      pclk    176
    ==============  ============================  ======  ===========================
+
+The table gives release 1.2. The frame-number ECO of release 1.1 added 48
+flip-flops to chain 18 (1,111 in 1.0), and the variance-floor ECO of
+release 1.2 added eight to chain 4·i + 1 of every lane (454 in 1.0 and
+1.1). Chain 18 sets the shift length in releases 1.1 and 1.2.
 
 6 Verification status
 =====================
