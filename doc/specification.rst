@@ -689,20 +689,24 @@ The power and drop analysis counts 6 mW for each SRAM. Sign-off adds that
 figure to the power that the SRAM's Liberty view gives in the workload
 (4.18 mW), so each SRAM draws 10.18 mW in the top's power figure and in
 its drop analysis, and the top's drop is an upper bound. Each lane draws
-the power of the lane's own sign-off run (7.647 mW). The table below
+the power of the lane's own sign-off run: 7.647 mW in releases 1.0 and
+1.1, and 6.947 mW in release 1.2, whose bench adds the floor scene to the
+workload run and so changes the activity. The table below
 splits the sign-off figure of each release's top into its four parts and
 gives the top's power with each SRAM at 6 mW, which is the sign-off figure
 less the SRAMs' Liberty power. The figures are at the typical corner in
-the bench's workload run, from the sign-off reports of run R2 (the SRAMs'
-Liberty power from the power check's table of instances). They rest on
-the SRAM's Liberty view, so they are estimates.
+the bench's workload run, from the sign-off reports of run R2 for releases
+1.0 and 1.1 and of run V3 for release 1.2 (the SRAMs' Liberty power from
+the power check's table of instances). They rest on the SRAM's Liberty
+view, so they are estimates.
 
-.. table:: Power of the top in mW (run R2)
+.. table:: Power of the top in mW (runs R2 and V3)
 
-   =======  ====================  ========  =========  =======  =======  ======  =========
-   Release  Top                   Sign-off  Lanes,     SRAMs,   SRAMs,   Top's   SRAMs at
-                                  figure    4 x 7.647  Liberty  7 x 6    cells   6 mW each
-   =======  ====================  ========  =========  =======  =======  ======  =========
-   1.0      gtc_top               115.484   30.588     29.269   42.000   13.627  86.215
-   1.1      gtc_top_frame_number  115.521   30.588     29.269   42.000   13.664  86.252
-   =======  ====================  ========  =========  =======  =======  ======  =========
+   =======  ======================  ========  =========  =======  =======  ======  =========
+   Release  Top                     Sign-off  Four       SRAMs,   SRAMs,   Top's   SRAMs at
+                                    figure    lanes      Liberty  7 x 6    cells   6 mW each
+   =======  ======================  ========  =========  =======  =======  ======  =========
+   1.0      gtc_top                 115.484   30.588     29.269   42.000   13.627  86.215
+   1.1      gtc_top_frame_number    115.521   30.588     29.269   42.000   13.664  86.252
+   1.2      gtc_top_variance_floor  111.745   27.789     29.257   42.000   12.700  82.489
+   =======  ======================  ========  =========  =======  =======  ======  =========
