@@ -49,6 +49,7 @@ router's checker count, and area the standard-cell area.
    V1     variance floor, flow margins     lane ECO stage   0.121    0.000   0.173  --        0     --
    V2     repair at zero margin            lane ECO stage   0.101    0.000   0.141  --        0     --
    V3     new cells off the core edges     signoff          0.284    0.000   0.145  --        0     114,570
+   R3     release 1.2, clean checkout      top open         0.284    0.000   0.145  --        0     114,570
    =====  ===============================  ==============  ======  =======  ======  ========  ====  ===========
 
 The area of L1 and T1 is the synthesized area with the scan swap; those of
@@ -66,5 +67,6 @@ so no global-route overflow is read; E6's and R2's figures are the
 sign-off command's for the ECO's top, with its cell_area_um2. V1 to V3
 are the variance-floor ECO on R1's lane database (stage
 8_variance_floor), also rerouted incrementally; V1 and V2 give the
-router's lane slacks, V3 the sign-off command's for the ECO lane, with its
-cell_area_um2.
+router's lane slacks, V3 and R3 the sign-off command's for the ECO lane,
+with its cell_area_um2. R3's top is release 1.1's, open on the frozen
+check that the command refuses (R3 record).
