@@ -327,8 +327,18 @@ release run (run R2, commit b6c712d, ``--release``) gave SIGNOFF PASS
 with 32 checks, and SIGNOFF PASS for the lane (29) and release 1.0's top
 (31), on databases that equal those of runs E6, L9 and T9. Its flat
 timing with the lanes meets setup by 0.101 ns at ss and hold by 0.052 ns
-at ff, with every budget and feedthrough segment met. The figures below
-are release 1.0's.
+at ff, with every budget and feedthrough segment met.
+
+Release 1.2's lane has a sign-off configuration of its own with a frozen
+check against release 1.0's lane, and release 1.2's top one that reads
+release 1.1's top DEF with the new lane's views and GDS. The release run
+of 1.2 (run R3, commit c011251, ``--release``) gave SIGNOFF PASS for the
+variance-floor lane (30 checks) and again for 1.0's lane and tops and 1.1's
+top. Release 1.2's top passed 31 checks and failed only its frozen check,
+which the command refuses because the top's DEF is release 1.1's; it stays
+open with a tool: reason, and a byte comparison of that DEF with run R2's
+stands in. Its flat timing with the new lane equals 1.1's (setup 0.101 ns,
+hold 0.052 ns). The figures below are release 1.0's.
 
 Flat timing across both levels (run T9 with lane L9) meets setup by
 0.101 ns at ss and hold by 0.091 ns at ff. No lane port budget is broken
@@ -359,7 +369,11 @@ The following were not checked:
   at commit 250963d from a clean tree, release 1.2's folder held the same
   24 files, and its manifest gave the lane's run as PASS and the top's as
   FAIL (its frozen check alone, which the command refuses for release
-  1.1's DEF). Neither was a release run.
+  1.1's DEF). Neither was a release run. Run R3 wrote all three folders
+  again in its clean checkout at commit c011251 (``make handoff
+  handoff-1.1 handoff-1.0``, 217 s), whose only local change was the
+  top's picture; release 1.2's manifest gives the lane's release run as
+  PASS and the top's as FAIL on that item.
 - No parent design has instantiated the block, so the edge connections
   of the supplies and the pins are checked only by the block's own DRC,
   LVS and drop analysis.
