@@ -440,7 +440,7 @@ of the design (finding G2). The table gives the findings.
      - low
      - Nothing planned shows that the stage left every other pin of a start cell alone. The equivalence and shift checks would catch a wrong functional or scan connection, but not, for instance, a test pin moved to an equal net.
      - Compare the ECO netlist's instances and pins with release 1.0's and list every difference. Here it gives 1 cell removed, 23 added and 4 pins changed, as in 5.5.
-     - not covered by a check in the repository
+     - make pins-variance-floor (added after run R3), which passes on the ECO lane and fails on a start pin moved to another start net
    * - G4
      - low
      - Chain 1 of every lane (``scan_out`` bits 4·i + 1) now holds 462 flops, where the integration notes (section 5) say 453 or 454. The top's clk chains of 1,110 and 1,111 flops still set the shift length.

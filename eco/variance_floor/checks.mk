@@ -210,7 +210,16 @@ top-unchanged-variance-floor: $(VARIANCE_FLOOR_TOP_DEF)
 	test -n "$$hash" || { echo "no hash of 9_frame_number.def in $(RELEASE_1.1_HASHES)"; exit 1; }; \
 	echo "$$hash  $(VARIANCE_FLOOR_TOP_DEF)" | sha256sum --check --strict
 
-VARIANCE_CHECK_TARGETS := top-unchanged-variance-floor release-1.1-fails-variance-floor \
+# Every start cell's pins against release 1.0's netlist: only loads moved
+# to the nets of new cells, and only the removed cells that the stage logs
+.PHONY: pins-variance-floor
+
+pins-variance-floor:
+	@$(call sim_require,$(LANE)/7_final.v $(VARIANCE_FLOOR_STAGE).v $(VARIANCE_FLOOR)/logs/variance_floor.log)
+	python3 eco/variance_floor/pins.py $(LANE)/7_final.v $(VARIANCE_FLOOR_STAGE).v \
+	    --log $(VARIANCE_FLOOR)/logs/variance_floor.log
+
+VARIANCE_CHECK_TARGETS := top-unchanged-variance-floor release-1.1-fails-variance-floor pins-variance-floor \
                           abstract-variance-floor check-floorplan-variance-floor equiv-variance-floor \
                           shift-lane-variance-floor shift-top-variance-floor fourstate-variance-floor \
                           fourstate-final-variance-floor roundtrip-variance-floor flat-setup-variance-floor \
