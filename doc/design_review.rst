@@ -208,8 +208,8 @@ The plan of the variance floor (release 1.2) was reviewed once before any
 work on it, by one reviewer with no part in the plan, on the
 requirements, the plan and the released project. The table gives its five
 findings, each with the fix now in the plan and the check or run that is
-to cover it. The results of those checks on the ECO (runs V1 to V3)
-follow the table.
+to cover it, and a sixth (D6) that release run R3 showed. The results of
+those checks on the ECO (runs V1 to V3) follow the table.
 
 .. list-table:: Findings on the variance-floor plan
    :header-rows: 1
@@ -245,6 +245,11 @@ follow the table.
      - flow/gtc_lane/abstract.tcl extracts parasitics only for the stages 6_2_route and 7_final and estimates them for any other, so views written from an ECO stage of another name would time the top on estimated wires, where flat hold has 0.052 ns of margin (run E6).
      - The ECO lane's views are written from its extracted parasitics.
      - the ECO stage, which writes the views from its extracted SPEF, and the stage's comparison of the new LEF with release 1.0's
+   * - D6
+     - medium
+     - The 1.2 top's frozen table started from release 1.1's top DEF, which is the 1.2 top's final layout, since the change lies inside the lane. The command refused to compare a layout with itself ("frozen.start is the final layout itself"), and release run R3 left the top open under a pending row that blamed the command. The fault was in the plan's choice of start.
+     - The start is release 1.0's top, with the frame-number ECO's keep, except and goals, so the check judges the 1.2 top as it judged release 1.1's. The byte identity with release 1.1's top stays an own check against run R2's hash. The pending row is removed in the same change.
+     - sign-off's frozen check of gtc_top_variance_floor in release run R4, and make top-unchanged-variance-floor
 
 On run V3 the covering checks gave these results. D1: the multiplier's
 path is as in release 1.0, the lane's setup is +0.284 ns at ss (1.0

@@ -359,13 +359,13 @@ The following were not checked:
   handoff``) and release 1.0 again (``make handoff-1.0``) were written in
   run R2's checkout, whose only local change was the top's picture.
 - Release 1.2's folder and those of 1.1 and 1.0 were written at commit
-  06b3d5f in the shared checkout, whose build held run R2's databases
+  06b3d5f in the working checkout, whose build held run R2's databases
   (``make check-release-1.1`` passed). Of the 24 files of 1.1 and of 1.0,
   21 equal run R2's by sha256, and the three top SPEFs differ from run
   R2's in the ``*DATE`` line alone. No sign-off run of
   ``gtc_lane_variance_floor`` or ``gtc_top_variance_floor`` was in
   ``build/signoff`` at that time, so release 1.2's manifest names none
-  as passed, and the shared ``gtc_top`` run had no report. Written again
+  as passed, and the working checkout's ``gtc_top`` run had no report. Written again
   at commit 250963d from a clean tree, release 1.2's folder held the same
   24 files, and its manifest gave the lane's run as PASS and the top's as
   FAIL (its frozen check alone, which the command refuses for release

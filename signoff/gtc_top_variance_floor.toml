@@ -11,8 +11,8 @@ patience = 2
 
 # The change lies inside the lane, so the top's RTL, netlist and database
 # are release 1.1's, and only its merged GDS takes the new lane. The DEF
-# is make's copy of release 1.1's, which [frozen] compares with the file
-# of that release's stage.
+# is make's copy of release 1.1's, which an own check compares with the
+# hash of that release's run.
 [files]
 synth = "build/frame_number/synth/gtc_top.v"
 def   = "build/variance_floor/top/gtc_top.def"
@@ -22,9 +22,35 @@ gds   = "build/variance_floor/top/views/gtc_top.gds"
 # ECO
 # ---------------------------------------------------------------------------
 
+# The 1.2 top is laid out as release 1.1's, so the frozen start is
+# release 1.0's top, from which the frame-number ECO made it, with that
+# ECO's keep, except and goals. A start equal to the final layout would
+# compare it with itself, which the command refuses.
 [frozen]
-start  = "build/frame_number/9_frame_number.def"
-keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "netlist"]
+start  = "build/gtc_top/8_eco.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+# Added to the clock tree: the 48 registers of the frame number and its
+# record copies (scan flops on the merge's clocks), the frame counter's
+# clock gate with its first buffer, and seven copies of leaf buffers and
+# of one weak parent, which clock the new registers and the gate. Removed
+# from the placement: the two inverters that drove the constant of
+# dr_data[15:0], which drive nothing once those bits are registered.
+except = [
+    "u_defect_merge.next_frame*", "u_defect_merge.output_frame*", "u_defect_merge.spare_frame*",
+    "u_defect_merge.u_frame_gate.u_cell", "frame_number_clock*",
+    "rebuffer485", "rebuffer490",
+]
+reason = "the frame number's new registers, clock gate and clock buffers join the clock tree, and the constant driver of dr_data[15:0] is left driving nothing (specification 3.4)"
+
+[[goal]]
+figure = "cells_added"
+max    = 300
+
+# The figure counts every start cell that moved, whatever frozen.except
+# lists, so a start cell in the way of the change is removed, not moved.
+[[goal]]
+figure = "cells_moved"
+max    = 0
 
 [[mode]]
 name = "func"

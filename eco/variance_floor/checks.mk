@@ -85,9 +85,8 @@ flat-variance-floor: abstract-variance-floor
 # ---------------------------------------------------------------------------
 
 # The lane's rules on the routed ECO database, as on 1.0's finished lane.
-# Utilization is left out, because its target belongs to the floorplan
-# and release 1.0's finished lane is already at 53.9% against 50% within
-# 3 points.
+# Utilization has a check of its own below, since its band belongs to
+# the placed lane.
 VARIANCE_CHECK_RULES := outline,pin edges,feedthrough heights,kept repeaters,layers,supply pins,scan flops,scan chains,taps
 
 # The chains that the check walks in the database must be those that the
@@ -113,6 +112,51 @@ check-floorplan-variance-floor:
 	added=$$(( $$($(call variance_sum,$$logged)) - $$($(call variance_sum,$$released)) )); \
 	test $$added -eq $(VARIANCE_CHECK_ADDED_FLOPS) || \
 	    { echo "the chains hold $$added flops more than release 1.0's, not $(VARIANCE_CHECK_ADDED_FLOPS)"; exit 1; }
+
+# ---------------------------------------------------------------------------
+# Utilization
+# ---------------------------------------------------------------------------
+
+# The floorplan check holds the placed lane's cells within its band, before
+# the clock tree and hold repair. The ECO adds to the finished lane, so
+# the 1.2 lane is held to that band by release 1.0's placed figure plus
+# the cell area that the ECO added to release 1.0's finished lane, each
+# read by the utilization script. The finished figures are printed too.
+VARIANCE_CHECK_UTILIZATION := $(VARIANCE_CHECKS)/utilization
+VARIANCE_UTILIZATION_PLACED = $(CHECKS)/gtc_lane_placed/utilization.txt
+
+variance_figure = sed -n 's/^$(1)  *//p' $(2)
+VARIANCE_COMMA := ,
+variance_target = sed -n 's/^set target($(1)) *//p' scripts/check_floorplan.tcl
+
+.PHONY: utilization-variance-floor
+
+utilization-variance-floor:
+	@$(call sim_require,$(VARIANCE_CHECK_DB) $(LANE)/7_final.odb $(CHECK_LANE_PLACED))
+	$(VARIANCE_CHECK_MAKE) $(VARIANCE_UTILIZATION_PLACED)
+	$(VARIANCE_CHECK_MAKE) CHECKS=$(VARIANCE_CHECK_UTILIZATION)/release_1.0 CHECK_LANE_PLACED=$(LANE)/7_final.odb \
+	    $(VARIANCE_CHECK_UTILIZATION)/release_1.0/gtc_lane_placed/utilization.txt
+	$(VARIANCE_CHECK_MAKE) CHECKS=$(VARIANCE_CHECK_UTILIZATION)/release_1.2 CHECK_LANE_PLACED=$(VARIANCE_CHECK_DB) \
+	    $(VARIANCE_CHECK_UTILIZATION)/release_1.2/gtc_lane_placed/utilization.txt
+	@placed_pct=$$($(call variance_figure,cells_pct,$(VARIANCE_UTILIZATION_PLACED))); \
+	core=$$($(call variance_figure,core_area_um2,$(VARIANCE_UTILIZATION_PLACED))); \
+	released=$$($(call variance_figure,cell_area_um2,$(VARIANCE_CHECK_UTILIZATION)/release_1.0/gtc_lane_placed/utilization.txt)); \
+	eco=$$($(call variance_figure,cell_area_um2,$(VARIANCE_CHECK_UTILIZATION)/release_1.2/gtc_lane_placed/utilization.txt)); \
+	eco_pct=$$($(call variance_figure,cells_pct,$(VARIANCE_CHECK_UTILIZATION)/release_1.2/gtc_lane_placed/utilization.txt)); \
+	eco_taps=$$($(call variance_figure,utilization_pct,$(VARIANCE_CHECK_UTILIZATION)/release_1.2/gtc_lane_placed/utilization.txt)); \
+	wanted=$$($(call variance_target,gtc_lane$(VARIANCE_COMMA)utilization)); \
+	band=$$($(call variance_target,utilization_band)); \
+	for value in "$$placed_pct" "$$core" "$$released" "$$eco" "$$eco_pct" "$$eco_taps" "$$wanted" "$$band"; do \
+	    [[ "$$value" =~ ^[0-9]+(\.[0-9]+)?$$ ]] || { echo "a utilization figure or target was not read ($$value)"; exit 1; }; \
+	done; \
+	awk -v placed=$$placed_pct -v core=$$core -v released=$$released -v eco=$$eco -v eco_pct=$$eco_pct \
+	    -v eco_taps=$$eco_taps -v wanted=$$wanted -v band=$$band 'BEGIN { \
+	    added = eco - released; figure = placed + 100 * added / core; \
+	    printf "release 1.2 lane, finished: cells %.1f%%, with taps %.1f%%\n", eco_pct, eco_taps; \
+	    printf "release 1.0 lane, placed: cells %.1f%%; cell area added by the ECO %.1f um2\n", placed, added; \
+	    printf "release 1.2 lane at placement: cells %.2f%% (target %.0f%% within %.0f points)\n", figure, wanted, band; \
+	    exit (figure - wanted > band || wanted - figure > band) }' || \
+	    { echo "the 1.2 lane is outside the floorplan's utilization band"; exit 1; }
 
 # ---------------------------------------------------------------------------
 # Simulations
@@ -220,7 +264,7 @@ pins-variance-floor:
 	    --log $(VARIANCE_FLOOR)/logs/variance_floor.log
 
 VARIANCE_CHECK_TARGETS := top-unchanged-variance-floor release-1.1-fails-variance-floor pins-variance-floor \
-                          abstract-variance-floor check-floorplan-variance-floor equiv-variance-floor \
+                          utilization-variance-floor abstract-variance-floor check-floorplan-variance-floor equiv-variance-floor \
                           shift-lane-variance-floor shift-top-variance-floor fourstate-variance-floor \
                           fourstate-final-variance-floor roundtrip-variance-floor flat-setup-variance-floor \
                           flat-hold-variance-floor flat-shift-variance-floor
