@@ -260,7 +260,9 @@ gate. D3: the 1.2 top's levels check passed on the variance-floor lane's
 own report. D4: release 1.1's RTL with the new model and bench mismatches
 on every kind that differs and on no other. D5: the views are written
 from the ECO database's own extraction, and the LEF equals release 1.0's
-byte for byte.
+byte for byte. D6: in release run R4 the 1.2 top's frozen check against
+release 1.0's top passed its seven items (173 cells added, 0 moved), and
+make top-unchanged-variance-floor passed.
 
 5 Review of the variance-floor change
 =====================================

@@ -331,14 +331,14 @@ at ff, with every budget and feedthrough segment met.
 
 Release 1.2's lane has a sign-off configuration of its own with a frozen
 check against release 1.0's lane, and release 1.2's top one that reads
-release 1.1's top DEF with the new lane's views and GDS. The release run
-of 1.2 (run R3, commit c011251, ``--release``) gave SIGNOFF PASS for the
-variance-floor lane (30 checks) and again for 1.0's lane and tops and 1.1's
-top. Release 1.2's top passed 31 checks and failed only its frozen check,
-which the command refuses because the top's DEF is release 1.1's; it stays
-open with a tool: reason, and a byte comparison of that DEF with run R2's
-stands in. Its flat timing with the new lane equals 1.1's (setup 0.101 ns,
-hold 0.052 ns). The figures below are release 1.0's.
+release 1.1's top DEF with the new lane's views and GDS, and holds it to
+release 1.0's top with the frame-number ECO's frozen table. Release 1.2
+is signed off: its release run (run R4, commit 7b54615, ``--release``)
+gave SIGNOFF PASS for the variance-floor lane (30 checks) and top (32
+checks), and again for 1.0's lane and top and 1.1's top. The earlier
+release run R3 had left the top open, since its frozen start was the
+top's own final layout. Its flat timing with the new lane equals 1.1's
+(setup 0.101 ns, hold 0.052 ns). The figures below are release 1.0's.
 
 Flat timing across both levels (run T9 with lane L9) meets setup by
 0.101 ns at ss and hold by 0.091 ns at ff. No lane port budget is broken
@@ -373,7 +373,10 @@ The following were not checked:
   again in its clean checkout at commit c011251 (``make handoff
   handoff-1.1 handoff-1.0``, 217 s), whose only local change was the
   top's picture; release 1.2's manifest gives the lane's release run as
-  PASS and the top's as FAIL on that item.
+  PASS and the top's as FAIL on that item. Run R4 wrote them again in
+  its clean checkout at commit 7b54615 (2 minutes), whose only local
+  change was the top's picture, and release 1.2's manifest gives both of
+  its release runs as PASS.
 - No parent design has instantiated the block, so the edge connections
   of the supplies and the pins are checked only by the block's own DRC,
   LVS and drop analysis.

@@ -50,6 +50,7 @@ router's checker count, and area the standard-cell area.
    V2     repair at zero margin            lane ECO stage   0.101    0.000   0.141  --        0     --
    V3     new cells off the core edges     signoff          0.284    0.000   0.145  --        0     114,570
    R3     release 1.2, clean checkout      top open         0.284    0.000   0.145  --        0     114,570
+   R4     1.2 top frozen from 1.0's top    SIGNOFF PASS     0.284    0.000   0.145  --        0     114,570
    =====  ===============================  ==============  ======  =======  ======  ========  ====  ===========
 
 The area of L1 and T1 is the synthesized area with the scan swap; those of
@@ -69,4 +70,5 @@ are the variance-floor ECO on R1's lane database (stage
 8_variance_floor), also rerouted incrementally; V1 and V2 give the
 router's lane slacks, V3 and R3 the sign-off command's for the ECO lane,
 with its cell_area_um2. R3's top is release 1.1's, open on the frozen
-check that the command refuses (R3 record).
+check that the command refused since its start was the final layout (R3
+record); R4 judged it against release 1.0's top and passed.
