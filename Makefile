@@ -45,14 +45,19 @@ $(LANE)/synth/gtc_lane.v: $(LANE)/synth.inputs
 	$(SYNTH) gtc_lane $(LANE)/synth $(LANE_RTL) 2>&1 | tee $(LANE)/logs/synth.log
 
 # One layout stage: its script, the database it writes and the file it
-# starts from
+# starts from. A later release may give a stage a script of its own in
+# LANE_OWN_STAGES, with the further files that the stage reads in
+# LANE_OWN_FLOW_<stage>.
+LANE_OWN_STAGES ?=
+lane_script = $(firstword $(wildcard $(addsuffix /$(1).tcl,$(LANE_OWN_STAGES))) flow/gtc_lane/$(1).tcl)
+
 define lane_stage
 $(LANE)/$(1).inputs: $(LANE)/$(3) FORCE
-	$$(call stamp,$(LANE)/$(3) $(LANE_FLOW) $(LANE_SDC) flow/gtc_lane/$(1).tcl,$(LAYOUT_VERSION))
+	$$(call stamp,$(LANE)/$(3) $(LANE_FLOW) $(LANE_SDC) $(call lane_script,$(1)) $(LANE_OWN_FLOW_$(1)),$(LAYOUT_VERSION))
 
 $(LANE)/$(2).odb: $(LANE)/$(1).inputs
 	@mkdir -p $(LANE)/logs
-	$(LANE_ENV) $(LAYOUT) flow/gtc_lane/$(1).tcl 2>&1 | tee $(LANE)/logs/$(1).log
+	$(LANE_ENV) $(LAYOUT) $(call lane_script,$(1)) 2>&1 | tee $(LANE)/logs/$(1).log
 endef
 
 $(eval $(call lane_stage,floorplan,2_floorplan,synth/gtc_lane.v))
@@ -64,16 +69,19 @@ $(eval $(call lane_stage,place_detail,4_4_detail,4_3_repair.odb))
 
 # Checks of a saved stage in both modes. Before detailed placement the
 # cells are off the rails, so only the grid itself is checked for supplies.
+# A later release may name a check script of its own.
+LANE_CHECK ?= flow/check.tcl
+
 define lane_check
 $(LANE)/$(1).check.inputs: $(LANE)/$(1).odb FORCE
-	$$(call stamp,$(LANE)/$(1).odb flow/check.tcl $(LANE_FLOW) $(LANE_SDC),$(LAYOUT_VERSION))
+	$$(call stamp,$(LANE)/$(1).odb $(LANE_CHECK) $(LANE_FLOW) $(LANE_SDC),$(LAYOUT_VERSION))
 
 $(LANE)/$(1).passed: $(LANE)/$(1).check.inputs
 	@mkdir -p $(LANE)/logs
 	for mode in func shift; do \
 	    $(LANE_ENV) FLOW_BLOCK=gtc_lane FLOW_CHECK_STAGE=$(1) FLOW_CHECK_PLACED=$(2) \
 	        FLOW_CHECK_SDC=constraints/gtc_lane_$$$$mode.sdc \
-	        $(LAYOUT) flow/check.tcl 2>&1 | tee $(LANE)/logs/check_$(1)_$$$$mode.log || exit 1; \
+	        $(LAYOUT) $(LANE_CHECK) 2>&1 | tee $(LANE)/logs/check_$(1)_$$$$mode.log || exit 1; \
 	done
 	touch $$@
 endef
@@ -186,4 +194,5 @@ include scripts/signoff.mk
 include flow/gtc_top/rules.mk
 include eco/frame_number/build.mk
 include eco/variance_floor/build.mk
+include base_2/build.mk
 include scripts/handoff.mk

@@ -453,3 +453,440 @@ of the design (finding G2). The table gives the findings.
      - Chain 1 of every lane (``scan_out`` bits 4·i + 1) now holds 462 flops, where the integration notes (section 5) say 453 or 454. The top's clk chains of 1,110 and 1,111 flops still set the shift length.
      - The integration notes of release 1.2 give 453, 454 or 462.
      - the stage's chain log and shift-lane-variance-floor
+
+6 Review of the release 2.0 plan
+================================
+
+The plan of release 2.0, a new base at both levels with spare cells and a
+metal-programmable revision (specification, sections 10.3 and 12), was
+reviewed before any work on it by one reviewer with no part in the plan,
+on the requirements, the plan and the released project. The table gives
+the five findings, each with the fix now in the plan and the check or run
+that covers it.
+
+.. list-table:: Findings on the release 2.0 plan
+   :header-rows: 1
+   :widths: 5 8 30 32 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - N1
+     - high
+     - Spare flops and clock gates with their clock pins tied, as first planned, are unclocked registers for the timer. The flow's stage check after the scan stitch (run in CI) and sign-off's constrained check both fail, and spares held out of the chains fail the scan checks.
+     - Spare flops and the spare clock gate's clock pin are sinks of the nearest leaf before the tree is built, D tied low, reset from the level's synchronized reset, and stitched into the chains like any flop.
+     - the stage check of 4_2_scan at both levels, sign-off's timing and structure checks, the scan shift checks and the spare check's connection rule
+   * - N2
+     - high
+     - The floorplan scripts size the die from the synthesized area. Release 1.0's lane outline holds only for a cell area within a window of about 140 um², and release 1.2's eight flops and 14 gates alone add about 250 um², so the lane would grow to 471.96 x 473.28 um and its LEF and pins would change. The top would grow by a row or two. Both stay inside the locked die-area goals, so nothing would catch it.
+     - The 2.0 flow sets die and core to release 1.0's figures at both levels, and each 2.0 configuration has a frozen table against release 1.0's final DEF that keeps ports, pins, pin order and outline.
+     - the 2.0 floorplan reports (derived die 471.96 x 473.28 um for the lane and 3476.68 x 1738.08 um for the top, both set to release 1.0's), and sign-off's frozen check of both 2.0 configurations
+   * - N3
+     - medium
+     - The first spare mix had no clock buffer, so a metal fix that adds flops must load existing leaves. Run E2 lost 0.14 ns of hold that way, against 0.052 ns of flat hold margin. About 300 top spares over seven regions left the merge about 40 cells where release 1.1's fix used about 150.
+     - clkbuf_2 and clkbuf_4 (one for every eight spare flops) and hold delay cells are in the mix, and each region holds a fix of release 1.2's size (eight flops, a clock buffer, 14 gates) near it. The merge's cluster holds two.
+     - the spare check (count, mix and fix regions) and the spare reports of both levels
+   * - N4
+     - medium
+     - The first rehearsal only moved one tie-cell pin, which passes even with N1 and N3 unfixed, and the top's base-layers check sees each lane as one macro.
+     - The rehearsal rebuilds existing function from spares by routing alone at each level (the lane's test_k2 copy and floor compare, one merge register bit at the top), judged by each level's own base-layers check, equivalence against the unchanged RTL, and timing.
+     - the metal-only rehearsal runs on scratch copies of the routed 2.0 databases
+   * - N5
+     - medium
+     - The lock covers rtl/ only, so the three patches that make release 2.0's RTL are unguarded, and 2.0 goes on every mask.
+     - Release 1.2's lane ECO DEF joins the hash checks, and the patches are locked when release 2.0 is released, as release 1.0's RTL was.
+     - make check-release-1.2, and the lock at release 2.0
+
+On run B4, the release 2.0 candidate, the covering checks gave these
+results. N1: the stage checks of 4_2_scan, 4_4_detail and the final
+stages passed at both levels, every spare flop is on a clock tree and a
+stitched chain (the spare check's connection rule), the scan shift of all
+20 chains passed with the spare flops in them, and sign-off's timing,
+structure and crossing checks passed. N2: the floorplan reports give the
+derived dies of 471.96 x 473.28 um (lane) and 3,476.68 x 1,738.08 um
+(top), both set to release 1.0's, and sign-off's frozen check of both
+configurations kept ports, pins, pin order and outline. N3: the spare
+check passed the mix at both levels (3 clock buffers for 17 lane spare
+flops, 10 for the top's 80, hold delay cells in both) and a fix of
+release 1.2's size in each region. N4: both rehearsals passed their
+scratch sign-off runs (frozen with base_layers, equiv, rtl, slack), and
+flat timing was unchanged by them. N5: make check-release-1.2 passes on
+run R4's hashes. The lock of the three patches is the lock keeper's step
+at release 2.0 and has not been taken.
+
+7 Review of release 2.0
+=======================
+
+Release 2.0 was reviewed by one engineer who had no part in it, case by
+case, on the RTL and bench patches, the spare and floorplan scripts, the
+own checks, the rehearsal scripts and records, the sign-off configurations
+of both levels, runs B1 to B3, the specification (sections 9, 10.3 and 12)
+and the interface (section 2). The databases are those of run B3 in
+build/base_2 as they stood when it was read (lane
+7_final.def SHA-256 64e9e829..., top 8_eco.def 1086c027...), copied before
+use, since the rehearsals and sign-off runs were being run again on them.
+The rehearsal records and base_2 were read again a few minutes later.
+
+What was run is listed below. Each bench and script was throwaway work
+under /var/cache/gtc/review2 and is not in the repository.
+
+* A reader of the flat final netlists (lane 7_final.v, top 8_eco.v) that
+  traces every spare flop's clock, reset, scan enable and data back to a
+  port or a cell, walks all chains from ``scan_in`` to ``scan_out``, and
+  follows each revision tie forward to the registers it reaches.
+* A bench of the lane netlist in the simulator, four-state, with the
+  kit's cell models and the project's options (no timing checks, flops
+  switching 1 ns after their clock). It resets the lane, shifts ones into
+  all four chains, asserts ``rst_n`` with the clock stopped, runs 4,000
+  cycles of function with random inputs, and shifts a pattern through all
+  chains, checking every spare flop and every ``scan_out`` bit. It passed,
+  and it failed on a copy with one spare's RESET_B tied high and on a copy
+  with one spare's D on its own Q.
+* A bench of the top netlist with the four lane netlists and the SRAM
+  model, which reads ID over APB, asserts each reset alone in both test
+  modes, runs function and APB writes and reads, and shifts a pattern
+  through the top's four chains. A copy of the netlist with all eight
+  revision ties on their other pin was read by the same bench.
+* The placed utilization of the lane from the DEF of each stage and the
+  kit's LEF, for release 2.0 and release 1.0.
+* Flat timing of B3 (both corners, both modes) with the project's flat
+  scripts, run by hand in the layout tool on the copies.
+* The two rehearsal scripts on copies of B3, each writing to a folder of
+  its own.
+* A script in the layout tool that moves all eight revision ties to
+  their other pin by routing alone, and two clock experiments on copies of
+  the top (7.3), each routed, extracted and timed flat at ff.
+
+No sign-off run and no make target was run. The experiments' layouts were
+checked by the router's checker and antenna check only, with no GDS, DRC
+or LVS. No equivalence proof was run, and the benches ran in the team's
+simulator only, not in Icarus or Verilator. The top's only sign-off result
+in build/signoff/gtc_top_base_2 is run B1's (it fails the frozen pins item
+that B2 mended), so no sign-off figure of the B3 top is quoted. The lane's
+B3 sign-off ended SIGNOFF PASS with 29 checks (setup +0.337 ns, hold
++0.141 ns), and only its log was read.
+
+7.1 Spare flops through reset and shift
+---------------------------------------
+
+The table gives the connections of the spare flops of the lane's test
+cluster and of the top's apb and merge clusters, traced in the final
+netlists.
+
+.. table:: Traced connections of three clusters' spare flops
+
+   ==============  =======================================  =====================================  ========================================
+   Flops           CLK                                      RESET_B                                Chain and neighbours
+   ==============  =======================================  =====================================  ========================================
+   lane test 0-7   clknet_leaf_3__00008_, below             net241, from the lane's ``rst_n``      chain 0, places 410 to 419, after
+                   u_detect.u_gate_test, from ``clk``       through five buffer and delay cells    test_template[15], before test_square[20]
+   top apb 0-7     clknet_leaf_0__01665_, below             net4271, from _06096_ (the clk         chain 19, places 174 to 181, after
+                   u_registers.u_read_gate, from ``pclk``   domain's reset)                        apb_prdata[7], before the sync spares
+   top merge 0-7   clknet_leaf_0__01739_, below             net4250, from _06096_                  chain 18, places 311 to 325, among
+                   u_defect_merge.u_carry_gate                                                     carry[9], carry[10], carry[13]
+   top merge 8-15  clknet_leaf_68_clk (7) and               net4250, from _06096_                  chain 18, places 306 to 330, among
+                   clknet_leaf_62_clk (1), ungated ``clk``                                         open_valid, open_length[0], [5]
+   ==============  =======================================  =====================================  ========================================
+
+Every D is on its cluster's tie net (spare_test_low, spare_apb_low,
+spare_merge_low), every SCE reaches ``scan_en`` through an even number of
+inverters, and every tie's HI pin is open. _06096_ is the mux2_4 behind
+u_core_reset: ``test_mode`` low selects u_core_reset.released and high
+selects the ``rst_n`` pin. The lane has no synchronizer of its own, and its
+``rst_n`` port is driven from the same _06096_ in all four placements. The
+register unit's own reset is _06933_, the same mux behind u_apb_reset,
+which no spare uses (7.5).
+
+The bench results are given below.
+
+.. table:: Spare flops in the benches
+
+   ==================================================  ==========================  ==========================
+   Case                                                Lane (17 spares)            Top (72 spares)
+   ==================================================  ==========================  ==========================
+   reset from power-up                                 all 0                       all 0
+   after shifting ones (test_mode high at the top)     all 1                       all 1
+   ``rst_n`` alone, clocks stopped                     all 0                       all 0
+   ``presetn`` alone, clocks stopped                   no such reset               the 16 of apb and sync
+                                                                                   stay 1
+   test_mode high, each reset pin alone                no synchronizer             as in function
+   function, D tied low                                every spare clocked (1 to   56 clocked, all took 0;
+                                                       3,479 edges), all held 0    fill and writeback gates
+                                                                                   stayed shut
+   pattern through the chains                          459, 460, 460, 460 flops,   1,145, 1,145, 1,146, 192
+                                                       no mismatch                 flops, no mismatch
+   ==================================================  ==========================  ==========================
+
+The test cluster's eight flops took 1,749 clock edges each in function
+and held 0, and each held its pattern bit at its chain place in shift. No
+chain ends on a synchronizer's first stage at either level, and every
+spare clock gate has its SCE on ``scan_en``, so no spare sits on a clock
+that stops in shift. Shifting with ``test_mode`` low clears the chains,
+because the reset synchronizers are in them. This is the specified
+protocol (specification 9.3), not a fault.
+
+7.2 The lane's utilization at the fixed outline
+-----------------------------------------------
+
+Utilization was recomputed from each DEF's components and the kit's LEF
+sizes over the core of 460.92 x 459.68 um (211,875.7 um²), fill and decap
+left out. The table gives the cells alone, as the floorplan check counts
+them, and with taps.
+
+.. table:: Lane utilization by stage
+
+   ==================  ============  ======  =========  ============  ======  =========
+   Stage               1.0 cells     1.0 %   1.0 taps   2.0 cells     2.0 %   2.0 taps
+                       (um²)                 incl. %    (um²)                 incl. %
+   ==================  ============  ======  =========  ============  ======  =========
+   4_2_scan            110,900.1     52.34   54.01      111,831.0     52.78   54.45
+   4_4_detail          110,492.2     52.15   53.82      112,040.0     52.88   54.55
+   7_final             114,218.3     53.91   55.57      115,826.1     54.67   56.33
+   ==================  ============  ======  =========  ============  ======  =========
+
+The 144 spares take 1,330.0 um², close to the 1,300 um² of specification
+10.3. Without them the 2.0 lane places at 52.15% at 4_2_scan. The band's
+edge, 53.0%, is 112,294.1 um², which leaves 463 um² at 4_2_scan, where the
+floorplan check judges the band, and 254 um² after the placement repair at
+4_4_detail. That is room for about 14 more sdfrtp_1 (31.28 um² each) at
+most. A second cluster of the test cluster's mix (585 um²) does not fit,
+so the lane's spare count can grow only by a few flops or gates without
+a larger outline. No fault was found here.
+
+7.3 A larger fix beside the merge
+---------------------------------
+
+Release 1.1's fix added 48 scan flops on three merge clocks (16 with a
+reset on a new gate, 16 on u_output_gate, 16 on u_spare_gate), one clock
+gate, 8 leaf-buffer copies and 93 gates. The table sets it against the
+merge cluster of B3.
+
+.. table:: Release 1.1's fix against the merge cluster
+
+   =======================  ===============================  ===============================  ===========
+   Item                     Release 1.1's fix                Merge cluster (B3)               Short by
+   =======================  ===============================  ===============================  ===========
+   scan flops on ``clk``    48                               16 (8 below u_carry_gate,        32
+                                                             8 ungated)
+   clock gate               1, hung where the merge's        1, on the ungated leaf           placement
+                            gates hang (run E4)              clknet_leaf_68_clk
+   clock buffers            8 leaf copies                    clkbuf_2 and clkbuf_4            6
+   gates                    93, with 23 repair buffers       36 logic, 4 buf, 4 dlygate       57 or more
+   mux2 for enables         none                             4, for 8 ungated stand-ins       4
+   =======================  ===============================  ===============================  ===========
+
+The apb and sync clusters beside the merge hold 16 more flops, but on
+``pclk``. The nearest other ``clk`` spares are the solver's, 862 um away.
+The gated half hangs below u_carry_gate (34 registers without a reset),
+not below the open-run gate, because B3's placement moved the merge
+register nearest the cluster's centre. None of release 1.1's 48
+registers is on u_carry_gate's leaves, so the eight gated spares can stand
+in for them only with their clock pins moved.
+
+Flat timing of B3 with its lane (both extracted) gave setup +0.028 ns at
+ss (u_correlator.reference[1] to square_held[191] in every lane) and hold
++0.095 ns at ff (``pix_data[17]`` into the pixel input), and both
+shift-mode runs passed (setup +6.247 ns, hold +0.095 ns). The merge's own
+worst hold paths are ``dr_ready`` into taken at +0.104 ns and
+output_frame[7] to ``dr_data[7]`` at +0.116 ns. Release 1.1's fix cost
+0.039 ns of flat hold with leaf copies (run E6), and in run E2 four new
+registers on an existing leaf delayed its other registers by 0.14 ns.
+
+At ff the merge's own gates take their clock at 1.367 ns (u_output_gate)
+to 1.529 ns (u_frame_gate) and its registers at 1.756 to 1.791 ns, but the
+spare gate hangs from a leaf and takes its clock at 1.833 ns, 0.30 to 0.47
+ns after the merge's gates. Two experiments on copies of the top measured
+what the spares' clocks give when they are used. In the first, the spare
+gate takes the frame gate's enable and clocks all 16 spare flops from its
+GCLK, as a new gated group like the frame counter would be built. In the
+second, the 8 ungated spares move to output_frame[7]'s leaf
+(clknet_leaf_4__01673_, 17 pins), as run E2 hung its registers. Only clock
+and enable pins moved, and D stayed tied.
+
+.. table:: Clock experiments on the merge's spares (ff, flat with the lanes)
+
+   ======================================  ===============  ====================  ==================
+   Figure                                  B3               Gate for 16 spares    8 spares on a leaf
+   ======================================  ===============  ====================  ==================
+   clock at the spare flops (ns)           1.802, 1.833     2.163                 1.884
+   clock at output_frame[7] (ns)           1.757            1.756                 1.852
+   worst flat hold (ns)                    +0.095           -0.087 (5 failing)    +0.074
+   worst path                              pix_data[17]     open_length[0] to     spare_frame[4] to
+                                                            spare 15 SCD          output_frame[7] SCD
+   router violations, antennas             not rerouted     0, 0                  0, 0
+   ======================================  ===============  ====================  ==================
+
+The spare gate clocks its group 0.37 to 0.41 ns after the merge's
+registers, so the scan paths into the group fail hold, as run E3 failed
+before run E4 hung the frame gate higher. Every functional path into such
+a group would need about 0.4 ns more delay, and the cluster holds four
+delay cells. Hanging 8 stand-ins on an existing leaf passes, but it
+costs 0.021 ns of the chip's flat hold for 8 of the 48 registers, on the
+scan path into output_frame[7]. The merge's spare clock structure is
+therefore not enough for a fix of release 1.1's size (finding S3).
+
+7.4 The revision read
+---------------------
+
+Each revision tie drives one net with one load, and that load reaches
+only its own bit of the read data register through three to five cells,
+as the table gives.
+
+.. table:: Revision ties in the top's final netlist
+
+   ===  ===  =======  ========================  ===========================
+   Bit  Pin  Net      Load                      Register reached
+   ===  ===  =======  ========================  ===========================
+   7    LO   _02560_  _06888_ (a22oi_1) A2      u_registers.apb_prdata[7]
+   6    LO   _02555_  _06885_ (a22oi_1) A2      u_registers.apb_prdata[6]
+   5    HI   _02547_  _06880_ (a22oi_1) A1      u_registers.apb_prdata[5]
+   4    LO   _02541_  _06875_ (a22oi_1) A2      u_registers.apb_prdata[4]
+   3    LO   _02536_  _06872_ (a22oi_1) A2      u_registers.apb_prdata[3]
+   2    LO   _02526_  _06864_ (and2_1) B        u_registers.apb_prdata[2]
+   1    LO   _02518_  _06858_ (and2_1) B        u_registers.apb_prdata[1]
+   0    LO   _02511_  _06854_ (a22o_1) A2       u_registers.apb_prdata[0]
+   ===  ===  =======  ========================  ===========================
+
+The pins give 0x20. Synthesis leaves a dangling net on each unused pin
+(_02510_ on bit 0), which the scan swap of the floorplan stage removes
+with the other idle tie nets, so the pin is open from 2_floorplan on. The
+scan stage marks the eight ties dont_touch. In the top bench an APB read
+of address 0 returned 0x47544320 with ``apb_pslverr`` low, and the copy
+with every tie on its other pin returned 0x475443DF, so each bit follows
+its own tie both ways. In the layout tool all eight ties were moved to
+their other pin by routing alone, with 2.2 to 4.9 um of wire each, no
+router violation and no antenna violation.
+
+7.5 Other cases
+---------------
+
+**Reset of the pclk spares.** spares.tcl takes a spare's reset from the
+nearest register that has one anywhere in the level, so the 16 spare flops
+of the apb and sync clusters, clocked by ``pclk``, are reset from _06096_,
+the ``clk`` domain's synchronizer. In the top bench ``presetn`` alone left
+them at 1, and ``rst_n`` alone cleared them. With ``test_mode`` high the
+``presetn`` pin likewise left the apb spares at 1. A spare that takes the
+place of a register-unit register with a reset must have its RESET_B moved
+to _06933_, or ``rst_n`` would clear an APB register (specification 9.2).
+While a spare is unused its release is harmless, since D and the reset
+value are both 0, but the crossing from u_core_reset into ``pclk`` flops
+is timed by no check, and the crossing list of run B1's top sign-off names
+only the reset ports (finding S1).
+
+**Unit clusters on one gated leaf.** Run B3 moved half of the merge's
+spares to the ungated clock because all of them sat below one gate. The
+other unit clusters still hang every spare flop on the leaf of their
+nearest register, so five of the seven sit below a single gate, as the
+table gives.
+
+.. table:: Registers of each unit that its spares can stand in for without a clock move
+
+   ==========  =========  =====================================  =================
+   Cluster     Registers  Gate of the spares                     Same clock
+   ==========  =========  =====================================  =================
+   apb         62         u_registers.u_read_gate (pclk)         32 (read data)
+   sync        226        u_status_sync.u_capture_gate (pclk)    75
+   writeback   390        u_writeback_collector.u_third_gate     128
+   solver      240        u_alignment_solver.u_right_gate        27
+   fill        183        u_template_fill.u_accept_gate          160
+   pixel       72         none (ungated ``clk``)                 31, more by mux2
+   sequencer   47         none (ungated ``clk``)                 47
+   ==========  =========  =====================================  =================
+
+The read gate opens only while ``apb_psel`` is high with ``apb_pwrite``
+low. In the top bench the eight apb spares took no clock edge over five
+APB writes and two edges over one read. A fix of a writable register (a
+CTRL bit, say) cannot be built from them without moving a clock pin, and
+their reset is the wrong domain as well (finding S2).
+
+**Placement of the pixel cluster.** The pixel input's registers lie in two
+groups about 1,100 um apart: 40 control registers beside the row sequencer
+(x 1,520 to 1,640 um) and the 32 write_data registers near the west edge,
+north-west of u_lb0 (x 266 to 434 um, y 1,602 to 1,648 um). The cluster
+stands at their centroid (1,189, 1,366 um), about 405 um from the nearest
+of them, and no cluster lies within 500 um of write_data. The sync cluster
+is 144 um from its nearest register. The spare check has a reach target
+for the lane only, so it passes (finding S4).
+
+**Outline and pins.** Both B3 DEFs have release 1.0's die area and all
+of its pins with equal shapes (633 at the lane, 524 at the top), and the
+11 macros sit at release 1.0's places. The lane's LEF differs from
+release 1.0's only in antenna figures. The lane's B3 sign-off passed its
+frozen check (4 of 4).
+
+**The rehearsals' records.** As read, the top rehearsal's
+record and the rehearsal status describe run B2's databases (top DEF
+dab34edb..., lane e7bcca32...): all 16 merge spares below the open-run
+gate, open_peak[3] rebuilt from spare_merge_sdfrtp_1_6, and flat figures
+of +0.172 and +0.105 ns. On the B3 copy, top.tcl stopped with "no free
+spare flop of cluster merge below the register's clock gate, so its clock
+pin would have to move", since open_peak[3] is below u_open_gate and no
+spare is. The lane rehearsal ran through on the B3 copy (39 spares used,
+75 nets rerouted, no router or antenna violation), though with another
+spare for some test_k2 bits than its record gives (finding S5).
+
+**Hashes of release 1.2.** ``make check-release-1.2`` checks
+base_2/release_1.2.sha256, which is not in the working tree.
+``sha256sum --check --strict base_2/release_1.2.sha256`` stops with "No
+such file or directory". ``make signoff`` now runs that target as one of
+its 17 steps, and design review N5 names it as its cover (finding S6).
+
+**Text against the build.** The specification's table of spare clusters
+gives each top unit cluster two each of buf_4 and buf_8, and spares.tcl
+gives one each (33 cells a cluster). The channel cluster said to stand at
+the west passage (channel0) is at x = 509 um under u_tb0, 384 um east of
+the passage, which spans x = 5.5 to 125.6 um (finding S7).
+
+7.6 Findings
+------------
+
+The table gives the findings, each with its failing case, the fix made in
+run B4 or the reason for none, and what covers it. The ids start with S,
+since section 1 uses R.
+
+.. list-table:: Findings on release 2.0
+   :header-rows: 1
+   :widths: 5 8 30 32 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - medium
+     - The 16 spare flops of the apb and sync clusters run on ``pclk`` but were reset from _06096_, the ``clk`` domain's synchronizer. ``presetn`` alone left them set and ``rst_n`` alone cleared them (top bench). A register-unit fix that kept that reset would be cleared by ``rst_n``, against specification 9.2. Sign-off's crossing check of run B3's top also named the crossing from u_core_reset.released into the spare flops.
+     - A spare takes its reset from the nearest register of its own clock's domain (run B4). The spare check traces each spare flop's reset to its source and fails one whose source resets no register of the spare's clock; it failed B3's top on the 16 flops.
+     - the spare check's connection rule, and sign-off's crossing check of gtc_top_base_2
+   * - S2
+     - medium
+     - Five of the seven top unit clusters hung all their spare flops below one gate. The apb spares were below u_read_gate, which opens on reads only, and took no clock edge over five APB writes, so no writable register bit could be rebuilt from them without a clock move. The writeback and solver spares reached 128 of 390 and 27 of 240 registers.
+     - Half of each top cluster's flops hang on the ungated clock above the leaf, where a spare mux2 gives any register's enable (run B4). The top rehearsal rebuilds a register below u_open_gate from an ungated spare and a mux2.
+     - the spare reports, and the top rehearsal
+   * - S3
+     - medium
+     - A fix of release 1.1's size beside the merge needs 48 ``clk`` flops, 8 clock buffers and about 93 gates. The merge cluster holds 16 flops, 2 clock buffers and 44 other cells, and no other ``clk`` spare lies within 860 um. The spare clock gate takes its clock as a leaf sink, 0.30 to 0.47 ns after the merge's own gates, and clocking 16 spares from it failed flat hold at -0.087 ns on 5 scan inputs.
+     - None in the spares. The plan sizes each region for a fix of release 1.2's size (design review N3), and the merge's cluster holds two. Specification 10.3 now states that a fix of release 1.1's size needs base layers, and that a group below the spare clock gate needs its scan and data paths delayed by the cluster's delay cells.
+     - the clock experiments of 7.3
+   * - S4
+     - medium
+     - The pixel cluster stood about 405 um from the nearest pixel-input register, because the unit's registers form two groups 1,100 um apart and the cluster sat at their centroid. The 32 write_data registers had no cluster within 500 um.
+     - The pixel input has two clusters, one by its data registers at the west edge and one by its line-buffer control (run B4), and the spare check holds every top cluster with flops within 150 um of a register. The rule failed B3's top (pixel at 371 um).
+     - the spare check's beside rule
+   * - S5
+     - medium
+     - On B3 the top rehearsal stopped ("no free spare flop of cluster merge below the register's clock gate"), and its record still gave run B2's databases and figures.
+     - The top rehearsal takes an ungated spare with a spare mux2 as its enable where no spare sits below the register's gate, and both rehearsals and their records were run again on the release candidate.
+     - make rehearsal-top-base-2 and rehearsal-lane-base-2
+   * - S6
+     - medium
+     - ``make check-release-1.2`` read base_2/release_1.2.sha256, which did not exist, so a release run would count a failed step and design review N5 had no cover.
+     - The file holds release run R4's SHA-256 of the 1.2 lane ECO DEF, lane GDS and merged top GDS. The check passes on the working build and failed on a list with one digit changed.
+     - make check-release-1.2
+   * - S7
+     - low
+     - The specification's spare table gave two buf_4 and two buf_8 in each top unit cluster, where the build has one each, and put a channel cluster at the west passage, where channel0 stood 384 um east of it.
+     - The table is corrected, and channel0 now stands in the west passage, halfway between the core's west edge and u_tb0 (run B4).
+     - the spare reports of both levels

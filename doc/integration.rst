@@ -43,7 +43,13 @@ line buffers and the median reference form the shared tier above them.
 2 Hand-off views
 ================
 
-``make handoff`` writes the views of release 1.2 to ``build/handoff``.
+``make handoff`` writes the views of release 2.0 to ``build/handoff``,
+and ``make handoff-1.2``, ``handoff-1.1`` and ``handoff-1.0`` those of the
+earlier releases to ``build/handoff_1.2``, ``build/handoff_1.1`` and
+``build/handoff_1.0``. Release 2.0 is both levels of build/base_2, laid out
+afresh on release 1.0's outlines and pins with spare cells. Its lane
+abstract equals release 1.0's but for the pins' antenna figures, and its
+netlist, timing views, parasitics and GDS are new at both levels.
 Release 1.2 is release 1.1's top (``9_frame_number``, the frame-number
 ECO of release 1.0's ``8_eco``) as it is, with the lane of the
 variance-floor ECO (``8_variance_floor``, the change of the defect test
@@ -304,6 +310,12 @@ The table gives release 1.2. The frame-number ECO of release 1.1 added 48
 flip-flops to chain 18 (1,111 in 1.0), and the variance-floor ECO of
 release 1.2 added eight to chain 4·i + 1 of every lane (454 in 1.0 and
 1.1). Chain 18 sets the shift length in releases 1.1 and 1.2.
+
+Release 2.0 is stitched afresh with its spare flops in the chains: each
+lane's four chains hold 459, 460, 460 and 460 flip-flops, the top's three
+clk chains 1,148 each and its pclk chain 192 (run B4). Chains 16 to 18
+set the shift length. A spare flop shifts like any other and holds 0 in
+function, since its D is tied low.
 
 6 Verification status
 =====================

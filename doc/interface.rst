@@ -69,7 +69,7 @@ high.
    =======  ==========  ====  ===========  ==================================================
    Offset   Name        Type  Reset        Fields
    =======  ==========  ====  ===========  ==================================================
-   0x000    ID          RO    0x47544301   block identifier
+   0x000    ID          RO    0x4754_43RR  [31:8] block code 0x475443, [7:0] revision RR
    0x004    CTRL        RW    0x00000007   [0] DETECT_EN, [1] UPDATE_EN, [2] ALIGN_EN
    0x008    K2          RW    0x00000090   [7:0] k², unsigned 4.4 (9.0 by default)
    0x00C    ALPHA       RW    0x00000004   [2:0] update rate 2^-ALPHA
@@ -79,6 +79,10 @@ high.
    0x01C    DEFECTS     RO    0x00000000   dr records sent since rst_n, modulo 2^32
    0x020    ROWS        RO    0x00000000   output rows finished since rst_n, modulo 2^32
    =======  ==========  ====  ===========  ==================================================
+
+ID holds the block code 0x475443 (``GTC`` in ASCII) over the revision RR,
+whose high nibble is the base revision and low nibble the metal revision.
+Release 2.0 reads 0x47544320. Releases 1.0, 1.1 and 1.2 read 0x47544301.
 
 Unused bits read as zero and ignore writes. STATUS, DEFECTS and ROWS are
 copies that the synchroniser refreshes continuously, and lag the clk domain
@@ -92,9 +96,9 @@ record's output row (specification 3.4). It counts frames that gave an
 output row since the release of ``rst_n``, from 0, and wraps from 65,535 to
 0. Records of one frame carry one number even where a record waits behind
 a low ``dr_ready`` while the next frame's pixels arrive. Release 1.0 sent
-zero in these bits. The register map is the same in both releases, and ID
-reads 0x47544301 in both, so software learns the release from the block's
-hand-off, not from the block.
+zero in these bits. The register map, ID included, is the same in both
+releases, so software tells them apart by the block's hand-off, not by the
+block.
 
 From release 1.2, the defect threshold is K2 times the template variance
 but never less than K2 times one LSB² (specification 4.3). A pixel whose
@@ -106,6 +110,10 @@ on fsr and fsw, and the K2 field with its format and reset value are
 unchanged, and K2 = 0 still makes every residual of 1/16 LSB or more a
 defect. The register map, ID included, is the same as in releases 1.0
 and 1.1.
+
+Release 2.0 has the function of release 1.2. Its only change at the
+interface is the revision field of ID, so software can tell it from the
+earlier releases by the block itself.
 
 3 Ordering where requests meet
 ==============================

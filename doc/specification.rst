@@ -665,6 +665,74 @@ lane's centre.
    utilization, placed           44.4% (51.6% counting lane outlines)
    ============================  ==========================================
 
+10.3 Release 2.0
+----------------
+
+Release 2.0 is laid out afresh at both levels on release 1.0's outlines.
+The floorplan stage runs release 1.0's script with the die and core set to
+release 1.0's figures, since the script would size the lane at
+471.96 x 473.28 um and the top at 3,476.68 x 1,738.08 um from 2.0's cell
+area. Pins, pin order, macro places, power grid, repeaters and the scan
+plan are release 1.0's.
+
+Each level holds spare cells in clusters, placed after global placement
+and before the scan chains are stitched, and fixed in place. Each cluster
+has a tie cell of its own (``spare_CLUSTER_tie``) whose LO net holds every
+spare input low. Spare flops (sdfrtp_1) are sinks of the leaf clock of the
+nearest register of their region, or of the ungated clock above it, with
+its scan enable and the synchronized reset of that clock's domain, D tied
+low, and are stitched into the chains like any flop. A spare clock gate
+hangs on the ungated clock, with its enable tied low and its test enable
+on ``scan_en``. Every other spare has its inputs tied and its output
+open, and is kept from optimization (dont_touch), as is each tie net. A
+spare that replaces a register without a reset has its RESET_B moved to
+its tie's HI pin by the same metal change.
+
+The lane's utilization band leaves room for about 1,300 um² of spares, so
+the lane holds fewer than the 2% that the top's share would suggest: a
+3 x 3 grid of small clusters over the core, which puts every register
+within 110 um of a cluster, and one cluster beside the detect unit's test
+step that holds a fix of release 1.2's size built from two-input gates.
+Its flops hang on the test step's own gated leaf. The top holds one
+cluster of that size beside each unit (two for the pixel input, one by
+its data registers at the west edge and one by its line-buffer control
+between the tiers), a double one beside the merge, whose release 1.1 fix
+took 48 flops, and five clusters of buffers along the pin channel, over
+the middle of each lane and in the west passage beside u_tb0. Half of a
+top cluster's spare flops hang on the leaf of its unit's nearest
+register and half on the ungated clock above it, where a spare mux2
+gives any register's enable, and each takes the reset of its own clock's
+domain, so those of the register unit are on pclk and cleared through
+presetn's synchronizer.
+
+Each region holds a fix of release 1.2's size. A fix of release 1.1's
+size beside the merge (48 flops, a clock gate, 8 clock buffers and 93
+gates) exceeds the merge's cluster and needs the base layers. The spare
+clock gate takes its clock as a leaf sink of the tree, about 0.4 ns after
+the design's own gates, so flops moved below it need their scan and data
+paths delayed by the cluster's delay cells (design review, section 7.3).
+
+.. table:: Spare clusters of release 2.0
+
+   ===========  ========  =========================================================
+   Level        Clusters  Mix of each cluster
+   ===========  ========  =========================================================
+   lane grid    9         sdfrtp_1, inv_1, nand2_1, nor2_1, a21oi_1, o21ai_1,
+                          mux2_1, with xor2_1 or buf_4 in turn; dlygate4sd3_1 and
+                          sdlclkp_1 in two, clkbuf_2 in the centre one
+   lane test    1         8 sdfrtp_1, clkbuf_4, clkbuf_2, sdlclkp_1, 2
+                          dlygate4sd3_1, 8 xor2_1, 8 mux2_1, 8 nand2_1, 8 nor2_1,
+                          4 inv_1, 2 each of and2_1, or2_1, a21oi_1, o21ai_1
+   top unit     8         8 sdfrtp_1, clkbuf_2, sdlclkp_1, 2 dlygate4sd3_1, 2 each
+                          of inv_1, nand2_1, nor2_1, and2_1, or2_1, xor2_1,
+                          mux2_1, a21oi_1 and o21ai_1, one each of buf_4 and
+                          buf_8
+   top merge    1         twice the unit mix, but one clock gate, and clkbuf_4
+                          for one of its two clock buffers
+   top channel  5         2 buf_4, 2 buf_8, 2 inv_1, nand2_1, nor2_1,
+                          dlygate4sd3_1
+   ===========  ========  =========================================================
+
 11 Clocking and power
 =====================
 
@@ -710,3 +778,34 @@ view, so they are estimates.
    1.1      gtc_top_frame_number    115.521   30.588     29.269   42.000   13.664  86.252
    1.2      gtc_top_variance_floor  111.745   27.789     29.257   42.000   12.700  82.489
    =======  ======================  ========  =========  =======  =======  ======  =========
+
+12 Register unit
+================
+
+The APB register unit (``u_registers``) holds the register map of the
+interface document (GTC Interface, section 2) in the pclk domain. ID
+carries the revision field in bits 7:0, which release 2.0 sets to 0x20
+through the unit's constant ``REVISION``.
+
+Each revision bit is driven by a tie cell of its own, a
+``sky130_fd_sc_hd__conb_1`` in the wrapper ``gtc_revision_bit``, from its
+HI pin for a one or its LO pin for a zero, with the other pin left open.
+The read multiplexer takes the eight tie outputs as data, and no other
+constant shares a tie cell, so a change of the metal layers alone can move
+any bit from one pin to the other. The table gives the ties of release 2.0
+by their names in the synthesized netlist.
+
+.. table:: Revision ties of release 2.0
+
+   ===  ============================================  ===
+   Bit  Instance                                      Pin
+   ===  ============================================  ===
+   7    u_registers.g_revision[7].u_bit.g_tie.u_cell  LO
+   6    u_registers.g_revision[6].u_bit.g_tie.u_cell  LO
+   5    u_registers.g_revision[5].u_bit.g_tie.u_cell  HI
+   4    u_registers.g_revision[4].u_bit.g_tie.u_cell  LO
+   3    u_registers.g_revision[3].u_bit.g_tie.u_cell  LO
+   2    u_registers.g_revision[2].u_bit.g_tie.u_cell  LO
+   1    u_registers.g_revision[1].u_bit.g_tie.u_cell  LO
+   0    u_registers.g_revision[0].u_bit.g_tie.u_cell  LO
+   ===  ============================================  ===

@@ -51,6 +51,15 @@ router's checker count, and area the standard-cell area.
    V3     new cells off the core edges     signoff          0.284    0.000   0.145  --        0     114,570
    R3     release 1.2, clean checkout      top open         0.284    0.000   0.145  --        0     114,570
    R4     1.2 top frozen from 1.0's top    SIGNOFF PASS     0.284    0.000   0.145  --        0     114,570
+   B1     2.0 first build, lane            final            0.111    0.000   0.119  1         0     --
+   B1     2.0 first build, top             8_eco            0.412    0.000   0.111  0         0     --
+   B2     spare mix for a fix, lane        final            0.138    0.000   0.136  0         0     --
+   B2     spare mix for a fix, top         8_eco            0.535    0.000   0.120  0         0     --
+   B3     release candidate, lane          SIGNOFF PASS     0.337    0.000   0.141  1         0     115,826
+   B3     release candidate, top           8_eco            0.275    0.000   0.088  0         0     --
+   B4     top spares after case review     8_eco            0.172    0.000   0.051  0         0     --
+   B5     floor fix from lane spares       8_rehearsal      0.337    0.000   0.141  --        0     --
+   B6     merge bit and revision 1, top    8_rehearsal      0.259    0.000   0.125  --        0     --
    =====  ===============================  ==============  ======  =======  ======  ========  ====  ===========
 
 The area of L1 and T1 is the synthesized area with the scan swap; those of
@@ -72,3 +81,12 @@ router's lane slacks, V3 and R3 the sign-off command's for the ECO lane,
 with its cell_area_um2. R3's top is release 1.1's, open on the frozen
 check that the command refused since its start was the final layout (R3
 record); R4 judged it against release 1.0's top and passed.
+
+B1 to B4 are release 2.0's builds of both levels in build/base_2, with a
+row for each level. B4 changed only the top, and its lane is B3's byte for
+byte. The lane rows give the router's slacks except B3's, which gives the
+sign-off command's for that lane (gtc_lane_base_2) with its cell_area_um2.
+The router's timer gave +0.028 ns of setup and +0.128 ns of hold there.
+B5 and B6 are the metal-only rehearsals on B4's lane and top, rerouted
+incrementally, and give the figures of their scratch sign-off runs, which
+ran five checks and ended SIGNOFF PARTIAL with all five passed.

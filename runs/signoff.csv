@@ -18,6 +18,26 @@ gtc_lane,setup_slack_ns,0.286093
 gtc_lane,synth_cells,9569
 gtc_lane,timed_endpoints,9874
 gtc_lane,wire_length_um,437376
+gtc_lane_base_2,bench_measured_end_ns,419247
+gtc_lane_base_2,bench_pixels_per_cycle,3.9996
+gtc_lane_base_2,bench_round_trip_cycles,13
+gtc_lane_base_2,bench_round_trip_cycles_lane0,13
+gtc_lane_base_2,bench_round_trip_cycles_lane1,13
+gtc_lane_base_2,bench_round_trip_cycles_lane2,13
+gtc_lane_base_2,bench_round_trip_cycles_lane3,13
+gtc_lane_base_2,bench_round_trip_cycles_measured,11
+gtc_lane_base_2,cell_area_um2,115826
+gtc_lane_base_2,core_area_um2,211876
+gtc_lane_base_2,die_area_um2,222085
+gtc_lane_base_2,excepted_endpoints,0
+gtc_lane_base_2,exceptions,1
+gtc_lane_base_2,hold_slack_ns,0.140571
+gtc_lane_base_2,period_ns,13.333
+gtc_lane_base_2,power_mw,7.03684
+gtc_lane_base_2,setup_slack_ns,0.33712
+gtc_lane_base_2,synth_cells,9593
+gtc_lane_base_2,timed_endpoints,10002
+gtc_lane_base_2,wire_length_um,430713
 gtc_lane_variance_floor,bench_measured_end_ns,419247
 gtc_lane_variance_floor,bench_pixels_per_cycle,3.9996
 gtc_lane_variance_floor,bench_round_trip_cycles,13

@@ -3,6 +3,7 @@
 # ===========================================================================
 
 HANDOFF     ?= build/handoff
+HANDOFF_1.2 ?= build/handoff_1.2
 HANDOFF_1.1 ?= build/handoff_1.1
 HANDOFF_1.0 ?= build/handoff_1.0
 
@@ -18,8 +19,9 @@ HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 # folder, the lane's views and final netlist, the top's final database
 # and DEF, the stages that wrote the top's netlist and GDS, the settings
 # and views that the layout tool reads, the checks that its databases
-# passed and the sign-off runs that the manifest reads.
-HANDOFF_RELEASES := 1.0 1.1 1.2
+# passed and the sign-off runs that the manifest reads. Release 2.0 is
+# both levels of build/base_2.
+HANDOFF_RELEASES := 1.0 1.1 1.2 2.0
 
 HANDOFF_FOLDER.1.0        := $(HANDOFF_1.0)
 HANDOFF_LANE.1.0          := $(LANE)
@@ -55,7 +57,7 @@ HANDOFF_VIEWS.1.1         := $(FRAME_NUMBER_VIEWS) $(LANE)/views/gtc_lane_ss_100
 HANDOFF_EXTRACT_LEFS.1.1  := $(TOP_ANTENNA_LEFS)
 HANDOFF_CHECKS.1.1        := $(LANE)/7_final.passed $(FRAME_NUMBER)/check.passed $(FRAME_NUMBER)/antennas.passed
 
-HANDOFF_FOLDER.1.2        := $(HANDOFF)
+HANDOFF_FOLDER.1.2        := $(HANDOFF_1.2)
 HANDOFF_LANE.1.2          := $(VARIANCE_FLOOR)
 HANDOFF_LANE_VIEWS.1.2    := $(VARIANCE_FLOOR_VIEWS)
 HANDOFF_LANE_NETLIST.1.2  := $(VARIANCE_FLOOR_STAGE).v
@@ -74,11 +76,31 @@ HANDOFF_EXTRACT_LEFS.1.2  := $(VARIANCE_FLOOR_VIEWS)/gtc_lane.lef $(filter %.lef
 HANDOFF_CHECKS.1.2        := $(VARIANCE_FLOOR)/check.passed $(VARIANCE_FLOOR)/lef.same check-release-1.1 \
                              $(FRAME_NUMBER)/check.passed $(FRAME_NUMBER)/antennas.passed
 
+HANDOFF_FOLDER.2.0        := $(HANDOFF)
+HANDOFF_LANE.2.0          := $(BASE_2_LANE)
+HANDOFF_LANE_VIEWS.2.0    := $(BASE_2_LANE)/views
+HANDOFF_LANE_NETLIST.2.0  := $(BASE_2_LANE)/7_final.v
+HANDOFF_LANE_DB.2.0       := $(BASE_2_LANE)/7_final.odb
+HANDOFF_LANE_STAMP.2.0    := $(BASE_2_LANE)/finish.inputs
+HANDOFF_DB.2.0            := $(BASE_2_TOP)/8_eco.odb
+HANDOFF_DEF.2.0           := $(BASE_2_TOP)/8_eco.def
+HANDOFF_NETLIST.2.0       := $(BASE_2_TOP)/8_eco.v
+HANDOFF_NETLIST_STAMP.2.0 := $(BASE_2_TOP)/eco.inputs
+HANDOFF_GDS.2.0           := $(BASE_2_TOP)/views/gtc_top.gds
+HANDOFF_GDS_STAMP.2.0     := $(BASE_2_TOP)/gds.inputs
+HANDOFF_ENV.2.0           := FLOW_RESULTS=$(BASE_2_TOP) FLOW_HOOKS=$(LAYOUT_HOOKS) FLOW_LANE_VIEWS=$(BASE_2_LANE)/views \
+                             FLOW_LANE_PLACED=$(BASE_2_LANE)/4_4_detail.odb
+HANDOFF_VIEWS.2.0         := $(patsubst $(TOP)/%,$(BASE_2_TOP)/%,$(TOP_SRAM_VIEWS) $(TOP)/views/gtc_lane.lef) \
+                             $(foreach corner,$(HANDOFF_CORNERS),$(BASE_2_LANE)/views/gtc_lane_$(corner).lib)
+HANDOFF_EXTRACT_LEFS.2.0  := $(BASE_2_LANE)/views/gtc_lane.lef $(patsubst $(TOP)/%,$(BASE_2_TOP)/%,$(filter %.lef,$(TOP_SRAM_VIEWS)))
+HANDOFF_CHECKS.2.0        := $(BASE_2_LANE)/7_final.passed $(BASE_2_TOP)/8_eco.passed $(BASE_2_TOP)/8_eco.antennas.passed
+
 # Releases 1.0 and 1.1 were handed over together after run R2, so both
 # read the three runs of that release run.
 HANDOFF_RUNS.1.0 := gtc_lane gtc_top gtc_top_frame_number
 HANDOFF_RUNS.1.1 := gtc_lane gtc_top gtc_top_frame_number
 HANDOFF_RUNS.1.2 := gtc_lane_variance_floor gtc_top_variance_floor
+HANDOFF_RUNS.2.0 := gtc_lane_base_2 gtc_top_base_2
 
 # Each entry tells the manifest how a file came about: copied or made,
 # the file it comes from and the input stamp of the stage that wrote that.
@@ -198,14 +220,18 @@ endef
 
 $(foreach release,$(HANDOFF_RELEASES),$(eval $(call handoff_manifest,$(release),$(HANDOFF_FOLDER.$(release)))))
 
-.PHONY: handoff handoff-1.1 handoff-1.0 clean-handoff clean-handoff-1.1 clean-handoff-1.0
+.PHONY: handoff handoff-1.2 handoff-1.1 handoff-1.0 clean-handoff clean-handoff-1.2 clean-handoff-1.1 clean-handoff-1.0
 
 handoff:     $(HANDOFF)/MANIFEST.txt
+handoff-1.2: $(HANDOFF_1.2)/MANIFEST.txt
 handoff-1.1: $(HANDOFF_1.1)/MANIFEST.txt
 handoff-1.0: $(HANDOFF_1.0)/MANIFEST.txt
 
 clean-handoff:
 	rm -rf $(HANDOFF)
+
+clean-handoff-1.2:
+	rm -rf $(HANDOFF_1.2)
 
 clean-handoff-1.1:
 	rm -rf $(HANDOFF_1.1)

@@ -26,12 +26,13 @@ own-checks:
 	test $$failed -eq 0
 
 # Releases 1.0 and 1.1 are compared with their release runs before the
-# ECOs are built on them. Each lane is signed off before the tops, since a
-# top's levels check needs its lane's run, and runs that don't need each
-# other go side by side at FLOW_THREADS each, with a log beside each run's
-# folder. SIGNOFF_FLAGS goes to every run (--release for a release run).
-SIGNOFF_LANES := gtc_lane gtc_lane_variance_floor
-SIGNOFF_TOPS  := gtc_top gtc_top_frame_number gtc_top_variance_floor
+# ECOs are built on them, and release 1.2 before release 2.0 is built.
+# Each lane is signed off before the tops, since a top's levels check
+# needs its lane's run, and runs that don't need each other go side by
+# side at FLOW_THREADS each, with a log beside each run's folder.
+# SIGNOFF_FLAGS goes to every run (--release for a release run).
+SIGNOFF_LANES := gtc_lane gtc_lane_variance_floor gtc_lane_base_2
+SIGNOFF_TOPS  := gtc_top gtc_top_frame_number gtc_top_variance_floor gtc_top_base_2
 
 signoff: build-all
 	@mkdir -p $(SIGNOFF_OUT)
@@ -40,6 +41,8 @@ signoff: build-all
 	$(MAKE) final-frame-number || failed=$$((failed + 1)); \
 	$(MAKE) check-release-1.1 || failed=$$((failed + 1)); \
 	$(MAKE) final-variance-floor || failed=$$((failed + 1)); \
+	$(MAKE) check-release-1.2 || failed=$$((failed + 1)); \
+	$(MAKE) build-base-2 || failed=$$((failed + 1)); \
 	for group in "$(SIGNOFF_LANES)" "$(SIGNOFF_TOPS)"; do \
 	    pids=""; \
 	    for name in $$group; do \
@@ -53,5 +56,6 @@ signoff: build-all
 	$(MAKE) own-checks || failed=$$((failed + 1)); \
 	$(MAKE) own-checks-frame-number || failed=$$((failed + 1)); \
 	$(MAKE) own-checks-variance-floor || failed=$$((failed + 1)); \
-	echo "sign-off: $$failed of 12 steps failed"; \
+	$(MAKE) own-checks-base-2 || failed=$$((failed + 1)); \
+	echo "sign-off: $$failed of 17 steps failed"; \
 	test $$failed -eq 0

@@ -66,14 +66,19 @@ $(TOP)/synth/gtc_top.v: $(TOP)/synth.inputs
 # ---------------------------------------------------------------------------
 
 # One layout stage: its script, the database it writes, the file it
-# starts from and any further inputs
+# starts from and any further inputs. A later release may give a stage a
+# script of its own in TOP_OWN_STAGES, with the further files that the
+# stage reads in TOP_OWN_FLOW_<stage>.
+TOP_OWN_STAGES ?=
+top_script = $(firstword $(wildcard $(addsuffix /$(1).tcl,$(TOP_OWN_STAGES))) flow/gtc_top/$(1).tcl)
+
 define top_stage
 $(TOP)/$(1).inputs: $(TOP)/$(3) $(4) FORCE
-	$$(call stamp,$(TOP)/$(3) $(4) $(TOP_FLOW) $(TOP_SDC) flow/gtc_top/$(1).tcl,$(LAYOUT_VERSION))
+	$$(call stamp,$(TOP)/$(3) $(4) $(TOP_FLOW) $(TOP_SDC) $(call top_script,$(1)) $(TOP_OWN_FLOW_$(1)),$(LAYOUT_VERSION))
 
 $(TOP)/$(2).odb: $(TOP)/$(1).inputs
 	@mkdir -p $(TOP)/logs
-	$(TOP_ENV) $(LAYOUT) flow/gtc_top/$(1).tcl 2>&1 | tee $(TOP)/logs/$(1).log
+	$(TOP_ENV) $(LAYOUT) $(call top_script,$(1)) 2>&1 | tee $(TOP)/logs/$(1).log
 endef
 
 $(eval $(call top_stage,floorplan,2_floorplan,synth/gtc_top.v,$(TOP_VIEWS)))
@@ -147,16 +152,18 @@ $(TOP)/8_eco.antennas.passed: $(TOP)/final_antennas.inputs
 
 # Checks of a saved stage in both modes. Before detailed placement the
 # cells are off the rails, so only the grid itself is checked for supplies.
+TOP_CHECK ?= flow/check.tcl
+
 define top_check
 $(TOP)/$(1).check.inputs: $(TOP)/$(1).odb FORCE
-	$$(call stamp,$(TOP)/$(1).odb $(TOP_VIEWS) flow/check.tcl $(TOP_FLOW) $(TOP_SDC),$(LAYOUT_VERSION))
+	$$(call stamp,$(TOP)/$(1).odb $(TOP_VIEWS) $(TOP_CHECK) $(TOP_FLOW) $(TOP_SDC),$(LAYOUT_VERSION))
 
 $(TOP)/$(1).passed: $(TOP)/$(1).check.inputs
 	@mkdir -p $(TOP)/logs
 	for mode in func shift; do \
 	    $(TOP_ENV) FLOW_BLOCK=gtc_top FLOW_CHECK_STAGE=$(1) FLOW_CHECK_PLACED=$(2) \
 	        FLOW_CHECK_SDC=constraints/gtc_top_$$$$mode.sdc \
-	        $(LAYOUT) flow/check.tcl 2>&1 | tee $(TOP)/logs/check_$(1)_$$$$mode.log || exit 1; \
+	        $(LAYOUT) $(TOP_CHECK) 2>&1 | tee $(TOP)/logs/check_$(1)_$$$$mode.log || exit 1; \
 	done
 	touch $$@
 endef
