@@ -145,7 +145,7 @@ proc net_source {net {through_gates 0}} {
         } elseif {[regexp {^(clk)?inv|^bufinv} $kind]} {
             incr inversions
             set net [pin_net $inst A]
-        } elseif {[regexp {^(clk)?buf_|^(clk)?dly} $kind]} {
+        } elseif {[regexp {^(clk)?buf_|^bufbuf_|^(clk)?dly} $kind]} {
             set net [pin_net $inst A]
         } else {
             return [list cell [$inst getName] $inversions]

@@ -499,8 +499,8 @@ that covers it.
      - Release 1.2's lane ECO DEF joins the hash checks, and the patches are locked when release 2.0 is released, as release 1.0's RTL was.
      - make check-release-1.2, and the lock at release 2.0
 
-On run B4, the release 2.0 candidate, the covering checks gave these
-results. N1: the stage checks of 4_2_scan, 4_4_detail and the final
+On the release 2.0 candidate (lane of run B3, top of run B8) the covering
+checks gave these results. N1: the stage checks of 4_2_scan, 4_4_detail and the final
 stages passed at both levels, every spare flop is on a clock tree and a
 stitched chain (the spare check's connection rule), the scan shift of all
 20 chains passed with the spare flops in them, and sign-off's timing,

@@ -516,3 +516,42 @@ pixels without the start-of-line marker, bit 1 of the pre-read counter
 stuck at 1, the window column never reset), under new numbers. One control
 mutant of the lane was set aside by sign-off's rule for RAM pins and
 redrawn. No test was added for a survivor.
+
+7 Release 2.0
+=============
+
+Release 2.0 has release 1.2's function, so its bench is release 1.2's on
+a copy patched in turn by the frame-number, variance-floor and revision
+patches (build/base_2/src). The one change is the revision field of ID:
+the APB run's first read of ID prints the value and fails unless it is
+exactly 0x47544320, and the reads of ID after each reset compare with the
+same value. A copy of the sources with the revision set to 0x01 failed
+the apb, flush and reset runs ("ID reads 47544301, expected 47544320").
+All twelve runs pass on the 2.0 sources (sign-off's bench check of
+gtc_top_base_2, 16 items).
+
+The spare cells are not in the RTL. Their function is checked on the
+netlists: the own scan shift checks shift every chain of both levels with
+the spare flops in them, and the four-state runs on the final netlists
+hold every control output known after reset with the spares in place.
+The review by cases (design review, section 7.1) ran throwaway benches
+that reset the netlists, held function for 4,000 cycles and shifted a
+pattern through every chain: every spare flop reset to 0, held 0 in
+function and passed its bit in shift.
+
+.. table:: Coverage and mutants of release 2.0 (sign-off runs of runs B3 and B8)
+
+   =====  ===========  ==========  ===================  ===================
+   Level  Lines        Branches    Mutants, all         Mutants, control
+   =====  ===========  ==========  ===================  ===================
+   lane   100%         98.95%      29 of 30 caught      17 of 20 caught
+   top    99.85%       98.53%      29 of 30 caught      18 of 20 caught
+   =====  ===========  ==========  ===================  ===================
+
+No point of the revision tie wrapper is among those that the top's
+coverage check lists as not reached.
+
+The survivors are earlier releases' (sections 2 and 5): at the top the
+status word's acknowledge inverted, next_frame[12] stuck at 0 and the
+unreset tr_valid. No mutant was drawn in the revision field, which the
+APB run's exact compare of ID covers. No test was added for a survivor.

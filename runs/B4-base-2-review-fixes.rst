@@ -2,9 +2,9 @@
 .. B4-base-2-review-fixes.rst  Release 2.0's top after the review by cases
 .. ===========================================================================
 
-==============================================
+===============================================
 B4: Release 2.0's Top After the Review by Cases
-==============================================
+===============================================
 
 The review of release 2.0 by cases (design review, section 7) read run
 B3's databases and showed four faults of the top's spares, which B4 fixes
@@ -37,16 +37,16 @@ the build in build/base_2, and its lane is B3's.
 
 .. table:: Release 2.0's top in B3 and B4 (router's timer; spare check)
 
-   ============================  ============  ============
-   Figure                        B3            B4
-   ============================  ============  ============
-   spare cells, clusters         345, 13       378, 14
-   spare flops, clock buffers    72, 9         80, 10
-   spare area (um²)              4,200.3       4,628.2
-   spare check                   FAIL (S1, S4) PASS, 4 rules
-   setup at ss, final (ns)       +0.275        +0.172
-   hold at ff, final (ns)        +0.088        +0.051
-   checker violations, antennas  0, 0          0, 0
-   ============================  ============  ============
+   ============================  ==============  ============
+   Figure                        B3              B4
+   ============================  ==============  ============
+   spare cells, clusters         345, 13         378, 14
+   spare flops, clock buffers    72, 9           80, 10
+   spare area (um²)              4,200.3         4,628.2
+   spare check                   FAIL (S1, S4)   PASS, 4 rules
+   setup at ss, final (ns)       +0.275          +0.172
+   hold at ff, final (ns)        +0.088          +0.051
+   checker violations, antennas  0, 0            0, 0
+   ============================  ==============  ============
 
-Sign-off's figures of B4's top follow in its sign-off run.
+Sign-off of B4's top failed one electrical item, which run B7 records.

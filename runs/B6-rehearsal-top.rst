@@ -210,3 +210,9 @@ testbench), so its APB run would fail on this RTL until the bench takes
 the revision too. No simulation of ID was run, and the rtl check's proof
 stands for it. No sign-off figures of B4's own top are given for the
 start.
+
+The rehearsal was run again, unchanged, on the top of runs B7 and B8
+(run B7 record). On B8, the release candidate, it took
+spare_merge_sdfrtp_1_12 on the ungated clock with spare_merge_mux2_1_0
+as its enable, and all five checks passed (setup +0.703 ns at ss, hold
++0.114 ns at ff); flat timing stayed at +0.028 ns and +0.099 ns.

@@ -60,6 +60,8 @@ router's checker count, and area the standard-cell area.
    B4     top spares after case review     8_eco            0.172    0.000   0.051  0         0     --
    B5     floor fix from lane spares       8_rehearsal      0.337    0.000   0.141  --        0     --
    B6     merge bit and revision 1, top    8_rehearsal      0.259    0.000   0.125  --        0     --
+   B7     every port's cell held, top      8_eco, signoff   0.049    0.000   0.120  0         0     --
+   B8     input cells held, top            SIGNOFF PASS     0.703    0.000   0.114  0         0     179,910
    =====  ===============================  ==============  ======  =======  ======  ========  ====  ===========
 
 The area of L1 and T1 is the synthesized area with the scan swap; those of
@@ -90,3 +92,9 @@ The router's timer gave +0.028 ns of setup and +0.128 ns of hold there.
 B5 and B6 are the metal-only rehearsals on B4's lane and top, rerouted
 incrementally, and give the figures of their scratch sign-off runs, which
 ran five checks and ended SIGNOFF PARTIAL with all five passed.
+B7 and B8 are the top again, with the cells that its ports meet held
+(B7) and then only those that its inputs meet (B8). B7 gives the router's
+slacks; its sign-off failed two output slews. B8 gives the sign-off
+command's (gtc_top_base_2, SIGNOFF PASS) with its cell_area_um2, and is
+release 2.0's candidate top with B3's lane. B6's rehearsal was run again
+on B8 and passed.

@@ -78,6 +78,27 @@ gtc_top,setup_slack_ns,0.52828
 gtc_top,synth_cells,7660
 gtc_top,timed_endpoints,20549
 gtc_top,wire_length_um,1.6757e+06
+gtc_top_base_2,bench_measured_end_ns,419247
+gtc_top_base_2,bench_pixels_per_cycle,3.9996
+gtc_top_base_2,bench_round_trip_cycles,13
+gtc_top_base_2,bench_round_trip_cycles_lane0,13
+gtc_top_base_2,bench_round_trip_cycles_lane1,13
+gtc_top_base_2,bench_round_trip_cycles_lane2,13
+gtc_top_base_2,bench_round_trip_cycles_lane3,13
+gtc_top_base_2,bench_round_trip_cycles_measured,11
+gtc_top_base_2,cell_area_um2,179910
+gtc_top_base_2,core_area_um2,5.96691e+06
+gtc_top_base_2,die_area_um2,6.02371e+06
+gtc_top_base_2,excepted_endpoints,9136
+gtc_top_base_2,exceptions,10
+gtc_top_base_2,hold_slack_ns,0.113538
+gtc_top_base_2,max_delays_ns,19.999
+gtc_top_base_2,period_ns,13.333
+gtc_top_base_2,power_mw,112.283
+gtc_top_base_2,setup_slack_ns,0.702807
+gtc_top_base_2,synth_cells,7833
+gtc_top_base_2,timed_endpoints,21265
+gtc_top_base_2,wire_length_um,1.74943e+06
 gtc_top_frame_number,bench_measured_end_ns,419247
 gtc_top_frame_number,bench_pixels_per_cycle,3.9996
 gtc_top_frame_number,bench_round_trip_cycles,13

@@ -104,22 +104,39 @@ if {[llength $ties] != 8} {
 puts "revision ties kept: [join $ties {, }]"
 
 # ---------------------------------------------------------------------------
+# Scan chains
+# ---------------------------------------------------------------------------
+
+# Each clock's flops form chains of their own, so no chain changes clock.
+scan_stitch $block(clk_scan_inputs) $block(clk_scan_outputs) $block(first_stage) [scan_clock_flops clk]
+scan_stitch $block(pclk_scan_inputs) $block(pclk_scan_outputs) $block(first_stage) [scan_clock_flops pclk]
+global_connect
+
+set faults [scan_check_chains $block(scan_inputs) $block(scan_outputs)]
+flow_fail_on $faults [flow_report_file scan.faults]
+
+# ---------------------------------------------------------------------------
 # Port buffers
 # ---------------------------------------------------------------------------
 
-# The timing-driven placement may turn a port's buffer into an inverter
-# pair, and the repair may then fold that inverter into logic, which left
-# pix_valid meeting a nand2 in run B4. The one buffer or inverter that
-# each signal port meets is held as it is from here on.
+# The timing-driven placement may turn an input's buffer into an
+# inverter pair, and the repair may then fold that inverter into logic,
+# which left pix_valid meeting a nand2 in run B4. The one buffer or
+# inverter that each input meets is held as it is from here on, once the
+# chains have taken their scan inputs' buffers. Outputs keep their
+# buffers free, since the repair sizes them for slew (run B7).
 set held 0
 foreach port [[flow_block] getBTerms] {
     set net [$port getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
         continue
     }
+    if {[$port getIoType] ne "INPUT"} {
+        continue
+    }
     set pins {}
     foreach iterm [$net getITerms] {
-        if {([$port getIoType] eq "INPUT" && [$iterm isInputSignal]) || ([$port getIoType] eq "OUTPUT" && [$iterm isOutputSignal])} {
+        if {[$iterm isInputSignal]} {
             lappend pins $iterm
         }
     }
@@ -132,18 +149,6 @@ foreach port [[flow_block] getBTerms] {
         incr held
     }
 }
-puts "port buffers held: $held"
-
-# ---------------------------------------------------------------------------
-# Scan chains
-# ---------------------------------------------------------------------------
-
-# Each clock's flops form chains of their own, so no chain changes clock.
-scan_stitch $block(clk_scan_inputs) $block(clk_scan_outputs) $block(first_stage) [scan_clock_flops clk]
-scan_stitch $block(pclk_scan_inputs) $block(pclk_scan_outputs) $block(first_stage) [scan_clock_flops pclk]
-global_connect
-
-set faults [scan_check_chains $block(scan_inputs) $block(scan_outputs)]
-flow_fail_on $faults [flow_report_file scan.faults]
+puts "input buffers held: $held"
 
 flow_save 4_2_scan
