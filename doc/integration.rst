@@ -389,6 +389,10 @@ The following were not checked:
   its clean checkout at commit 7b54615 (2 minutes), whose only local
   change was the top's picture, and release 1.2's manifest gives both of
   its release runs as PASS.
+- Run R5 wrote release 2.0's folder (``make handoff``) and those of
+  releases 1.2, 1.1 and 1.0 in its clean checkout at commit f46af0d (3
+  minutes), whose only local change was the 1.0 top's picture. Release
+  2.0's manifest gives both of its sign-off runs as PASS, release runs.
 - No parent design has instantiated the block, so the edge connections
   of the supplies and the pins are checked only by the block's own DRC,
   LVS and drop analysis.

@@ -62,6 +62,7 @@ router's checker count, and area the standard-cell area.
    B6     merge bit and revision 1, top    8_rehearsal      0.259    0.000   0.125  --        0     --
    B7     every port's cell held, top      8_eco, signoff   0.049    0.000   0.120  0         0     --
    B8     input cells held, top            SIGNOFF PASS     0.703    0.000   0.114  0         0     179,910
+   R5     release 2.0, clean checkout      SIGNOFF PASS     0.703    0.000   0.114  0         0     179,910
    =====  ===============================  ==============  ======  =======  ======  ========  ====  ===========
 
 The area of L1 and T1 is the synthesized area with the scan swap; those of
@@ -98,3 +99,5 @@ slacks; its sign-off failed two output slews. B8 gives the sign-off
 command's (gtc_top_base_2, SIGNOFF PASS) with its cell_area_um2, and is
 release 2.0's candidate top with B3's lane. B6's rehearsal was run again
 on B8 and passed.
+R5 is release 2.0's release run, and gives the sign-off command's figures
+for release 2.0's top (its lane: +0.337 ns and +0.141 ns).
