@@ -63,6 +63,7 @@ router's checker count, and area the standard-cell area.
    B7     every port's cell held, top      8_eco, signoff   0.049    0.000   0.120  0         0     --
    B8     input cells held, top            SIGNOFF PASS     0.703    0.000   0.114  0         0     179,910
    R5     release 2.0, clean checkout      SIGNOFF PASS     0.703    0.000   0.114  0         0     179,910
+   B9     cause of 2.0's flat setup        flat, analysis   0.028    0.000  --      --        --    --
    =====  ===============================  ==============  ======  =======  ======  ========  ====  ===========
 
 The area of L1 and T1 is the synthesized area with the scan swap; those of
@@ -101,3 +102,5 @@ release 2.0's candidate top with B3's lane. B6's rehearsal was run again
 on B8 and passed.
 R5 is release 2.0's release run, and gives the sign-off command's figures
 for release 2.0's top (its lane: +0.337 ns and +0.141 ns).
+B9 rebuilt nothing. It timed release 2.0's lane (B3) and top (B8) flat
+against release 1.0's, and gives the flat setup at ss.
