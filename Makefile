@@ -195,4 +195,5 @@ include flow/gtc_top/rules.mk
 include eco/frame_number/build.mk
 include eco/variance_floor/build.mk
 include base_2/build.mk
+include eco/throttle/build.mk
 include scripts/handoff.mk

@@ -3,6 +3,7 @@
 # ===========================================================================
 
 HANDOFF     ?= build/handoff
+HANDOFF_2.0 ?= build/handoff_2.0
 HANDOFF_1.2 ?= build/handoff_1.2
 HANDOFF_1.1 ?= build/handoff_1.1
 HANDOFF_1.0 ?= build/handoff_1.0
@@ -20,8 +21,9 @@ HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 # and DEF, the stages that wrote the top's netlist and GDS, the settings
 # and views that the layout tool reads, the checks that its databases
 # passed and the sign-off runs that the manifest reads. Release 2.0 is
-# both levels of build/base_2.
-HANDOFF_RELEASES := 1.0 1.1 1.2 2.0
+# both levels of build/base_2, and release 2.1 is 2.0's lane with the
+# throttle's metal change of 2.0's top.
+HANDOFF_RELEASES := 1.0 1.1 1.2 2.0 2.1
 
 HANDOFF_FOLDER.1.0        := $(HANDOFF_1.0)
 HANDOFF_LANE.1.0          := $(LANE)
@@ -76,7 +78,7 @@ HANDOFF_EXTRACT_LEFS.1.2  := $(VARIANCE_FLOOR_VIEWS)/gtc_lane.lef $(filter %.lef
 HANDOFF_CHECKS.1.2        := $(VARIANCE_FLOOR)/check.passed $(VARIANCE_FLOOR)/lef.same check-release-1.1 \
                              $(FRAME_NUMBER)/check.passed $(FRAME_NUMBER)/antennas.passed
 
-HANDOFF_FOLDER.2.0        := $(HANDOFF)
+HANDOFF_FOLDER.2.0        := $(HANDOFF_2.0)
 HANDOFF_LANE.2.0          := $(BASE_2_LANE)
 HANDOFF_LANE_VIEWS.2.0    := $(BASE_2_LANE)/views
 HANDOFF_LANE_NETLIST.2.0  := $(BASE_2_LANE)/7_final.v
@@ -95,12 +97,32 @@ HANDOFF_VIEWS.2.0         := $(patsubst $(TOP)/%,$(BASE_2_TOP)/%,$(TOP_SRAM_VIEW
 HANDOFF_EXTRACT_LEFS.2.0  := $(BASE_2_LANE)/views/gtc_lane.lef $(patsubst $(TOP)/%,$(BASE_2_TOP)/%,$(filter %.lef,$(TOP_SRAM_VIEWS)))
 HANDOFF_CHECKS.2.0        := $(BASE_2_LANE)/7_final.passed $(BASE_2_TOP)/8_eco.passed $(BASE_2_TOP)/8_eco.antennas.passed
 
+HANDOFF_FOLDER.2.1        := $(HANDOFF)
+HANDOFF_LANE.2.1          := $(BASE_2_LANE)
+HANDOFF_LANE_VIEWS.2.1    := $(BASE_2_LANE)/views
+HANDOFF_LANE_NETLIST.2.1  := $(BASE_2_LANE)/7_final.v
+HANDOFF_LANE_DB.2.1       := $(BASE_2_LANE)/7_final.odb
+HANDOFF_LANE_STAMP.2.1    := $(BASE_2_LANE)/finish.inputs
+HANDOFF_DB.2.1            := $(THROTTLE_STAGE).odb
+HANDOFF_DEF.2.1           := $(THROTTLE_STAGE).def
+HANDOFF_NETLIST.2.1       := $(THROTTLE_STAGE).v
+HANDOFF_NETLIST_STAMP.2.1 := $(THROTTLE_TOP)/stage.inputs
+HANDOFF_GDS.2.1           := $(THROTTLE_GDS)
+HANDOFF_GDS_STAMP.2.1     := $(THROTTLE_TOP)/gds.inputs
+HANDOFF_ENV.2.1           := FLOW_RESULTS=$(THROTTLE_TOP) FLOW_HOOKS=$(LAYOUT_HOOKS) FLOW_LANE_VIEWS=$(BASE_2_LANE)/views \
+                             FLOW_LANE_PLACED=$(BASE_2_LANE)/4_4_detail.odb
+HANDOFF_VIEWS.2.1         := $(THROTTLE_VIEWS) $(foreach corner,$(HANDOFF_CORNERS),$(BASE_2_LANE)/views/gtc_lane_$(corner).lib)
+HANDOFF_EXTRACT_LEFS.2.1  := $(BASE_2_LANE)/views/gtc_lane.lef $(filter %.lef,$(THROTTLE_VIEWS))
+HANDOFF_CHECKS.2.1        := $(BASE_2_LANE)/7_final.passed $(THROTTLE_TOP)/components.same $(THROTTLE_TOP)/check.passed \
+                             $(THROTTLE_TOP)/antennas.passed check-release-2.0
+
 # Releases 1.0 and 1.1 were handed over together after run R2, so both
 # read the three runs of that release run.
 HANDOFF_RUNS.1.0 := gtc_lane gtc_top gtc_top_frame_number
 HANDOFF_RUNS.1.1 := gtc_lane gtc_top gtc_top_frame_number
 HANDOFF_RUNS.1.2 := gtc_lane_variance_floor gtc_top_variance_floor
 HANDOFF_RUNS.2.0 := gtc_lane_base_2 gtc_top_base_2
+HANDOFF_RUNS.2.1 := gtc_lane_base_2 gtc_top_throttle
 
 # Each entry tells the manifest how a file came about: copied or made,
 # the file it comes from and the input stamp of the stage that wrote that.
@@ -220,15 +242,20 @@ endef
 
 $(foreach release,$(HANDOFF_RELEASES),$(eval $(call handoff_manifest,$(release),$(HANDOFF_FOLDER.$(release)))))
 
-.PHONY: handoff handoff-1.2 handoff-1.1 handoff-1.0 clean-handoff clean-handoff-1.2 clean-handoff-1.1 clean-handoff-1.0
+.PHONY: handoff handoff-2.0 handoff-1.2 handoff-1.1 handoff-1.0 clean-handoff clean-handoff-2.0 clean-handoff-1.2 \
+        clean-handoff-1.1 clean-handoff-1.0
 
 handoff:     $(HANDOFF)/MANIFEST.txt
+handoff-2.0: $(HANDOFF_2.0)/MANIFEST.txt
 handoff-1.2: $(HANDOFF_1.2)/MANIFEST.txt
 handoff-1.1: $(HANDOFF_1.1)/MANIFEST.txt
 handoff-1.0: $(HANDOFF_1.0)/MANIFEST.txt
 
 clean-handoff:
 	rm -rf $(HANDOFF)
+
+clean-handoff-2.0:
+	rm -rf $(HANDOFF_2.0)
 
 clean-handoff-1.2:
 	rm -rf $(HANDOFF_1.2)

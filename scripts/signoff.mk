@@ -26,13 +26,17 @@ own-checks:
 	test $$failed -eq 0
 
 # Releases 1.0 and 1.1 are compared with their release runs before the
-# ECOs are built on them, and release 1.2 before release 2.0 is built.
+# ECOs are built on them, release 1.2 before release 2.0 is built, and
+# release 2.0 before release 2.1's metal change is made on its top.
 # Each lane is signed off before the tops, since a top's levels check
 # needs its lane's run, and runs that don't need each other go side by
-# side at FLOW_THREADS each, with a log beside each run's folder.
+# side at FLOW_THREADS each, with a log beside each run's folder. The
+# tops run in two groups, because five side by side take about 40 GB and
+# more threads than the machine has cores.
 # SIGNOFF_FLAGS goes to every run (--release for a release run).
-SIGNOFF_LANES := gtc_lane gtc_lane_variance_floor gtc_lane_base_2
-SIGNOFF_TOPS  := gtc_top gtc_top_frame_number gtc_top_variance_floor gtc_top_base_2
+SIGNOFF_LANES  := gtc_lane gtc_lane_variance_floor gtc_lane_base_2
+SIGNOFF_TOPS_1 := gtc_top gtc_top_frame_number gtc_top_variance_floor
+SIGNOFF_TOPS_2 := gtc_top_base_2 gtc_top_throttle
 
 signoff: build-all
 	@mkdir -p $(SIGNOFF_OUT)
@@ -43,7 +47,9 @@ signoff: build-all
 	$(MAKE) final-variance-floor || failed=$$((failed + 1)); \
 	$(MAKE) check-release-1.2 || failed=$$((failed + 1)); \
 	$(MAKE) build-base-2 || failed=$$((failed + 1)); \
-	for group in "$(SIGNOFF_LANES)" "$(SIGNOFF_TOPS)"; do \
+	$(MAKE) check-release-2.0 || failed=$$((failed + 1)); \
+	$(MAKE) final-throttle || failed=$$((failed + 1)); \
+	for group in "$(SIGNOFF_LANES)" "$(SIGNOFF_TOPS_1)" "$(SIGNOFF_TOPS_2)"; do \
 	    pids=""; \
 	    for name in $$group; do \
 	        echo "signoff run signoff/$$name.toml -j $(FLOW_THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$name"; \
@@ -57,5 +63,6 @@ signoff: build-all
 	$(MAKE) own-checks-frame-number || failed=$$((failed + 1)); \
 	$(MAKE) own-checks-variance-floor || failed=$$((failed + 1)); \
 	$(MAKE) own-checks-base-2 || failed=$$((failed + 1)); \
-	echo "sign-off: $$failed of 17 steps failed"; \
+	$(MAKE) own-checks-throttle || failed=$$((failed + 1)); \
+	echo "sign-off: $$failed of 21 steps failed"; \
 	test $$failed -eq 0
