@@ -120,6 +120,27 @@ gtc_top_frame_number,setup_slack_ns,0.509637
 gtc_top_frame_number,synth_cells,7798
 gtc_top_frame_number,timed_endpoints,20856
 gtc_top_frame_number,wire_length_um,1.68902e+06
+gtc_top_throttle,bench_measured_end_ns,419247
+gtc_top_throttle,bench_pixels_per_cycle,3.9996
+gtc_top_throttle,bench_round_trip_cycles,13
+gtc_top_throttle,bench_round_trip_cycles_lane0,13
+gtc_top_throttle,bench_round_trip_cycles_lane1,13
+gtc_top_throttle,bench_round_trip_cycles_lane2,13
+gtc_top_throttle,bench_round_trip_cycles_lane3,13
+gtc_top_throttle,bench_round_trip_cycles_measured,11
+gtc_top_throttle,cell_area_um2,179910
+gtc_top_throttle,core_area_um2,5.96691e+06
+gtc_top_throttle,die_area_um2,6.02371e+06
+gtc_top_throttle,excepted_endpoints,9134
+gtc_top_throttle,exceptions,10
+gtc_top_throttle,hold_slack_ns,0.113538
+gtc_top_throttle,max_delays_ns,19.999
+gtc_top_throttle,period_ns,13.333
+gtc_top_throttle,power_mw,112.096
+gtc_top_throttle,setup_slack_ns,0.701808
+gtc_top_throttle,synth_cells,7804
+gtc_top_throttle,timed_endpoints,21267
+gtc_top_throttle,wire_length_um,1.75074e+06
 gtc_top_variance_floor,bench_measured_end_ns,419247
 gtc_top_variance_floor,bench_pixels_per_cycle,3.9996
 gtc_top_variance_floor,bench_round_trip_cycles,13
