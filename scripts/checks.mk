@@ -127,7 +127,7 @@ ci-early-top: $(CHECK_TOP_NETLIST)
 # Steps run in this order and stop at the first failure. The closing line
 # counts the steps that ran.
 CI_STEPS := ci-bench ci-bench-frame-number ci-bench-variance-floor ci-design-lane-variance-floor ci-bench-base-2 \
-            ci-bench-throttle \
+            ci-bench-throttle ci-early-top-throttle \
             ci-lane-base-2 equiv-lane-base-2 check-floorplan-lane-base-2 ci-early-lane-base-2 ci-early-top-base-2
 
 test:

@@ -75,10 +75,13 @@ check-release-2.0:
 # ---------------------------------------------------------------------------
 
 # Release 2.1's bench on its patched sources, beside release 2.0's
-.PHONY: ci-bench-throttle
+.PHONY: ci-bench-throttle ci-early-top-throttle
 
 ci-bench-throttle: $(THROTTLE)/src.patched
 	signoff run -j $(FLOW_THREADS) signoff/gtc_top_throttle.toml --only lock,design,bench --out $(CI_OUT)/bench_throttle
+
+ci-early-top-throttle: $(THROTTLE_TOP)/synth/gtc_top.v
+	signoff run -j $(FLOW_THREADS) signoff/gtc_top_throttle.toml --early $< --out $(CI_OUT)/early_top_throttle
 
 # ---------------------------------------------------------------------------
 # Checks of the change

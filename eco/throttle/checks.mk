@@ -147,6 +147,134 @@ spares-lane-throttle:
 	    $(LAYOUT) base_2/check_spares.tcl 2>&1 | tee $(THROTTLE_CHECKS)/gtc_lane_spares/spares.log
 
 # ---------------------------------------------------------------------------
+# Long count
+# ---------------------------------------------------------------------------
+
+# The sign-off runs send about 3,000 records at most, so bit 17 of the
+# register unit's read data never rises in them and a stuck-at-0 on
+# read_data[17] in the OR with throttled_read goes unseen. The dense run
+# with +records goes on past 2^17 records, where DEFECTS must read with
+# bit 17 set on the patched sources and must fail on a copy with that
+# term tied to 0.
+LONG_COUNT         := $(THROTTLE_CHECKS)/long_count
+LONG_COUNT_RECORDS ?= 140000
+LONG_COUNT_ARGS    := +test=dense +seed=6 +records=$(LONG_COUNT_RECORDS) +keep_going +period_ns=$(THROTTLE_ON_2.0_PERIOD)
+LONG_COUNT_FILE    := rtl/top/gtc_top.sv
+LONG_COUNT_TERM    := read_data[17] | throttled_read
+LONG_COUNT_MUTANT  := 1'b0 | throttled_read
+
+LONG_COUNT_SOURCES_patched = $(THROTTLE_RTL) $(THROTTLE_BENCH)
+LONG_COUNT_SOURCES_mutant  = $(patsubst $(THROTTLE_SRC)/%,$(LONG_COUNT)/mutant/src/%,$(THROTTLE_RTL) $(THROTTLE_BENCH))
+
+$(LONG_COUNT)/run.inputs: FORCE
+	$(call stamp,$(SIM_SRAM_SOURCE),$(LONG_COUNT_ARGS) $(SIM_VERSION))
+
+$(LONG_COUNT)/sram_model.v: $(SIM_SRAM_SOURCE)
+	$(sim_quiet_sram)
+
+$(LONG_COUNT)/mutant.patched: $(THROTTLE)/src.patched
+	rm -rf $(LONG_COUNT)/mutant $@
+	mkdir -p $(LONG_COUNT)/mutant
+	cp -r $(THROTTLE_SRC) $(LONG_COUNT)/mutant/src
+	@test "$$(grep -o -F "$(LONG_COUNT_TERM)" $(THROTTLE_SRC)/$(LONG_COUNT_FILE) | wc -l)" -eq 1 || \
+	    { echo "$(LONG_COUNT_TERM) is not in $(LONG_COUNT_FILE) exactly once"; exit 1; }
+	sed -i "s/read_data\[17\] | throttled_read/$(LONG_COUNT_MUTANT)/" $(LONG_COUNT)/mutant/src/$(LONG_COUNT_FILE)
+	@test "$$(diff $(THROTTLE_SRC)/$(LONG_COUNT_FILE) $(LONG_COUNT)/mutant/src/$(LONG_COUNT_FILE) | grep -c '^[<>]')" -eq 2 && \
+	    test "$$(grep -c -F "$(LONG_COUNT_MUTANT)" $(LONG_COUNT)/mutant/src/$(LONG_COUNT_FILE))" -eq 1 || \
+	    { echo "the mutant is not one changed line of $(LONG_COUNT_FILE)"; exit 1; }
+	touch $@
+
+# The mutant's run waits for the other so that the two never share the
+# CPUs under make -j.
+$(LONG_COUNT)/patched.log: $(THROTTLE)/src.patched
+$(LONG_COUNT)/mutant.log: $(LONG_COUNT)/mutant.patched | $(LONG_COUNT)/patched.log
+
+$(LONG_COUNT)/%.log: $(LONG_COUNT)/run.inputs $(LONG_COUNT)/sram_model.v
+	@echo "$(LONG_COUNT_ARGS) on the $* sources"
+	@start=$$(date +%s); \
+	$(call simulate,gtc_tb,$(SIM_CELLS) $(LONG_COUNT)/sram_model.v $(LONG_COUNT_SOURCES_$*),$(LONG_COUNT_ARGS)) > $@.run 2>&1; \
+	echo "exit $$? after $$(( $$(date +%s) - start )) s" >> $@.run
+	@mv $@.run $@
+
+# The patched run must pass and end with a DEFECTS read that equals the
+# count and has bit 17 set. Every error of the mutant's run must be a
+# DEFECTS or ROWS read that lacks exactly bit 17 (the counter column), and
+# there must be one.
+define LONG_COUNT_VERDICT
+function hex(text,    i, value) {
+    value = 0
+    text  = tolower(text)
+    for (i = 1; i <= length(text); i++) value = value * 16 + index("0123456789abcdef", substr(text, i, 1)) - 1
+    return value
+}
+function bit17(value) { return int(value / 131072) % 2 }
+function finding(run, text) { why[run] = why[run] " " text "," }
+BEGIN {
+    printf "%-8s %4s %6s %6s %7s %8s %10s %8s %6s  %s\n", "sources", "exit", "result", "errors", "counter",
+           "DEFECTS", "hex", "records", "bit 17", "verdict"
+}
+FNR == 1 { run = FILENAME; sub(/.*\//, "", run); sub(/\.log$$/, "", run); runs = runs " " run }
+/^BENCH PASS$$/ { result[run] = "PASS"; next }
+/^BENCH FAIL: [0-9]+ errors, first: / { result[run] = "FAIL"; errors[run] = $$3; next }
+/^BENCH ERROR at cycle [0-9]+: register (01c|020) reads [0-9a-f]+, expected [0-9a-f]+$$/ {
+    printed[run]++
+    read     = $$9
+    sub(/,$$/, "", read)
+    read     = hex(read)
+    expected = hex($$11)
+    if (bit17(expected) && expected - read == 131072) count_errors[run]++
+    else { other[run]++; print run ": " $$0 }
+    next
+}
+/^BENCH/ { printed[run]++; other[run]++; print run ": " $$0; next }
+/^DEFECTS reads [0-9]+ \([0-9a-f]+\) after [0-9]+ dr records$$/ { defects[run] = $$3; code[run] = $$4; records[run] = $$6; next }
+/^DEFECTS/ { other[run]++; print run ": unparsed: " $$0; next }
+/^exit [0-9]+ after [0-9]+ s$$/ { status[run] = $$2 }
+END {
+    if (runs != " patched mutant") { print "logs" runs ", where patched and mutant are wanted"; wrong++ }
+    split("patched mutant", order, " ")
+    for (i = 1; i <= 2; i++) {
+        r = order[i]
+        if (status[r] != "0") finding(r, "simulator exit " (status[r] == "" ? "missing" : status[r]))
+        if (defects[r] == "") finding(r, "no DEFECTS line")
+        else if (records[r] < $(LONG_COUNT_RECORDS)) finding(r, records[r] " records, fewer than $(LONG_COUNT_RECORDS)")
+        else if (!bit17(records[r])) finding(r, "the count never set bit 17")
+        if (other[r] > 0) finding(r, other[r] " other errors")
+        if (r == "patched") {
+            if (result[r] != "PASS") finding(r, "no BENCH PASS")
+            if (printed[r] > 0) finding(r, printed[r] " errors printed")
+            if (defects[r] != "" && defects[r] != records[r]) finding(r, "DEFECTS is not the count")
+            if (defects[r] != "" && !bit17(defects[r])) finding(r, "DEFECTS has bit 17 clear")
+        } else {
+            if (result[r] != "FAIL") finding(r, "no BENCH FAIL")
+            else if (errors[r] != printed[r]) finding(r, printed[r] + 0 " of " errors[r] " errors printed")
+            if (count_errors[r] == 0) finding(r, "no failed DEFECTS or ROWS read")
+            if (defects[r] != "" && records[r] - defects[r] != 131072) finding(r, "DEFECTS does not lack exactly bit 17")
+        }
+        sub(/,$$/, "", why[r])
+        if (why[r] != "") wrong++
+        printf "%-8s %4s %6s %6d %7d %8s %10s %8s %6s  %s\n", r, status[r] == "" ? "-" : status[r],
+               result[r] == "" ? "-" : result[r], count_errors[r] + other[r], count_errors[r],
+               defects[r] == "" ? "-" : defects[r], code[r] == "" ? "-" : code[r], records[r] == "" ? "-" : records[r],
+               defects[r] == "" ? "-" : bit17(defects[r]), why[r] != "" ? "WRONG:" why[r] : r == "patched" ? "passes" : "fails on bit 17"
+    }
+    print ""
+    print wrong ? "LONG COUNT CHECK FAIL: " wrong " findings" : "LONG COUNT CHECK PASS"
+}
+endef
+export LONG_COUNT_VERDICT
+
+$(LONG_COUNT)/verdict.txt: $(LONG_COUNT)/patched.log $(LONG_COUNT)/mutant.log eco/throttle/checks.mk
+	@awk "$$LONG_COUNT_VERDICT" $(LONG_COUNT)/patched.log $(LONG_COUNT)/mutant.log > $@.new
+	@mv $@.new $@
+
+.PHONY: long-count-throttle
+
+long-count-throttle: $(LONG_COUNT)/verdict.txt
+	@cat $<
+	@grep -q '^LONG COUNT CHECK PASS$$' $<
+
+# ---------------------------------------------------------------------------
 # All checks
 # ---------------------------------------------------------------------------
 
@@ -157,7 +285,7 @@ THROTTLE_CHECK_TARGETS := check-floorplan-lane-throttle check-repeaters-lane-thr
                           utilization-top-throttle equiv-lane-throttle shift-lane-throttle shift-top-throttle \
                           fourstate-throttle fourstate-final-throttle roundtrip-throttle flat-setup-throttle \
                           flat-hold-throttle flat-shift-throttle spares-lane-throttle ledger-throttle \
-                          release-2.0-fails-throttle
+                          release-2.0-fails-throttle long-count-throttle
 
 .PHONY: own-checks-throttle
 

@@ -680,8 +680,8 @@ throttle_connect $captured RESET_B [throttle_high [dict get $spare "RESET_B high
 
 # The read term is registered by a spare flop below the read data's
 # clock gate, as apb_prdata is, and ORed with bit 17's register after it.
-# The OR lies about 400 um from the port's buffer, so a buffer of the
-# cluster drives that wire. Its RESET_B goes to the cluster tie's HI pin,
+# The port's buffer is about 540 um of wire from the OR, so a spare buf_4
+# drives that wire. The flop's RESET_B goes to the cluster tie's HI pin,
 # since the RTL register has no reset.
 set term_x [throttle_output $term]
 throttle_connect $term A $gating_net

@@ -28,7 +28,7 @@
  endmodule
 --- a/tb/gtc_tb.sv
 +++ b/tb/gtc_tb.sv
-@@ -4,30 +4,40 @@
+@@ -4,30 +4,44 @@
  //
  // Runs (+period_ns is appended by the caller):
  //   +test=workload          back-to-back frames, sparse defects, drifting alignment; then every
@@ -83,10 +83,14 @@
 +// every error. Each run ends with a CASE line for every kind of
 +// variance-floor test, and a THROTTLED line from a last read of ID and
 +// STATUS.
++//
++// +records=N keeps the dense run sending dense frames until N dr records
++// have been sent, and it then ends with a DEFECTS line from a last read.
++// It lets DEFECTS pass 2^17, which the twelve runs never reach.
  
  module gtc_tb;
  
-@@ -52,7 +62,9 @@
+@@ -52,7 +66,9 @@
    localparam bit [11:0] DEFECTS_ADDRESS    = 12'h01C;
    localparam bit [11:0] ROWS_ADDRESS       = 12'h020;
  
@@ -97,7 +101,30 @@
  
    // ==========================================================================
    // Run limits
-@@ -302,6 +314,12 @@
+@@ -60,6 +76,11 @@
+ 
+   localparam longint WATCHDOG_CYCLES = 150000;
+   localparam int     STALL_PATIENCE  = 5000;
++  localparam longint RECORD_CYCLES   = 8;
++
++  // +records=N adds RECORD_CYCLES to the watchdog for each record
++  int     records_wanted  = 0;
++  longint watchdog_cycles = WATCHDOG_CYCLES;
+ 
+   // ==========================================================================
+   // Clocks and resets
+@@ -235,8 +256,8 @@
+ 
+   always @(posedge clk) begin
+     if (board.errors > 0 && !keep_going) finish_run();
+-    if (board.cycle == WATCHDOG_CYCLES) begin
+-      board.fail($sformatf("watchdog after %0d cycles:%s", WATCHDOG_CYCLES, board.pending_work()));
++    if (board.cycle == watchdog_cycles) begin
++      board.fail($sformatf("watchdog after %0d cycles:%s", watchdog_cycles, board.pending_work()));
+       finish_run();
+     end
+   end
+@@ -302,6 +323,12 @@
      if (value !== expected) board.fail($sformatf("register %h reads %h, expected %h", address, value, expected));
    endtask
  
@@ -110,7 +137,7 @@
    // Unmapped and read-only accesses: pslverr, reads give zero
    task automatic register_refused(bit write, bit [11:0] address);
      bit [31:0] value;
-@@ -329,14 +347,34 @@
+@@ -329,14 +356,34 @@
      register_expect(SHIFT_INIT_ADDRESS, {22'd0, settings.shift_init});
    endtask
  
@@ -147,7 +174,7 @@
      end
      register_expect(DEFECTS_ADDRESS, board.records_since_reset);
      register_expect(ROWS_ADDRESS, board.rows_since_reset);
-@@ -424,7 +462,7 @@
+@@ -424,7 +471,7 @@
  
      // status copies read zero while rst_n is asserted
      if (read_status) begin
@@ -156,7 +183,7 @@
        register_expect(DEFECTS_ADDRESS, '0);
        register_expect(ROWS_ADDRESS, '0);
      end
-@@ -435,7 +473,9 @@
+@@ -435,7 +482,9 @@
      // register access in the first pclk cycle after the release
      @(posedge pclk);
      u_apb.transfer(1'b0, ID_ADDRESS, '0, value, error);
@@ -167,7 +194,7 @@
    endtask
  
    // STATUS in the middle of each row gives the shift of that row
-@@ -452,6 +492,7 @@
+@@ -452,6 +501,7 @@
          board.fail($sformatf("STATUS gives shift %0d in output row %0d, expected %0d",
                               $signed(value[9:0]), r, board.last_shift));
        end
@@ -175,7 +202,7 @@
      end
    endtask
  
-@@ -459,7 +500,10 @@
+@@ -459,7 +509,10 @@
    // Scenes and settings
    // ==========================================================================
  
@@ -186,7 +213,7 @@
      for (int r = 0; r < STORE_ROWS; r++) begin
        for (int g = 0; g < SWATH; g++) begin
          board.set_template(r, g, template_mean(texture, r, g), template_variance(),
-@@ -681,6 +725,97 @@
+@@ -681,6 +734,97 @@
    endtask
  
    // ==========================================================================
@@ -284,7 +311,7 @@
    // Runs
    // ==========================================================================
  
-@@ -730,6 +865,7 @@
+@@ -730,6 +874,7 @@
      check_counters();
  
      run_floor_scene();
@@ -292,7 +319,7 @@
    endtask
  
    task automatic run_stalls();
-@@ -774,6 +910,7 @@
+@@ -774,6 +919,7 @@
      if (board.late_record_frames == late) board.fail("no frame gave its first records after a clean row");
  
      run_floor_random();
@@ -300,7 +327,7 @@
    endtask
  
    task automatic run_fsw_hold();
-@@ -800,6 +937,8 @@
+@@ -800,6 +946,8 @@
      end
      wait_idle();
      check_counters();
@@ -309,7 +336,7 @@
    endtask
  
    task automatic run_align();
-@@ -835,6 +974,8 @@
+@@ -835,6 +983,8 @@
      void'(board.queue_frame(rows, current, frame_options()));
      wait_idle();
      check_counters();
@@ -318,10 +345,18 @@
    endtask
  
    task automatic run_window();
-@@ -913,6 +1054,15 @@
+@@ -913,6 +1063,23 @@
        void'(board.queue_frame(rows, current, frame_options()));
      end
      wait_idle();
++
++    // more of the same frames for +records
++    for (int f = 2; board.records_since_reset < records_wanted; f++) begin
++      rows.delete();
++      for (int y = 0; y < 8; y++) rows.push_back(dense_row(image_row(TEXTURED, y, 0.0, 1), y + 3 * f));
++      void'(board.queue_frame(rows, current, frame_options()));
++      wait_idle();
++    end
 +
 +    // A row of a defect on every second pixel holds 1,024 records, and the
 +    // pixel, fsr and fsw channels never wait, so a queue crowded whatever
@@ -334,7 +369,7 @@
      check_counters();
  
      // The merge waits at the end of a row whose last run reaches the swath
-@@ -992,6 +1142,8 @@
+@@ -992,6 +1159,8 @@
      void'(board.queue_frame(rows, current, options));
      wait_idle();
      check_counters();
@@ -343,7 +378,7 @@
    endtask
  
    task automatic run_edges();
-@@ -1086,7 +1238,7 @@
+@@ -1086,7 +1255,7 @@
      $display("ID reads %h", value);
      if (value !== ID_VALUE) board.fail($sformatf("ID reads %h, expected %h", value, ID_VALUE));
      expect_settings(DEFAULT_SETTINGS);
@@ -352,7 +387,7 @@
      register_expect(DEFECTS_ADDRESS, '0);
      register_expect(ROWS_ADDRESS, '0);
  
-@@ -1094,7 +1246,7 @@
+@@ -1094,7 +1263,7 @@
      make_frame(rows, TEXTURED, 10, 0.4, 0.03, 2, 1'b1);
      void'(board.queue_frame(rows, current, frame_options()));
      wait_rows(2);
@@ -361,7 +396,7 @@
      register_write(CTRL_ADDRESS, 32'hFFFF_FFFF);
      register_expect(CTRL_ADDRESS, 32'h0000_0007);
      register_write(K2_ADDRESS, 32'hFFFF_FF90);
-@@ -1111,12 +1263,14 @@
+@@ -1111,12 +1280,14 @@
      register_write(12'h00F, 32'h0000_0004);
      register_expect(12'h00D, 32'h0000_0004);
  
@@ -378,7 +413,7 @@
      register_refused(1'b0, 12'h024);
      register_refused(1'b0, 12'h040);
      register_refused(1'b0, 12'h800);
-@@ -1189,6 +1343,15 @@
+@@ -1189,6 +1360,15 @@
      floor_expect("K2 change", KIND_LOADED_ZERO, '{BETWEEN, DEFECTS});
      load_template(TEXTURED);
  
@@ -394,7 +429,7 @@
      // presetn alone in mid-traffic, with the defaults already in place
      apply_settings(DEFAULT_SETTINGS);
      started = board.rows_since_reset;
-@@ -1207,7 +1370,9 @@
+@@ -1207,7 +1387,9 @@
      if (error) board.fail("write right after presetn gave pslverr");
      register_expect(SHIFT_INIT_ADDRESS, 32'h0000_0010);
      current.shift_init = 10'h010;
@@ -405,7 +440,7 @@
      expect_settings(current);
      make_frame(rows, TEXTURED, 3, 1.0, 0.0, 2, 1'b1);
      rows[0] = add_run(rows[0], 900, 4, 90);
-@@ -1249,6 +1414,9 @@
+@@ -1249,6 +1431,9 @@
      wait_idle();
      check_counters();
  
@@ -415,7 +450,7 @@
      // cut while fsw_ready and dr_ready are held low
      board.fsw_mode    = READY_BURSTS;
      board.fsw_rate    = 20;
-@@ -1308,12 +1476,14 @@
+@@ -1308,17 +1493,21 @@
    // ==========================================================================
  
    initial begin
@@ -432,7 +467,14 @@
      current    = DEFAULT_SETTINGS;
      test       = "workload";
      seed       = 1;
-@@ -1338,6 +1508,14 @@
+     void'($value$plusargs("test=%s", test));
+     void'($value$plusargs("seed=%d", seed));
++    if ($value$plusargs("records=%d", records_wanted)) watchdog_cycles += RECORD_CYCLES * records_wanted;
++    if (records_wanted > 0 && test != "dense") board.fail("+records is for the dense run only");
+     void'($urandom(seed));
+     load_template(TEXTURED);
+     power_on_reset();
+@@ -1338,6 +1527,18 @@
        default:    board.fail($sformatf("unknown test %s", test));
      endcase
  
@@ -443,6 +485,10 @@
 +    if (board.throttle_open && !board.throttle_expected) board.fail("THROTTLED is still open at the end of the run");
 +    $display("THROTTLED expected %0d read %0d", board.throttle_expected, value[THROTTLED_BIT]);
 +    judge_throttled(value[THROTTLED_BIT], "at the end of the run");
++    if (records_wanted > 0) begin
++      register_read(DEFECTS_ADDRESS, value);
++      $display("DEFECTS reads %0d (%h) after %0d dr records", value, value, board.records_since_reset);
++    end
 +
      if (board.columns_checked == 0) board.fail("no template column was checked");
      $display("checked %0d fsw beats, %0d output rows, %0d dr records; round trip %0d to %0d cycles",
