@@ -890,3 +890,164 @@ since section 1 uses R.
      - The specification's spare table gave two buf_4 and two buf_8 in each top unit cluster, where the build has one each, and put a channel cluster at the west passage, where channel0 stood 384 um east of it.
      - The table is corrected, and channel0 now stands in the west passage, halfway between the core's west edge and u_tb0 (run B4).
      - the spare reports of both levels
+
+8 Review of the release 2.1 plan
+================================
+
+The plan of release 2.1, STATUS bit 17 built from release 2.0's spare
+cells by a change of the metal layers alone (specification, sections 7.2
+and 12.1), was reviewed before any work on it by one reviewer with no part
+in the plan, on the requirements, the plan and the released project. The
+table gives the five findings, each with the fix now in the plan and the
+check or run that covers it.
+
+.. list-table:: Findings on the release 2.1 plan
+   :header-rows: 1
+   :widths: 5 8 30 32 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - H1
+     - high
+     - The plan took the status word's held bit from the sync cluster's clk flops, but every spare flop of the sync and register-unit clusters is on pclk, and the nearest other clk spares are the solver's, 862 um away. A pclk spare as the held bit samples the clk-domain flag with no synchronizer, so equivalence fails on its clock and the crossing check finds an uncovered crossing.
+     - The sticky and held bits come from the merge cluster's clk flops, the held bit on the ungated clock with a merge-cluster mux2 on the launch gate's enable. The captured copy comes from the sync cluster's pclk flops below the capture gate, which the stage checks on the 2.0 database before it connects anything.
+     - the stage's use-list checks, sign-off's equiv, rtl and crossings checks of gtc_top_throttle, and the ledger check
+   * - H2
+     - high
+     - The plan's bench held STATUS[17] to the four crowded flags inside the merge. Sign-off's design check forbids a bench that reaches inside the design, and the netlist runs have no such names.
+     - The bench judges the ports only, each run's expectation set by its scene and its dr_ready pattern, with a stall just too short to crowd a queue. An RTL assertion, simulation only, holds the sticky bit to the crowded flags cycle by cycle.
+     - sign-off's design, bench and gatesim checks of gtc_top_throttle, and make release-2.0-fails-throttle
+   * - H3
+     - medium
+     - The held and captured words have no reset in the RTL, while the spares keep their cluster's reset. presetn alone would clear the pclk copy, so STATUS[17] would read 0 after presetn until the next capture, and equivalence would fail on the reset.
+     - Each used spare takes the reset of the RTL register that it builds: the sticky bit the core's synchronized reset, the held, captured and read bits their cluster tie's HI pin. The ledger lists each one.
+     - the stage's reset checks, the ledger check, sign-off's equiv and rtl checks, and the bench's presetn case
+   * - H4
+     - medium
+     - Release 2.0's spare check of the top faults any spare whose D, reset or inputs leave its tie net and counts spares by kind, used or not, so it fails on 2.1 by design and would still claim the fixes that 2.1 has used.
+     - On 2.1 it is replaced by the ledger check: spares off the use list keep 2.0's connections (compared by connection, not by wire), each used spare is connected, clocked and reset as listed, and only free spares count against each region's fix size.
+     - make ledger-throttle, and make ledger-fails-unlisted-throttle on the rehearsal's top
+   * - H5
+     - medium
+     - The plan said that the host learns when throttling happened, but a bit kept until rst_n says only that it happened since rst_n, and rst_n can't be asserted in the middle of a scan.
+     - The bit is specified as at least once since rst_n, like the marker error, and the interface says how a host brackets a scan with it.
+     - specification 7.2, interface section 2
+
+The covers were run on release 2.1's top of run M3. The stage checked the
+use list on release 2.0's database before it connected anything, and
+found the captured spare below u_status_sync's capture gate (H1).
+Sign-off of gtc_top_throttle passed its equiv, rtl and crossings checks
+(H1, H3), its design, bench and gatesim checks (H2), and ``make
+release-2.0-fails-throttle`` passed (H2). ``make ledger-throttle`` passed
+and ``make ledger-fails-unlisted-throttle`` failed the rehearsal's top
+for its two unlisted merge spares, as it must (H4). The presetn case of
+the APB run keeps STATUS bit 17 at 1 (H3). H5 is a change of the
+documents only.
+
+9 Review of release 2.1
+=======================
+
+Release 2.1 as built (run M3, commit 97d2bac) was reviewed by cases
+before its release run, by one engineer with no part in the change, on
+the documents, the eco/throttle sources and the stage's databases. The
+review worked each case in throwaway benches, static timing and netlist
+traces of its own. It found no fault of function, timing, scan or ledger.
+The table gives the five faults it found, all in records, CI and
+verification, with the fix and its cover.
+
+.. list-table:: Findings on release 2.1
+   :header-rows: 1
+   :widths: 5 8 30 32 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - T8
+     - low
+     - The run table had no rows for runs M1, M2 and M3, whose records
+       existed.
+     - Rows added, with the sign-off figures of M3.
+     - the run table
+   * - T9
+     - low
+     - CI ran no early sign-off of the 2.1 top. Its reference netlist has
+       four more registers and the port OR.
+     - CI step ci-early-top-throttle runs ``signoff run --early`` on the
+       synthesized patched top.
+     - CI
+   * - T10
+     - low
+     - The stage's comment gave the OR as 400 um from the port's buffer
+       (534.5 um of wire), and specification 12.1 gave the read
+       multiplexer as 430 um from the nearest spare gate (394 um; 428 um
+       is the wire to the OR of run M1).
+     - Both texts corrected.
+     - specification 12.1
+   * - T11
+     - low
+     - Run M3's record gave release 2.0's top 3,557 registers; its
+       synthesized netlist has 3,556.
+     - The record gives the 3,560 of the patched top only.
+     - run M3
+   * - T12
+     - low
+     - Sign-off's mutant 20, bit 17 of ``apb_prdata``'s register stuck at
+       0 in the new OR, survives: that input carries 1 only when DEFECTS
+       or ROWS reaches 2^17, which no sign-off run reaches.
+     - The bench's dense run takes +records=N and goes on past N records.
+       An own check runs it to 140,000 records on the patched RTL, where
+       DEFECTS reads with bit 17 set, and on a copy with the mutant, which
+       fails on the DEFECTS reads. Sign-off's mutants check still lists
+       the survivor, since its runs stay short.
+     - make long-count-throttle
+
+The cases below showed no fault.
+
+- rst_n at random phases against the refresh, with and without a
+  one-cycle crowded pulse, and with clk stopped during the reset.
+  Throwaway benches drove the patched RTL, a copy with bit 17 inside
+  ``apb_prdata``'s own register, and the stage's netlist, with the lanes
+  and SRAMs as stubs. The port logs were equal line for line over seven
+  seeds, a one-cycle pulse was caught in RTL and netlist, and bit 17 read
+  0 from rst_n to the first refresh. Its worst lag was 10.5 pclk cycles
+  over 152 settings, and it appeared in the same read as the marker
+  error.
+- presetn in the access phase of a STATUS read and alone, with bit 17
+  kept at 1. A netlist copy with the read spare's RESET_B on the APB reset
+  differed at the port, so the benches see that fault.
+- The held bit on the ungated clock with the mux2 enable against the
+  launch gate. The mux2's select is the gate's GATE net and has no other
+  load, so with scan_en low the held bit loads exactly when the gated
+  word does, and in shift it takes its scan input. Hold at ff was
+  +0.310 ns on its D and +0.853 ns on GATE.
+- Scan chains through the used spares. Every scan flop keeps its scan
+  input and enable source, no chain ends on a synchronizer's first stage,
+  and a shift simulation of chains 18 and 19 passed. A copy with one
+  spare's scan input tied low failed.
+- Timing of the port OR and buffer. apb_prdata[17] kept setup slack of
+  19.08 ns at ss and hold of 0.528 ns at ff, with 0.61 ns of slew at the
+  OR's input.
+- The ledger. The use list, the stage's roles, the ledger report and
+  specification 12.1 agree, and the ledger check failed on a wrong use
+  list.
+- Equivalence and the bench. Equiv and rtl compare the stage's netlist
+  with the patched top's synthesis (3,560 registers), and the new bench
+  checks reach no name inside the design.
+- The registered read term against a term inside ``apb_prdata``'s own
+  register. Both registers hang below the read gate and load on the same
+  edges, so the OR of their outputs equals one register loaded with the
+  OR of their inputs, in back-to-back reads, pslverr writes, presetn mid
+  transfer and test_mode. Its one cost is the flop that leaves the APB
+  cluster one short of a fix of release 1.2's size.
+
+The review ran no sign-off run and no own check. It simulated no real
+queue crowding on the netlist (the pulse was forced), ran no
+timing-annotated simulation and no flat timing, and did not see ``make
+check-release-2.0`` fail on a changed digit. That check was seen to fail
+separately, with one digit of the 2.0 top DEF's hash changed in a copy of
+the hash list (RELEASE_2.0_HASHES).

@@ -43,10 +43,15 @@ line buffers and the median reference form the shared tier above them.
 2 Hand-off views
 ================
 
-``make handoff`` writes the views of release 2.0 to ``build/handoff``,
-and ``make handoff-1.2``, ``handoff-1.1`` and ``handoff-1.0`` those of the
-earlier releases to ``build/handoff_1.2``, ``build/handoff_1.1`` and
-``build/handoff_1.0``. Release 2.0 is both levels of build/base_2, laid out
+``make handoff`` writes the views of release 2.1 to ``build/handoff``,
+and ``make handoff-2.0``, ``handoff-1.2``, ``handoff-1.1`` and
+``handoff-1.0`` those of the earlier releases to ``build/handoff_2.0``,
+``build/handoff_1.2``, ``build/handoff_1.1`` and ``build/handoff_1.0``.
+Release 2.1 is release 2.0's lane with release 2.0's top changed on metal
+alone (``9_throttle`` in build/throttle). Its cells, placement, ports,
+pins, outline and lane are release 2.0's, so its abstract and the lane's
+views are 2.0's, and its netlist, DEF, parasitics, timing views and GDS
+are new. Release 2.0 is both levels of build/base_2, laid out
 afresh on release 1.0's outlines and pins with spare cells. Its lane
 abstract equals release 1.0's but for the pins' antenna figures, and its
 netlist, timing views, parasitics and GDS are new at both levels.
@@ -65,15 +70,20 @@ rebuilds any stage whose inputs have changed first, and hands over only
 databases that passed their final checks. For release 1.2 these are the
 lane stage's checks in both modes, the comparison of its LEF with release
 1.0's, the top's checks and antenna check, and the comparison of release
-1.1's DEF and GDS with the hashes of its release run (run R2). None of
-the files is committed.
+1.1's DEF and GDS with the hashes of its release run (run R2). For
+release 2.1 they are the 2.0 lane's final checks, the stage's list of
+unchanged cells, its checks and antenna check, and the comparison of
+release 2.0's databases with the hashes of run R5. None of the files is
+committed.
 
 .. table:: Hand-off targets
 
    ===========  =================  ======================  ===================================
    Target       Folder             Lane                    Top
    ===========  =================  ======================  ===================================
-   handoff      build/handoff      ``8_variance_floor``    ``9_frame_number``, GDS merged with
+   handoff      build/handoff      2.0's ``7_final``       ``9_throttle`` (2.0's top on metal)
+   handoff-2.0  build/handoff_2.0  2.0's ``7_final``       2.0's ``8_eco``
+   handoff-1.2  build/handoff_1.2  ``8_variance_floor``    ``9_frame_number``, GDS merged with
                                                            the variance-floor lane
    handoff-1.1  build/handoff_1.1  ``7_final``             ``9_frame_number``
    handoff-1.0  build/handoff_1.0  ``7_final``             ``8_eco``
@@ -316,6 +326,12 @@ lane's four chains hold 459, 460, 460 and 460 flip-flops, the top's three
 clk chains 1,148 each and its pclk chain 192 (run B4). Chains 16 to 18
 set the shift length. A spare flop shifts like any other and holds 0 in
 function, since its D is tied low.
+
+Release 2.1 keeps release 2.0's chains. The four spare flops that it
+uses (two in chain 18, two in chain 19) keep their scan inputs and shift
+as before, and in function they hold the throttle flag, the status
+word's bit 75 on each side of its synchronizer and STATUS bit 17's read
+register.
 
 6 Verification status
 =====================

@@ -75,14 +75,16 @@ high.
    0x00C    ALPHA       RW    0x00000004   [2:0] update rate 2^-ALPHA
    0x010    VPHASE      RW    0x00000000   [3:0] vertical phase, 1/16 row
    0x014    SHIFT_INIT  RW    0x00000000   [9:0] shift of each frame's row 0, signed 1/16 pixel
-   0x018    STATUS      RO    0x00000000   [9:0] shift of the last row started, [16] marker error
+   0x018    STATUS      RO    0x00000000   [9:0] shift of the last row started, [16] marker error,
+                                           [17] throttled (from release 2.1)
    0x01C    DEFECTS     RO    0x00000000   dr records sent since rst_n, modulo 2^32
    0x020    ROWS        RO    0x00000000   output rows finished since rst_n, modulo 2^32
    =======  ==========  ====  ===========  ==================================================
 
 ID holds the block code 0x475443 (``GTC`` in ASCII) over the revision RR,
 whose high nibble is the base revision and low nibble the metal revision.
-Release 2.0 reads 0x47544320. Releases 1.0, 1.1 and 1.2 read 0x47544301.
+Release 2.1 reads 0x47544321 and release 2.0 reads 0x47544320. Releases
+1.0, 1.1 and 1.2 read 0x47544301.
 
 Unused bits read as zero and ignore writes. STATUS, DEFECTS and ROWS are
 copies that the synchroniser refreshes continuously, and lag the clk domain
@@ -114,6 +116,18 @@ and 1.1.
 Release 2.0 has the function of release 1.2. Its only change at the
 interface is the revision field of ID, so software can tell it from the
 earlier releases by the block itself.
+
+From release 2.1, STATUS bit 17 (THROTTLED) tells the host that a record
+queue was crowded, and ``fsr_ready`` held low, at least once since the
+release of ``rst_n`` (specification 7.2). It says that throttling
+happened, not when. It is set at the first clk edge where any queue is
+crowded and is cleared only by ``rst_n``. Like the marker error it reaches
+STATUS through the status synchroniser, so it reads zero from the
+assertion of ``rst_n`` until the first refresh after its release, lags the
+clk domain by at most 16 pclk cycles and is kept through ``presetn``.
+Releases 2.0 and earlier read zero in this bit. A host that needs to know
+whether a scan was throttled asserts ``rst_n`` before the scan and reads
+STATUS after it.
 
 3 Ordering where requests meet
 ==============================

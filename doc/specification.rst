@@ -451,6 +451,13 @@ the last fetch and the last lane record those columns can add at most 9
 records to a queue, so no queue overflows and the lanes never need a ready.
 ``dr_ready`` low therefore never freezes the pipeline.
 
+A queue is crowded while its crowded flag, registered from its count, is
+high. From release 2.1 the merge keeps a sticky flag, ``throttled``, that is
+set at every clk edge where any queue is crowded and cleared only by the
+core reset. It is bit 75 of the status word and reaches STATUS bit 17
+through the status synchroniser (section 12), so the host can tell that
+``fsr_ready`` was held low at least once since ``rst_n``.
+
 8 Lane partition interface
 ==========================
 
@@ -809,3 +816,64 @@ by their names in the synthesized netlist.
    1    u_registers.g_revision[1].u_bit.g_tie.u_cell  LO
    0    u_registers.g_revision[0].u_bit.g_tie.u_cell  LO
    ===  ============================================  ===
+
+12.1 Release 2.1
+----------------
+
+Release 2.1 sets the metal revision to 1, so ID reads 0x47544321: the
+net of revision bit 0 moves from the LO pin of
+``u_registers.g_revision[0].u_bit.g_tie.u_cell`` to its HI pin, and the
+other seven ties keep the pins of release 2.0. It also adds STATUS bit 17
+(section 7.2) to the status word as bit 75, built from spare cells by a
+change of the metal layers alone on release 2.0's routed top.
+
+STATUS bit 17 has a read register of its own, ``status_throttled_read``,
+which is loaded with ``apb_prdata`` below the same clock gate and ORed
+into bit 17 of the read data between ``apb_prdata``'s register and the
+port. Bit 17's read multiplexer lies about 400 um from the nearest spare
+gate, and its last gate (an a22o_1) can't drive the 428 um wire to the
+spare OR within the 1.0 ns slew limit, so the read term meets the read data after the
+register, where the register's own drive and a spare buffer carry the
+wire (runs M1 and M2).
+
+The ledger of the change lists every spare that it uses, with the clock
+and reset it ends on. The layout's own report (reports/ledger.rpt of the
+stage) holds the same rows with their nets.
+
+.. table:: Spare cells used by release 2.1
+
+   =======================  =======  ========================================  =======  =================================
+   Instance                 Cluster  Clock                                     Reset    Becomes
+   =======================  =======  ========================================  =======  =================================
+   spare_merge_sdfrtp_1_10  merge    clk, ungated                              core     ``u_defect_merge.throttled``
+   spare_merge_or2_1_1      merge    -                                         -        its set term
+   spare_merge_sdfrtp_1_14  merge    clk, ungated                              HI       ``u_status_sync.held_word[75]``
+   spare_merge_mux2_1_3     merge    -                                         -        the held bit's enable
+   spare_merge_tie          merge    -                                         -        HI for the held bit's RESET_B
+   spare_sync_sdfrtp_1_1    sync     pclk below u_status_sync.u_capture_gate   HI       ``u_status_sync.target_word[75]``
+   spare_sync_tie           sync     -                                         -        HI for the captured bit's RESET_B
+   spare_apb_and2_1_1       apb      -                                         -        the STATUS[17] read term
+   spare_apb_sdfrtp_1_0     apb      pclk below u_registers.u_read_gate        HI       ``u_registers.status_throttled_read``
+   spare_apb_tie            apb      -                                         -        HI for the read register's RESET_B
+   spare_apb_or2_1_1        apb      -                                         -        the OR into ``apb_prdata[17]``
+   spare_apb_buf_4_0        apb      -                                         -        the buffer to the port's buffer
+   =======================  =======  ========================================  =======  =================================
+
+The held bit's mux2 takes the launch gate's GATE net as its select, so
+the held bit loads exactly when the status word's gated flops do. The
+clusters that the change leaves short of a fix of release 1.2's size
+(8 sdfrtp_1, 1 clock buffer and 14 gates) are the sync and APB clusters,
+with 7 spare flops each. The table gives the free spares of the three
+clusters that the change uses. The other eleven clusters of the top are
+as release 2.0 left them.
+
+.. table:: Spares left in the clusters that release 2.1 uses
+
+   =======  ====  ==  =====  =======  =====  =========================
+   Cluster  Left  Of  Flops  Clock    Gates  Short of release 1.2's fix
+                             buffers
+   =======  ====  ==  =====  =======  =====  =========================
+   merge    59    63  14     2        34     no
+   sync     31    32  7      1        18     one flop
+   apb      28    32  7      1        16     one flop
+   =======  ====  ==  =====  =======  =====  =========================

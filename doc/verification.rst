@@ -555,3 +555,103 @@ The survivors are earlier releases' (sections 2 and 5): at the top the
 status word's acknowledge inverted, next_frame[12] stuck at 0 and the
 unreset tr_valid. No mutant was drawn in the revision field, which the
 APB run's exact compare of ID covers. No test was added for a survivor.
+
+8 Release 2.1
+=============
+
+Release 2.1 adds STATUS bit 17 (THROTTLED) and sets ID to 0x47544321.
+Its bench is release 2.0's, patched by the throttle bench patch
+(eco/throttle) on a copy of the sources, and it judges the block at its
+ports only. Every read of ID compares the whole word with 0x47544321.
+Every read of STATUS compares bit 17 with the run's own expectation, and
+each run ends with a read of both.
+
+8.1 Expectations
+----------------
+
+A queue can crowd only while ``dr_ready`` holds records back, so each
+run's expectation follows from its scene and its ``dr_ready`` pattern.
+Where random stalls may or may not have crowded a queue, the bit is open:
+either value is accepted until it first reads 1, after which it must stay
+1. A run must not end with the bit open. The table gives the expectation
+of each run.
+
+.. table:: THROTTLED in each run
+
+   ==========  ==============================================================
+   Run         STATUS bit 17
+   ==========  ==============================================================
+   workload,   open during the random stalls, then 1 from the crowding scene
+   stalls,     at the run's end to its last read
+   fsw_hold,
+   align
+   dense       1 once the dense records crowd a queue, to the run's end
+   window,     0 in every read (records are sparse and ``dr_ready`` high)
+   edges,
+   fsw_last
+   flush       0, with ``rst_n`` asserted while idle and a short scene of
+               five records, one short of the crowding level of six
+   apb         0, then 0 after the short scene, 1 from 16 pclk cycles after
+               the crowding scene stops the fetch, 1 after a write of 0 to
+               STATUS (which gives ``apb_pslverr``) and 1 after ``presetn``
+   reset       0 in reads during and just after each ``rst_n``, 1 once a
+               crowding scene has run, and 0 after the last cut
+   ==========  ==============================================================
+
+The short scene holds ``dr_ready`` low over five records, one short of
+the level at which a queue is crowded (specification, section 7.2),
+though the queue itself was seen to reach only three of them. The
+crowding scene holds ``dr_ready`` low
+until the fetch stops.
+An RTL assertion in the merge, simulation only, holds the sticky flag to
+the four crowded flags cycle by cycle.
+
+8.2 Release 2.0 against the new bench
+-------------------------------------
+
+``make release-2.0-fails-throttle`` runs all twelve runs on release 2.0's
+sources with the new bench and +keep_going, and passes only when every
+run fails, every error is either ID read as 0x47544320 or STATUS bit 17
+read as 0 where 1 is expected, and both kinds appear. All twelve runs
+failed on ID, and workload, stalls (both seeds), fsw_hold, align, dense,
+apb and reset also failed on THROTTLED. No other error was printed. The
+check was seen to fail with the throttle RTL patch added to the copy,
+with one error message edited and with the runs' arguments overridden.
+
+8.3 Coverage and mutants
+------------------------
+
+Sign-off's coverage and mutants checks of gtc_top_throttle (run M3) give
+the figures below. No point of the new logic is among those not reached.
+
+.. table:: Coverage and mutants of release 2.1's top (run M3)
+
+   =====  ===========  ==========  ===================  ===================
+   Level  Lines        Branches    Mutants, all         Mutants, control
+   =====  ===========  ==========  ===================  ===================
+   top    99.85%       98.54%      28 of 30 caught      18 of 20 caught
+   =====  ===========  ==========  ===================  ===================
+
+Survivors 11, 96 and 104 are earlier releases' (section 7). Survivor 20
+is in the new OR: bit 17 of ``apb_prdata``'s register stuck at 0 ahead
+of the OR with the read register. That input carries 1 only on a read of
+DEFECTS or ROWS at 2^17 or more, since ID's bit 17 is 0 and no other
+register has the bit, and no sign-off run sends that many records.
+The bench's dense run therefore takes +records=N, with which it sends
+the same dense frames until N records have gone out, then ends as usual
+with its reads of DEFECTS and ROWS and prints the DEFECTS value. ``make
+long-count-throttle`` runs it with N = 140,000 in the simulator on the
+patched RTL and on a copy with the mutant (``read_data[17]`` tied to 0 in
+the OR), and passes only when the first passes with DEFECTS equal to the
+count and bit 17 set, and the second fails, every error being a DEFECTS
+or ROWS read that lacks exactly bit 17. The patched run sent 140,580
+records (DEFECTS 0x00022524) in 719,308 cycles, and the mutant's three
+DEFECTS reads after the count passed 2^17 missed bit 17. Each run took
+about 30 s. With N = 120,000 the count never reached bit 17 and the check
+failed. It runs on the RTL only, and ROWS never reaches 2^17.
+
+Twenty-two mutants drawn by hand in the new logic (the sticky flop, bit
+75 of the status word, the read term, the read register, the OR and the
+revision bits) were all caught by the twelve runs in the simulator. The
+lost reset of the sticky flop and an ungated read term are caught only by
+the reset run.

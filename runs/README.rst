@@ -64,6 +64,9 @@ router's checker count, and area the standard-cell area.
    B8     input cells held, top            SIGNOFF PASS     0.703    0.000   0.114  0         0     179,910
    R5     release 2.0, clean checkout      SIGNOFF PASS     0.703    0.000   0.114  0         0     179,910
    B9     cause of 2.0's flat setup        flat, analysis   0.028    0.000  --      --        --    --
+   M1     throttle, read term before reg   9_throttle       --       --     --      --        --    --
+   M2     read wire on met4-5, wide rule   9_throttle       --       --     --      --        --    --
+   M3     read register, OR after it       SIGNOFF PASS     0.702    0.000   0.114  --        0     179,910
    =====  ===============================  ==============  ======  =======  ======  ========  ====  ===========
 
 The area of L1 and T1 is the synthesized area with the scan swap; those of
@@ -104,3 +107,8 @@ R5 is release 2.0's release run, and gives the sign-off command's figures
 for release 2.0's top (its lane: +0.337 ns and +0.141 ns).
 B9 rebuilt nothing. It timed release 2.0's lane (B3) and top (B8) flat
 against release 1.0's, and gives the flat setup at ss.
+M1 to M3 are release 2.1's metal change of release 2.0's top (stage
+9_throttle in build/throttle), rerouted incrementally. M1 failed one slew
+and M2's two attempts were scratch runs, so neither has slack figures on
+record. M3 gives the sign-off command's figures for gtc_top_throttle with
+its cell_area_um2, which equals release 2.0's, since no cell changed.
