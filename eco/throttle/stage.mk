@@ -126,6 +126,9 @@ $(THROTTLE_PICTURE): $(THROTTLE_TOP)/picture.inputs
 
 .PHONY: stage-throttle final-throttle picture-throttle
 
+# The stage reads no patched source, but sign-off judges its netlist
+# against the patched sources and their synthesis, so both come with it.
 stage-throttle:   $(THROTTLE_STAGE).odb
-final-throttle:   $(THROTTLE_TOP)/components.same $(THROTTLE_TOP)/antennas.passed $(THROTTLE_TOP)/check.passed $(THROTTLE_GDS)
+final-throttle:   $(THROTTLE_TOP)/components.same $(THROTTLE_TOP)/antennas.passed $(THROTTLE_TOP)/check.passed $(THROTTLE_GDS) \
+                  $(THROTTLE)/src.patched $(THROTTLE_TOP)/synth/gtc_top.v
 picture-throttle: $(THROTTLE_PICTURE)
