@@ -409,6 +409,12 @@ The following were not checked:
   releases 1.2, 1.1 and 1.0 in its clean checkout at commit f46af0d (3
   minutes), whose only local change was the 1.0 top's picture. Release
   2.0's manifest gives both of its sign-off runs as PASS, release runs.
+- Run R7 wrote release 2.1's folder (``make handoff``) and those of
+  releases 2.0, 1.2, 1.1 and 1.0 in its clean checkout at commit f2d4986
+  (4 minutes), whose only local change was the 1.0 top's picture.
+  Release 2.1's manifest gives gtc_lane_base_2 and gtc_top_throttle as
+  PASS, release runs, and release 2.0's manifest gives its own two runs
+  as PASS, release runs.
 - No parent design has instantiated the block, so the edge connections
   of the supplies and the pins are checked only by the block's own DRC,
   LVS and drop analysis.

@@ -67,6 +67,8 @@ router's checker count, and area the standard-cell area.
    M1     throttle, read term before reg   9_throttle       --       --     --      --        --    --
    M2     read wire on met4-5, wide rule   9_throttle       --       --     --      --        --    --
    M3     read register, OR after it       SIGNOFF PASS     0.702    0.000   0.114  --        0     179,910
+   R6     release 2.1, clean checkout      top fail         0.702    0.000   0.114  --        0     179,910
+   R7     reference built with the stage   SIGNOFF PASS     0.702    0.000   0.114  --        0     179,910
    =====  ===============================  ==============  ======  =======  ======  ========  ====  ===========
 
 The area of L1 and T1 is the synthesized area with the scan swap; those of
@@ -112,3 +114,7 @@ M1 to M3 are release 2.1's metal change of release 2.0's top (stage
 and M2's two attempts were scratch runs, so neither has slack figures on
 record. M3 gives the sign-off command's figures for gtc_top_throttle with
 its cell_area_um2, which equals release 2.0's, since no cell changed.
+R6 and R7 are release 2.1's release runs, and give the sign-off
+command's figures for gtc_top_throttle. In R6 it failed every check that
+reads the patched sources, which a clean checkout did not yet hold, while
+its slack, frozen and layout checks passed.
