@@ -16,7 +16,7 @@ three lanes' runs side by side, then the three 1.x tops', then the 2.0
 and 2.1 tops'.
 
 Releases 1.0, 1.1, 1.2 and 2.0 were rebuilt to the hashes of runs R1,
-R2, R4 and R5 (every one of the eleven files OK), and release 2.1's stage
+R2, R4 and R5 (every one of the twelve files OK), and release 2.1's stage
 gave run M3's DEF (SHA-256 0e72b4e2...) and merged GDS (202187cc...) byte
 for byte. Every sign-off run was a release run, with the lock check
 judged (28 locked files, the RTL patches of releases 1.1 to 2.0 among
