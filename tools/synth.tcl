@@ -68,7 +68,9 @@ set_clock_gating -auto -cells $kit(clock_gate)
 # Constraints and synthesis
 # ---------------------------------------------------------------------------
 
-read_sdc -read_dir /opt/signoff constraints/${level}_func.sdc
+# The speed grade's constraints folder, constraints/ unless named
+set constraints [expr {[info exists ::env(FLOW_CONSTRAINTS)] ? $::env(FLOW_CONSTRAINTS) : "constraints"}]
+read_sdc -read_dir /opt/signoff $constraints/${level}_func.sdc
 
 synthesize -stages $out_dir/stages
 
