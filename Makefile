@@ -33,16 +33,18 @@ FORCE:
 LANE     ?= build/gtc_lane
 LANE_RTL ?= rtl/lane
 
-LANE_SDC  := constraints/gtc_lane_func.sdc constraints/gtc_lane_shift.sdc constraints/gtc_lane_ports.sdc
+CONSTRAINTS ?= constraints
+
+LANE_SDC  := $(addprefix $(CONSTRAINTS)/,gtc_lane_func.sdc gtc_lane_shift.sdc gtc_lane_ports.sdc)
 LANE_FLOW := flow/kit.tcl flow/common.tcl flow/scan.tcl flow/gtc_lane/setup.tcl flow/gtc_lane/back_end.tcl $(wildcard $(LAYOUT_HOOKS)/*.tcl)
-LANE_ENV  := FLOW_RESULTS=$(LANE) FLOW_HOOKS=$(LAYOUT_HOOKS)
+LANE_ENV  := FLOW_RESULTS=$(LANE) FLOW_HOOKS=$(LAYOUT_HOOKS) FLOW_CONSTRAINTS=$(CONSTRAINTS)
 
 $(LANE)/synth.inputs: FORCE
 	$(call stamp,rtl/common/*.sv $(LANE_RTL)/*.sv $(LANE_SDC) tools/synth.tcl flow/kit.tcl,$(SYNTH_VERSION))
 
 $(LANE)/synth/gtc_lane.v: $(LANE)/synth.inputs
 	@mkdir -p $(LANE)/logs
-	$(SYNTH) gtc_lane $(LANE)/synth $(LANE_RTL) 2>&1 | tee $(LANE)/logs/synth.log
+	FLOW_CONSTRAINTS=$(CONSTRAINTS) $(SYNTH) gtc_lane $(LANE)/synth $(LANE_RTL) 2>&1 | tee $(LANE)/logs/synth.log
 
 # One layout stage: its script, the database it writes and the file it
 # starts from. A later release may give a stage a script of its own in
@@ -80,7 +82,7 @@ $(LANE)/$(1).passed: $(LANE)/$(1).check.inputs
 	@mkdir -p $(LANE)/logs
 	for mode in func shift; do \
 	    $(LANE_ENV) FLOW_BLOCK=gtc_lane FLOW_CHECK_STAGE=$(1) FLOW_CHECK_PLACED=$(2) \
-	        FLOW_CHECK_SDC=constraints/gtc_lane_$$$$mode.sdc \
+	        FLOW_CHECK_SDC=$(CONSTRAINTS)/gtc_lane_$$$$mode.sdc \
 	        $(LAYOUT) $(LANE_CHECK) 2>&1 | tee $(LANE)/logs/check_$(1)_$$$$mode.log || exit 1; \
 	done
 	touch $$@
@@ -141,7 +143,7 @@ $(LANE)/routed.png: $(LANE)/routed.inputs
 LANE_VIEWS := $(LANE)/views
 
 $(LANE)/views.inputs: $(LANE)/7_final.odb FORCE
-	$(call stamp,$(LANE)/7_final.odb $(LANE_FLOW) flow/gtc_lane/abstract.tcl constraints/gtc_lane_view.sdc constraints/gtc_lane_ports.sdc,$(LAYOUT_VERSION))
+	$(call stamp,$(LANE)/7_final.odb $(LANE_FLOW) flow/gtc_lane/abstract.tcl $(CONSTRAINTS)/gtc_lane_view.sdc $(CONSTRAINTS)/gtc_lane_ports.sdc,$(LAYOUT_VERSION))
 
 define lane_view
 $(LANE_VIEWS)/$(2): $(LANE)/views.inputs
@@ -196,4 +198,5 @@ include eco/frame_number/build.mk
 include eco/variance_floor/build.mk
 include base_2/build.mk
 include eco/throttle/build.mk
+include base_3/build.mk
 include scripts/handoff.mk

@@ -20,6 +20,13 @@ proc flow_report_file {name} {
     return [file join $::block(results) reports $name]
 }
 
+# Constraints of a level stand in one folder per speed grade. The
+# variable FLOW_CONSTRAINTS names it, and constraints/ is the default.
+proc flow_constraints {name} {
+    set folder [expr {[info exists ::env(FLOW_CONSTRAINTS)] ? $::env(FLOW_CONSTRAINTS) : "constraints"}]
+    return [file join $folder $name]
+}
+
 # Hooks hold what a particular tool adds to a step. The variable
 # FLOW_HOOKS names their folder, and a missing hook is skipped.
 proc flow_hook {name} {

@@ -974,7 +974,7 @@ proc top_pin_required {pin} {
 proc top_lane_budgets {corner} {
     set lane_pins [get_pins -quiet u_lane0/*]
     set names [lmap pin $lane_pins { get_property $pin lib_pin_name }]
-    set budgets [top_lane_input_budgets constraints/gtc_lane_ports.sdc $names]
+    set budgets [top_lane_input_budgets [flow_constraints gtc_lane_ports.sdc] $names]
     set tree [top_lane_tree_delay $::block(lane_views)/gtc_lane_ss_100C_1v60.lib]
     set period [get_property [get_clocks clk] period]
     set sram_clocks {}
@@ -1022,7 +1022,7 @@ proc top_lane_budgets {corner} {
 # applies on top of them.
 proc top_feedthrough_budgets {corner derate margin} {
     set names [lmap pin [get_pins -quiet u_lane0/*] { get_property $pin lib_pin_name }]
-    top_lane_input_budgets constraints/gtc_lane_ports.sdc $names
+    top_lane_input_budgets [flow_constraints gtc_lane_ports.sdc] $names
     set tree [top_lane_tree_delay $::block(lane_views)/gtc_lane_ss_100C_1v60.lib]
     set source [expr {($tree + $::top_feedthrough(source_time) + $margin) / $derate}]
     set crossing [expr {$::top_feedthrough(crossing) / $derate}]

@@ -5,6 +5,8 @@
 FLAT            ?= build/flat
 FLAT_TOP        ?= build/gtc_top
 FLAT_LANE_PORTS ?= constraints/gtc_lane_ports.sdc
+FLAT_CONSTRAINTS ?= constraints
+FLAT_PERIOD     ?= 13.333
 
 # ---------------------------------------------------------------------------
 # Top netlist and wires
@@ -56,6 +58,7 @@ flat-$(1)-$(2): $(FLAT_TOP_NETLIST) $(FLAT_TOP_ESTIMATE)
 	    FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(call flat_top_spef,$(1)) \
 	    FLAT_TOP_WIRES=$(call flat_top_wires,$(1)) FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) \
 	    FLAT_LANE_SPEF=$(FLAT_LANE_WIRES)_$(1).spef FLAT_LANE_PORTS=$(FLAT_LANE_PORTS) \
+	    FLAT_CONSTRAINTS=$(FLAT_CONSTRAINTS) FLAT_PERIOD=$(FLAT_PERIOD) \
 	    $(LAYOUT) scripts/flat_timing.tcl 2>&1 | tee $(FLAT)/$(1)_$(2)/flat.log
 endef
 

@@ -31,7 +31,7 @@ set flat(top_wires)    $::env(FLAT_TOP_WIRES)
 set flat(lane_netlist) $::env(FLAT_LANE_NETLIST)
 set flat(lane_spef)    $::env(FLAT_LANE_SPEF)
 set flat(lane_ports)   $::env(FLAT_LANE_PORTS)
-set flat(top_sdc)      constraints/gtc_top_$flat(mode).sdc
+set flat(top_sdc)      [expr {[info exists ::env(FLAT_CONSTRAINTS)] ? $::env(FLAT_CONSTRAINTS) : "constraints"}]/gtc_top_$flat(mode).sdc
 
 set flat(libs)     [dict create slow $kit(slow_lib) fast $kit(fast_lib)]
 set flat(lanes)    {u_lane0 u_lane1 u_lane2 u_lane3}
@@ -44,7 +44,7 @@ set flat(physical) [concat $kit(tap_cell) $kit(fill_cells)]
 # 5.433 ns for slot 3. The first estimate of 3.0 ns left the valid bits'
 # input logic out. The source and crossing budgets are read from the
 # lane's port constraints.
-set flat(period)      13.333
+set flat(period)      [expr {[info exists ::env(FLAT_PERIOD)] ? $::env(FLAT_PERIOD) : 13.333}]
 set flat(uncertainty) 0.4
 set flat(margin)      0.5
 

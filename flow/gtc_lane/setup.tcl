@@ -13,7 +13,7 @@ source [file join [file dirname [info script]] back_end.tcl]
 set block(name)        gtc_lane
 set block(results)     [expr {[info exists ::env(FLOW_RESULTS)] ? $::env(FLOW_RESULTS) : "build/gtc_lane"}]
 set block(netlist)     $block(results)/synth/gtc_lane.v
-set block(sdc)         constraints/gtc_lane_func.sdc
+set block(sdc)         [flow_constraints gtc_lane_func.sdc]
 set block(macro_lefs)  {}
 set block(macro_libs)  {}
 
@@ -113,4 +113,4 @@ set block(antenna_margin)    30
 # Views
 # ---------------------------------------------------------------------------
 
-set block(view_sdc)          constraints/gtc_lane_view.sdc
+set block(view_sdc)          [flow_constraints gtc_lane_view.sdc]

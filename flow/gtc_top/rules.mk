@@ -12,9 +12,9 @@ TOP_LANE_PLACED ?= $(LANE)/4_4_detail.odb
 TOP_LANE_VIEWS  := $(TOP)/views/gtc_lane.lef $(LANE)/views/gtc_lane_ss_100C_1v60.lib
 TOP_LANE_CORNERS := $(LANE)/views/gtc_lane_tt_025C_1v80.lib $(LANE)/views/gtc_lane_ff_n40C_1v95.lib
 
-TOP_SDC  := constraints/gtc_top_func.sdc constraints/gtc_top_shift.sdc constraints/gtc_top_ports.sdc
+TOP_SDC  := $(addprefix $(CONSTRAINTS)/,gtc_top_func.sdc gtc_top_shift.sdc gtc_top_ports.sdc)
 TOP_FLOW := flow/kit.tcl flow/common.tcl flow/scan.tcl flow/top.tcl flow/gtc_top/setup.tcl $(wildcard $(LAYOUT_HOOKS)/*.tcl)
-TOP_ENV  := FLOW_RESULTS=$(TOP) FLOW_HOOKS=$(LAYOUT_HOOKS) FLOW_LANE_VIEWS=$(LANE)/views \
+TOP_ENV  := FLOW_RESULTS=$(TOP) FLOW_HOOKS=$(LAYOUT_HOOKS) FLOW_CONSTRAINTS=$(CONSTRAINTS) FLOW_LANE_VIEWS=$(LANE)/views \
             FLOW_LANE_PLACED=$(TOP_LANE_PLACED)
 
 # ---------------------------------------------------------------------------
@@ -59,7 +59,7 @@ $(TOP)/synth.inputs: FORCE
 
 $(TOP)/synth/gtc_top.v: $(TOP)/synth.inputs
 	@mkdir -p $(TOP)/logs
-	$(SYNTH) gtc_top $(TOP)/synth $(TOP_RTL) 2>&1 | tee $(TOP)/logs/synth.log
+	FLOW_CONSTRAINTS=$(CONSTRAINTS) $(SYNTH) gtc_top $(TOP)/synth $(TOP_RTL) 2>&1 | tee $(TOP)/logs/synth.log
 
 # ---------------------------------------------------------------------------
 # Layout stages
@@ -162,7 +162,7 @@ $(TOP)/$(1).passed: $(TOP)/$(1).check.inputs
 	@mkdir -p $(TOP)/logs
 	for mode in func shift; do \
 	    $(TOP_ENV) FLOW_BLOCK=gtc_top FLOW_CHECK_STAGE=$(1) FLOW_CHECK_PLACED=$(2) \
-	        FLOW_CHECK_SDC=constraints/gtc_top_$$$$mode.sdc \
+	        FLOW_CHECK_SDC=$(CONSTRAINTS)/gtc_top_$$$$mode.sdc \
 	        $(LAYOUT) $(TOP_CHECK) 2>&1 | tee $(TOP)/logs/check_$(1)_$$$$mode.log || exit 1; \
 	done
 	touch $$@

@@ -13,7 +13,7 @@ source [file join [file dirname [info script]] .. top.tcl]
 set block(name)        gtc_top
 set block(results)     [expr {[info exists ::env(FLOW_RESULTS)] ? $::env(FLOW_RESULTS) : "build/gtc_top"}]
 set block(netlist)     $block(results)/synth/gtc_top.v
-set block(sdc)         constraints/gtc_top_func.sdc
+set block(sdc)         [flow_constraints gtc_top_func.sdc]
 set block(lane_cell)   gtc_lane
 
 # The SRAM's views and the lane's abstract are run-time copies
