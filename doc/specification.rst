@@ -877,3 +877,129 @@ as release 2.0 left them.
    sync     31    32  7      1        18     one flop
    apb      28    32  7      1        16     one flop
    =======  ====  ==  =====  =======  =====  =========================
+
+13 Release 3.0
+==============
+
+Release 3.0 is the 83.33 MHz grade of release 2.1's function: clk is
+12.0 ns, pclk and the shift clock stay at 25 MHz, and ID reads
+0x47544330 (base revision 3, metal revision 0). The top keeps release
+2.0's die, ports, pins and pin order. The chip's external delays keep
+their figures in ns, so the frame-store link leaves 3.3 ns inside the
+block against 4.63 ns at 75 MHz, and both of its ports are met only by
+registers at the west edge. Sections 5 to 8 hold for release 3.0 with the
+changes of this section.
+
+13.1 Frame-store fetch
+----------------------
+
+``fsr_valid`` and ``fsr_data`` reach only two registers of the template
+fill: ``accepted``, loaded with ``fsr_valid`` and ``fsr_ready`` in every
+cycle, and the beat register ``write_data``, loaded with ``fsr_data`` in
+every cycle. The fill writes the beat into u_tb0 to u_tb3 and u_mr in the
+cycle after its handshake, from these two registers, so section 5.3 and
+the round trip hold as they stand.
+
+The fetch state (the column, the pairs in progress, the restart flag, the
+beats outstanding and the fetched count) counts a beat from ``accepted``
+one cycle after its handshake. Each output and each term of the next
+``fsr_ready`` is taken from that state with the counted beat added, which
+is the state that release 2.1 held at the same edge. The handshake of the
+current cycle is not known when the next ``fsr_ready`` is formed, so the
+fill takes every beat that it offers as accepted. The table shows the
+credit from idle with the frame store offering a beat in every cycle.
+
+.. table:: Fetch credit at LEAD = 3 with a beat offered in every cycle
+
+   =====  =========  =========  =============  =======  ======  =====
+   Cycle  fsr_ready  Handshake  Fetched count  Issued   Issue   Ahead
+   =====  =========  =========  =============  =======  ======  =====
+   0      0          no         0              0        no      0
+   1      1          yes        0              0        no      0
+   2      1          yes        1              0        yes     1
+   3      1          yes        2              1        yes     1
+   4      1          yes        3              2        yes     1
+   =====  =========  =========  =============  =======  ======  =====
+
+From cycle 2 on, one beat is fetched and one column is issued in every
+cycle, as in release 2.1, so the grade keeps four pixels a cycle. A cycle
+in which ``fsr_ready`` is high and the frame store offers no beat can
+hold ``fsr_ready`` low in the next cycle, and never lets a beat beyond
+the lead, a pair's last column or a restart in. Because a beat is
+fetched only while ``fsr_ready`` is high, the queue bound of section 7.2
+is unchanged: a queue holds at most 6 + 9 = 15 of its 16 records.
+
+13.2 Hold
+---------
+
+``fsw_ready`` reaches only the fsw register's load select, the
+collector's count and ``fsw_valid``, and a stall register,
+``issue_block``, that is set for cycle t + 1 when in cycle t
+``fsw_valid`` is high and ``fsw_ready`` is low. ``issue_block`` stops
+the issue of processing columns and line-buffer reads in its own cycle,
+``hold_issue`` follows one cycle later, and the lanes' ``hold`` one cycle
+after that. So the top issues no column in cycle t + 2 and the lanes
+freeze from cycle t + 3, for exactly as many cycles as ``fsw_ready`` was
+low, as in section 7.1 with one cycle more before the freeze.
+
+The collector keeps the fsw register and three beats behind it, which
+cover the three cycles between ``fsw_ready`` falling and the lanes
+freezing. Each arriving beat is written into the next of three slots in
+turn, whatever ``fsw_ready`` does, so the slots hold the three newest
+beats and ``fsw_ready`` never meets their loads. The fsw register loads
+the oldest waiting beat, or the arriving beat when none waits.
+
+13.3 Round trip
+---------------
+
+No stage is added inside the template loop. The table gives the loop at
+12.0 ns with the registers that meet the frame-store pins.
+
+.. table:: Round trip of one template column at 12.0 ns
+
+   ======================================================  =======
+   Step                                                    Cycles
+   ======================================================  =======
+   fsr handshake at the end of cycle t (``accepted``,      --
+   ``write_data``)
+   template buffer write from those registers (t + 1)      1
+   wait for the processing column                          0 to 3
+   template buffer read issued (P >= t + 2)                1
+   lane input register (end of P + 1)                      1
+   lane stages to the writeback register                   6
+   collector register (end of P + 8)                       1
+   fsw handshake (end of P + 9, fsw_ready high)            1
+   total                                                   11 to 14
+   ======================================================  =======
+
+The wait is 0 to LEAD = 3 cycles, as in section 6, so the loop is 14
+cycles at most at every lane. ``px_lb_``, ``px_mr`` and ``px_pr_`` arrive
+with ``tr_`` in cycle P + 1 (section 8.1) and have no station, so the
+lane inputs keep their cycles.
+
+13.4 Timing budgets
+-------------------
+
+The lane's port budgets are release 2.0's at 12.0 ns. Times set by wires
+and gates keep their figure in ns, and times set by clock edges follow the
+period. The SRAM-launched buses follow the falling edge, which moves by
+0.667 ns. The feedthrough split is re-derived from the measured segments
+as a source time of 2.0 ns and a crossing of 1.4 ns a lane, which leaves
+slot 3 of ``fte_`` 4.9 ns of destination with 0.5 ns of margin. The
+table gives the budgets that change.
+
+.. table:: Lane port budgets that change at 12.0 ns
+
+   =======================================  ==========  ==========
+   Budget                                   2.x         3.0
+   =======================================  ==========  ==========
+   ``tr_`` latest arrival                   9.3 ns      8.63 ns
+   ``px_lb_`` latest arrival                10.1 ns     9.43 ns
+   ``px_mr`` latest arrival                 10.0 ns     9.33 ns
+   ``rst_n`` latest arrival                 6.5 ns      7.2 ns
+   ``sc_`` output delay                     11.4 ns     10.067 ns
+   halo in and out                          6.667 ns    6.0 ns
+   feedthrough source time                  2.5 ns      2.0 ns
+   feedthrough crossing                     1.5 ns      1.4 ns
+   ``scan_en`` and ``test_mode`` arrival    8.0 ns      7.333 ns
+   =======================================  ==========  ==========
