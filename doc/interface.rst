@@ -144,7 +144,8 @@ resource, with the outcome.
    column                                       the write, and returns the new beat.
    Line-buffer live write and pair read of      The write of column c waits for a cycle after
    one column                                   the pair's read of column c.
-   fsw_ready low                                The collector keeps up to three beats, the
+   fsw_ready low                                The collector keeps up to three beats (four
+                                                from release 3.0), the
                                                 lanes freeze one cycle per low cycle, and no
                                                 beat is lost or reordered.
    dr_ready low                                 Records wait in the merge queues. At 6 in any

@@ -925,7 +925,10 @@ From cycle 2 on, one beat is fetched and one column is issued in every
 cycle, as in release 2.1, so the grade keeps four pixels a cycle. A cycle
 in which ``fsr_ready`` is high and the frame store offers no beat can
 hold ``fsr_ready`` low in the next cycle, and never lets a beat beyond
-the lead, a pair's last column or a restart in. Because a beat is
+the lead, a pair's last column or a restart in. The frame store is
+expected to keep ``fsr_valid`` high until its beat is taken. A source
+that withdraws beats can fall into step with these one-cycle drops and
+be taken far less often. Because a beat is
 fetched only while ``fsr_ready`` is high, the queue bound of section 7.2
 is unchanged: a queue holds at most 6 + 9 = 15 of its 16 records.
 
@@ -933,21 +936,24 @@ is unchanged: a queue holds at most 6 + 9 = 15 of its 16 records.
 ---------
 
 ``fsw_ready`` reaches only the fsw register's load select, the
-collector's count and ``fsw_valid``, and a stall register,
+collector's count, ``fsw_valid`` and ``fsw_taken``, and a stall register,
 ``issue_block``, that is set for cycle t + 1 when in cycle t
 ``fsw_valid`` is high and ``fsw_ready`` is low. ``issue_block`` stops
 the issue of processing columns and line-buffer reads in its own cycle,
 ``hold_issue`` follows one cycle later, and the lanes' ``hold`` one cycle
 after that. So the top issues no column in cycle t + 2 and the lanes
 freeze from cycle t + 3, for exactly as many cycles as ``fsw_ready`` was
-low, as in section 7.1 with one cycle more before the freeze.
+low while ``fsw_valid`` was high, as in section 7.1 with one cycle more
+before the freeze. A column whose beat was fetched just after such a
+stall can then wait the whole lead for its issue, so the round trip
+reaches 14 cycles where release 2.1 measured 13.
 
 The collector keeps the fsw register and three beats behind it, which
 cover the three cycles between ``fsw_ready`` falling and the lanes
-freezing. Each arriving beat is written into the next of three slots in
-turn, whatever ``fsw_ready`` does, so the slots hold the three newest
-beats and ``fsw_ready`` never meets their loads. The fsw register loads
-the oldest waiting beat, or the arriving beat when none waits.
+freezing. Each arriving beat enters the first of three slots and moves
+the others on, whatever ``fsw_ready`` does, so the slots hold the three
+newest beats and ``fsw_ready`` never meets their loads. The fsw register
+loads the oldest waiting beat, or the arriving beat when none waits.
 
 13.3 Round trip
 ---------------
