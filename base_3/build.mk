@@ -50,6 +50,8 @@ BASE_3_MAKE := $(MAKE) --no-print-directory CONSTRAINTS=constraints/base_3 \
                LANE_OWN_FLOW_floorplan=flow/gtc_lane/floorplan.tcl \
                LANE_OWN_FLOW_place_scan=base_2/spares.tcl \
                TOP_OWN_FLOW_floorplan="base_2/outline.tcl flow/gtc_top/floorplan.tcl $(BASE_3_PINS)" \
+               TOP_OWN_FLOW_place_global="flow/gtc_top/place_global.tcl base_3/gtc_top/route_reserve.tcl" \
+               TOP_OWN_FLOW_route_global="flow/gtc_top/route_global.tcl base_3/gtc_top/route_reserve.tcl" \
                TOP_OWN_FLOW_place_scan=base_2/spares.tcl \
                LANE_CHECK=base_2/check.tcl TOP_CHECK=base_2/check.tcl
 
@@ -83,3 +85,29 @@ build-base-3: final-top-base-3
 
 clean-base-3:
 	rm -rf $(BASE_3)
+
+# ---------------------------------------------------------------------------
+# CI
+# ---------------------------------------------------------------------------
+
+# Release 3.0's bench at 12.0 ns on its patched sources, its lane's flow
+# through the scan stitch with the early checks, and the early checks of
+# its synthesized top.
+.PHONY: ci-bench-base-3 ci-design-lane-base-3 ci-lane-base-3 ci-early-lane-base-3 ci-early-top-base-3
+
+ci-bench-base-3: $(BASE_3)/src.patched
+	signoff run -j $(FLOW_THREADS) signoff/gtc_top_base_3.toml --only lock,design,bench --out $(CI_OUT)/bench_base_3
+
+ci-design-lane-base-3: $(BASE_3)/src.patched
+	signoff run -j $(FLOW_THREADS) signoff/gtc_lane_base_3.toml --only lock,design --out $(CI_OUT)/design_lane_base_3
+
+ci-lane-base-3: $(BASE_3)/src.patched
+	$(BASE_3_MAKE) ci-lane
+
+ci-early-lane-base-3: ci-lane-base-3
+	signoff run -j $(FLOW_THREADS) signoff/gtc_lane_base_3.toml --early $(BASE_3_LANE)/4_2_scan.def --out $(CI_OUT)/early_lane_base_3
+
+ci-early-top-base-3: synth-top-base-3
+	signoff run -j $(FLOW_THREADS) signoff/gtc_top_base_3.toml --early $(BASE_3_TOP)/synth/gtc_top.v --out $(CI_OUT)/early_top_base_3
+
+include base_3/checks.mk
