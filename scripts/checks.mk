@@ -128,7 +128,8 @@ ci-early-top: $(CHECK_TOP_NETLIST)
 # counts the steps that ran.
 CI_STEPS := ci-bench ci-bench-frame-number ci-bench-variance-floor ci-design-lane-variance-floor ci-bench-base-2 \
             ci-bench-throttle ci-early-top-throttle \
-            ci-lane-base-2 equiv-lane-base-2 check-floorplan-lane-base-2 ci-early-lane-base-2 ci-early-top-base-2
+            ci-lane-base-2 equiv-lane-base-2 check-floorplan-lane-base-2 ci-early-lane-base-2 ci-early-top-base-2 \
+            ci-bench-base-3 ci-design-lane-base-3 ci-lane-base-3 ci-early-lane-base-3 ci-early-top-base-3
 
 test:
 	@passed=0; failed=0; \

@@ -40,13 +40,13 @@ set flat(physical) [concat $kit(tap_cell) $kit(fill_cells)]
 # The destination segment of a feedthrough is the channel hop, the top's
 # wire and the collector's or merge's input logic to its register, with
 # setup. Slot k gets what the cycle leaves after the source, k crossings
-# and the setup uncertainty, less 0.5 ns of margin: 9.933 - 1.5 k ns, so
-# 5.433 ns for slot 3. The first estimate of 3.0 ns left the valid bits'
-# input logic out. The source and crossing budgets are read from the
-# lane's port constraints.
-set flat(period)      [expr {[info exists ::env(FLAT_PERIOD)] ? $::env(FLAT_PERIOD) : 13.333}]
-set flat(uncertainty) 0.4
-set flat(margin)      0.5
+# and the setup uncertainty, less 0.5 ns of margin. The cycle is the
+# constraints' clock, and the source, crossing and uncertainty are read
+# from the lane's port constraints: 9.933 - 1.5 k ns at 13.333 ns (5.433 ns
+# for slot 3) and 9.1 - 1.4 k ns at 12.0 ns (4.9 ns). The first estimate
+# of 3.0 ns left the valid bits' input logic out.
+set flat(grade_period) [expr {[info exists ::env(FLAT_PERIOD)] ? $::env(FLAT_PERIOD) : 13.333}]
+set flat(margin)       0.5
 
 # Rows of the port budget table. The feedthrough buses get a row for
 # each slot, since every slot has a budget of its own.
@@ -398,13 +398,16 @@ proc flat_lane_budgets {file ports} {
     if {[catch {$child eval [list source $file]} message]} {
         flat_stop "the lane's port constraints can't be read: $message"
     }
-    foreach name {source_time crossing} {
+    foreach name {core_period source_time crossing} {
         if {[catch {$child eval [list set $name]} value] || ![string is double -strict $value]} {
             flat_stop "the lane's port constraints set no $name"
         }
         set ::flat($name) $value
     }
     interp delete $child
+    if {abs($::flat(core_period) - $::flat(grade_period)) > 1e-3} {
+        flat_stop "the lane's port constraints count from a [flat_format $::flat(core_period)] ns period, not [flat_format $::flat(grade_period)] ns"
+    }
     if {![info exists ::flat(lane_uncertainty)] || ![info exists ::flat(lane_hold_uncertainty)]} {
         flat_stop "the lane's port constraints set no setup or no hold uncertainty"
     }
@@ -523,7 +526,13 @@ foreach bus {ftw fte} {
 # Clock references
 # ---------------------------------------------------------------------------
 
+# A speed grade's runs must read that grade's constraints. In shift mode
+# the clock is the shift clock, so only the lane's budgets are held to the
+# grade's period.
 set flat(period) [get_property [get_clocks clk] period]
+if {$flat(mode) eq "func" && abs($flat(period) - $flat(grade_period)) > 1e-3} {
+    flat_stop "the clock of $flat(top_sdc) has a period of [flat_format $flat(period)] ns, not [flat_format $flat(grade_period)] ns"
+}
 
 # Mean arrival of the rising clock at each lane's registers, midway
 # between early and late, as the lane's budgets count it
@@ -659,7 +668,7 @@ proc flat_feedthrough {bus slot {bit ""}} {
         set previous $lane
         incr entry
     }
-    set destination_budget [expr {$::flat(period) - $::flat(uncertainty) - $::flat(source_time) \
+    set destination_budget [expr {$::flat(period) - $::flat(lane_uncertainty) - $::flat(source_time) \
         - $entry * $::flat(crossing) - $::flat(margin)}]
     lappend segments [list destination $destination "slot $slot out to register, with setup" \
         [expr {$arrival - $leave($previous) + $setup}] $destination_budget]

@@ -1,0 +1,203 @@
+# ===========================================================================
+# checks.mk  Own checks of release 3.0
+# ===========================================================================
+
+BASE_3_CHECKS      := $(BASE_3)/checks
+BASE_3_CONSTRAINTS := constraints/base_3
+
+BASE_3_LANE_SCAN    := $(BASE_3_LANE)/4_2_scan.odb
+BASE_3_LANE_PLACED  := $(BASE_3_LANE)/4_4_detail.odb
+BASE_3_LANE_FINAL   := $(BASE_3_LANE)/7_final.odb
+BASE_3_LANE_NETLIST := $(BASE_3_LANE)/7_final.v
+BASE_3_LANE_STITCH  := $(BASE_3_LANE)/logs/place_scan.log
+BASE_3_TOP_PLACED   := $(BASE_3_TOP)/4_4_detail.odb
+BASE_3_TOP_FINAL    := $(BASE_3_TOP)/8_eco.odb
+BASE_3_TOP_STITCH   := $(BASE_3_TOP)/logs/place_scan.log
+
+# The patched sources as the design file lists them, moved to $(BASE_3)
+# where the build lies elsewhere, and the core clock's period
+BASE_3_DESIGN := base_3/gtc_top.json
+base_3_files   = $(patsubst build/base_3/%,$(BASE_3)/%,$(shell python3 -c 'import json; print(*json.load(open("$(BASE_3_DESIGN)"))$(1))'))
+BASE_3_RTL    := $(call base_3_files,["files"])
+BASE_3_BENCH  := $(call base_3_files,["bench"]["files"])
+BASE_3_PERIOD := $(shell python3 -c 'import json; print(json.load(open("$(BASE_3_DESIGN)"))["clocks"][0]["period_ns"])')
+
+# Each check is release 1.0's own rule, run in the 3.0 build's make with
+# its results in $(BASE_3_CHECKS). The checks judge the databases as they
+# stand, so every stage's database is marked up to date (-o) and no check
+# lays a level out again.
+BASE_3_STAGES := 2_floorplan 3_pdn 4_1_global 4_2_scan 4_3_repair 4_4_detail 5_cts 6_1_groute 6_2_route 7_final
+BASE_3_BUILT  := $(BASE_3_LANE)/synth/gtc_lane.v $(BASE_3_TOP)/synth/gtc_top.v $(BASE_3_TOP_FINAL) \
+                 $(foreach stage,$(BASE_3_STAGES),$(BASE_3_LANE)/$(stage).odb $(BASE_3_TOP)/$(stage).odb)
+
+BASE_3_CHECK_MAKE := $(BASE_3_MAKE) $(addprefix -o ,$(BASE_3_BUILT)) CHECKS=$(BASE_3_CHECKS) CHECK_TOP=$(BASE_3_TOP)
+
+# Both levels are still laid out again as 3.0's timing is closed, and a
+# check that read one stage of a new run beside the last stage of an old
+# one would judge two designs as one. A check fails while a level's final database
+# is older than any earlier stage, or the top's older than the lane's.
+# $(call base_3_settled,final database,earlier databases)
+base_3_settled = for file in $(2); do test ! $$file -nt $(1) || \
+                     { echo "$$file is newer than $(1), so the level is being laid out again"; exit 1; }; done
+
+BASE_3_LANE_SETTLED = $(call base_3_settled,$(BASE_3_LANE_FINAL),$(foreach stage,$(BASE_3_STAGES),$(BASE_3_LANE)/$(stage).odb))
+BASE_3_TOP_SETTLED  = $(BASE_3_LANE_SETTLED); \
+                      $(call base_3_settled,$(BASE_3_TOP_FINAL),$(BASE_3_LANE_FINAL) $(foreach stage,$(BASE_3_STAGES),$(BASE_3_TOP)/$(stage).odb))
+
+# ---------------------------------------------------------------------------
+# Floorplan, scan and utilization
+# ---------------------------------------------------------------------------
+
+.PHONY: check-floorplan-lane-base-3 check-repeaters-lane-base-3 check-floorplan-top-base-3 utilization-top-base-3
+
+check-floorplan-lane-base-3: $(BASE_3)/src.patched
+	@$(call sim_require,$(BASE_3_LANE_SCAN))
+	@$(BASE_3_LANE_SETTLED)
+	$(BASE_3_CHECK_MAKE) check-floorplan-lane
+
+check-repeaters-lane-base-3:
+	@$(call sim_require,$(BASE_3_LANE_FINAL))
+	@$(BASE_3_LANE_SETTLED)
+	$(BASE_3_CHECK_MAKE) check-repeaters-lane
+
+check-floorplan-top-base-3:
+	@$(call sim_require,$(BASE_3_TOP_PLACED) $(BASE_3_LANE_PLACED))
+	@$(BASE_3_TOP_SETTLED)
+	$(BASE_3_CHECK_MAKE) check-floorplan-top
+
+utilization-top-base-3:
+	@$(call sim_require,$(BASE_3_TOP_PLACED) $(BASE_3_LANE_PLACED))
+	@$(BASE_3_TOP_SETTLED)
+	$(BASE_3_CHECK_MAKE) utilization-top
+
+# ---------------------------------------------------------------------------
+# Equivalence
+# ---------------------------------------------------------------------------
+
+.PHONY: equiv-lane-base-3
+
+equiv-lane-base-3: $(BASE_3)/src.patched
+	@$(call sim_require,$(BASE_3_LANE_SCAN))
+	@$(BASE_3_LANE_SETTLED)
+	$(BASE_3_CHECK_MAKE) EQUIV=$(BASE_3_CHECKS)/equiv equiv-lane
+
+# ---------------------------------------------------------------------------
+# Simulations
+# ---------------------------------------------------------------------------
+
+# The bench's clock defaults to 13.333 ns, so the four-state runs are
+# given the 3.0 period too. The round trip takes it from the design file,
+# and the chains shift on the 40 ns shift clock, which 3.0 keeps.
+BASE_3_CHECK_SIM := $(BASE_3_CHECK_MAKE) SIM=$(BASE_3_CHECKS)/sim SIM_DESIGN=$(BASE_3_DESIGN) \
+                    SIM_RTL="$(BASE_3_RTL)" SIM_BENCH="$(BASE_3_BENCH)" \
+                    SIM_RUN="+test=reset +seed=10 +period_ns=$(BASE_3_PERIOD)"
+
+.PHONY: shift-lane-base-3 shift-top-base-3 fourstate-base-3 fourstate-final-base-3 roundtrip-base-3
+
+shift-lane-base-3:
+	@$(call sim_require,$(BASE_3_LANE_NETLIST) $(BASE_3_LANE_STITCH))
+	@$(BASE_3_LANE_SETTLED)
+	$(BASE_3_CHECK_SIM) shift-lane
+
+shift-top-base-3:
+	@$(call sim_require,$(BASE_3_TOP_FINAL) $(BASE_3_TOP_STITCH) $(BASE_3_LANE_NETLIST) $(BASE_3_LANE_STITCH))
+	@$(BASE_3_TOP_SETTLED)
+	$(BASE_3_CHECK_SIM) shift-top
+
+fourstate-base-3: $(BASE_3)/src.patched
+	@$(call sim_require,$(BASE_3_RTL) $(BASE_3_BENCH))
+	$(BASE_3_CHECK_SIM) $(BASE_3_CHECKS)/sim/fourstate/rtl.passed
+
+fourstate-final-base-3: $(BASE_3)/src.patched
+	@$(call sim_require,$(BASE_3_TOP_FINAL) $(BASE_3_LANE_NETLIST) $(BASE_3_BENCH))
+	@$(BASE_3_TOP_SETTLED)
+	$(BASE_3_CHECK_SIM) fourstate-final
+
+roundtrip-base-3: $(BASE_3)/src.patched
+	@$(call sim_require,$(BASE_3_TOP_FINAL) $(BASE_3_LANE_NETLIST) $(BASE_3_RTL) $(BASE_3_BENCH))
+	@$(BASE_3_TOP_SETTLED)
+	$(BASE_3_CHECK_SIM) SIM_RT=$(BASE_3_CHECKS)/sim_rt ROUNDTRIP=$(BASE_3_CHECKS)/roundtrip \
+	    ROUNDTRIP_TRACKED="rtl tb model eco/frame_number eco/variance_floor base_2 eco/throttle base_3" \
+	    ROUNDTRIP_TRACKED_TEXT="rtl, tb, model, eco/frame_number, eco/variance_floor, base_2, eco/throttle or base_3" \
+	    ROUNDTRIP_LEGEND="worst is the highest lane, figure the bench's round_trip_cycles_measured where it prints one, else its round_trip_cycles" \
+	    roundtrip
+
+# ---------------------------------------------------------------------------
+# Flat timing
+# ---------------------------------------------------------------------------
+
+# The top is timed on its own extraction of 8_eco with the 3.0
+# constraints. Flat timing stops where the clock or the lane's budgets
+# are not at the period given here.
+BASE_3_FLAT_FILES := $(BASE_3_TOP)/8_eco.def $(BASE_3_TOP)/8_eco_slow.spef $(BASE_3_TOP)/8_eco_fast.spef \
+                     $(BASE_3_LANE_NETLIST) $(BASE_3_LANE)/7_final_slow.spef $(BASE_3_LANE)/7_final_fast.spef \
+                     $(BASE_3_LANE)/views/gtc_lane.lef
+
+BASE_3_CHECK_FLAT := $(BASE_3_CHECK_MAKE) FLAT=$(BASE_3_CHECKS)/flat FLAT_TOP=$(BASE_3_TOP) FLAT_STAGES=8_eco \
+                     FLAT_PERIOD=$(BASE_3_PERIOD) FLAT_CONSTRAINTS=$(BASE_3_CONSTRAINTS) \
+                     FLAT_LANE_PORTS=$(BASE_3_CONSTRAINTS)/gtc_lane_ports.sdc
+
+.PHONY: flat-setup-base-3 flat-hold-base-3 flat-shift-base-3
+
+flat-setup-base-3:
+	@$(call sim_require,$(BASE_3_FLAT_FILES))
+	@$(BASE_3_TOP_SETTLED)
+	$(BASE_3_CHECK_FLAT) flat-slow-func
+
+flat-hold-base-3:
+	@$(call sim_require,$(BASE_3_FLAT_FILES))
+	@$(BASE_3_TOP_SETTLED)
+	$(BASE_3_CHECK_FLAT) flat-fast-func
+
+flat-shift-base-3:
+	@$(call sim_require,$(BASE_3_FLAT_FILES))
+	@$(BASE_3_TOP_SETTLED)
+	$(BASE_3_CHECK_FLAT) flat-slow-shift flat-fast-shift
+
+# ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+
+# The clusters are placed by release 2.0's stage, so 2.0's check judges
+# them.
+# $(call base_3_spares,level,database,settled check)
+define base_3_spares
+	@$(call sim_require,$(2))
+	@$(3)
+	@mkdir -p $(BASE_3_CHECKS)/$(1)_spares
+	CHECK_LEVEL=$(1) CHECK_DESIGN=$(2) CHECK_RESULTS=$(BASE_3_CHECKS)/$(1)_spares \
+	    $(LAYOUT) base_2/check_spares.tcl 2>&1 | tee $(BASE_3_CHECKS)/$(1)_spares/spares.log
+endef
+
+.PHONY: spares-lane-base-3 spares-top-base-3
+
+spares-lane-base-3:
+	$(call base_3_spares,gtc_lane,$(BASE_3_LANE_FINAL),$(BASE_3_LANE_SETTLED))
+
+spares-top-base-3:
+	$(call base_3_spares,gtc_top,$(BASE_3_TOP_FINAL),$(BASE_3_TOP_SETTLED))
+
+# ---------------------------------------------------------------------------
+# All checks
+# ---------------------------------------------------------------------------
+
+# Every check runs to the end with its log in $(BASE_3_CHECKS)/logs, and
+# a failure of any is counted.
+BASE_3_CHECK_TARGETS := check-floorplan-lane-base-3 check-repeaters-lane-base-3 check-floorplan-top-base-3 \
+                        utilization-top-base-3 equiv-lane-base-3 shift-lane-base-3 shift-top-base-3 \
+                        fourstate-base-3 fourstate-final-base-3 roundtrip-base-3 flat-setup-base-3 \
+                        flat-hold-base-3 flat-shift-base-3 spares-lane-base-3 spares-top-base-3
+
+.PHONY: own-checks-base-3
+
+own-checks-base-3:
+	@mkdir -p $(BASE_3_CHECKS)/logs
+	@failed=0; \
+	for check in $(BASE_3_CHECK_TARGETS); do \
+	    start=$$SECONDS; \
+	    if $(MAKE) --no-print-directory $$check > $(BASE_3_CHECKS)/logs/$$check.log 2>&1; then verdict=PASS; \
+	    else verdict=FAIL; failed=$$((failed + 1)); fi; \
+	    printf '%-5s %-28s %5d s\n' $$verdict $$check $$((SECONDS - start)); \
+	done; \
+	echo "$$failed of $(words $(BASE_3_CHECK_TARGETS)) checks failed"; \
+	test $$failed -eq 0
