@@ -38,6 +38,26 @@ gtc_lane_base_2,setup_slack_ns,0.33712
 gtc_lane_base_2,synth_cells,9593
 gtc_lane_base_2,timed_endpoints,10002
 gtc_lane_base_2,wire_length_um,430713
+gtc_lane_base_3,bench_measured_end_ns,377487
+gtc_lane_base_3,bench_pixels_per_cycle,3.9996
+gtc_lane_base_3,bench_round_trip_cycles,14
+gtc_lane_base_3,bench_round_trip_cycles_lane0,14
+gtc_lane_base_3,bench_round_trip_cycles_lane1,14
+gtc_lane_base_3,bench_round_trip_cycles_lane2,14
+gtc_lane_base_3,bench_round_trip_cycles_lane3,14
+gtc_lane_base_3,bench_round_trip_cycles_measured,11
+gtc_lane_base_3,cell_area_um2,115324
+gtc_lane_base_3,core_area_um2,213555
+gtc_lane_base_3,die_area_um2,223805
+gtc_lane_base_3,excepted_endpoints,0
+gtc_lane_base_3,exceptions,1
+gtc_lane_base_3,hold_slack_ns,0.130491
+gtc_lane_base_3,period_ns,12
+gtc_lane_base_3,power_mw,7.53483
+gtc_lane_base_3,setup_slack_ns,0.185705
+gtc_lane_base_3,synth_cells,9928
+gtc_lane_base_3,timed_endpoints,10002
+gtc_lane_base_3,wire_length_um,429002
 gtc_lane_variance_floor,bench_measured_end_ns,419247
 gtc_lane_variance_floor,bench_pixels_per_cycle,3.9996
 gtc_lane_variance_floor,bench_round_trip_cycles,13
