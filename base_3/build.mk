@@ -111,3 +111,22 @@ ci-early-top-base-3: synth-top-base-3
 	signoff run -j $(FLOW_THREADS) signoff/gtc_top_base_3.toml --early $(BASE_3_TOP)/synth/gtc_top.v --out $(CI_OUT)/early_top_base_3
 
 include base_3/checks.mk
+
+# ---------------------------------------------------------------------------
+# Pictures
+# ---------------------------------------------------------------------------
+
+# Spare clusters among each level's cells, drawn as for release 2.0. The
+# committed copies in doc/images are these rules' output.
+BASE_3_TOP_LEFS := $(BASE_2_PICTURE_LEFS) $(BASE_3_TOP)/views/gtc_lane.lef \
+                   $(BASE_3_TOP)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+
+doc/images/gtc_lane_base_3.png: $(BASE_3_LANE)/7_final.def base_2/picture.py
+	$(STREAM) -rd in_def=$< -rd lef="$(BASE_2_PICTURE_LEFS)" -rd out=$@ -rd pixels=480 -r base_2/picture.py
+
+doc/images/gtc_top_base_3.png: $(BASE_3_TOP)/8_eco.def base_2/picture.py
+	$(STREAM) -rd in_def=$< -rd lef="$(BASE_3_TOP_LEFS)" -rd out=$@ -rd pixels=1200 -r base_2/picture.py
+
+.PHONY: pictures-base-3
+
+pictures-base-3: doc/images/gtc_lane_base_3.png doc/images/gtc_top_base_3.png
