@@ -1051,3 +1051,105 @@ timing-annotated simulation and no flat timing, and did not see ``make
 check-release-2.0`` fail on a changed digit. That check was seen to fail
 separately, with one digit of the 2.0 top DEF's hash changed in a copy of
 the hash list (RELEASE_2.0_HASHES).
+
+10 Review of the release 3.0 plan
+=================================
+
+The plan of release 3.0, the 83.33 MHz grade of release 2.1's function
+on release 2.0's die and pins (specification, section 13), was reviewed
+before any design work by one reviewer with no part in the plan, on the
+requirements, the plan, the proposed limits and the released project,
+with the budgets recomputed at 12.0 ns. The table gives the four
+findings, each with the fix and the check or run that covers it.
+
+.. list-table:: Findings on the release 3.0 plan
+   :header-rows: 1
+   :widths: 5 8 30 32 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - P1
+     - high
+     - The plan counted the template loop as 13 cycles with one to spare, from the bench's measurement, while the specification's table gives 11 to 14 with no spare cycle. A capture stage at the ``fsr_`` pins lengthens the credit loop, so LEAD = 3 then keeps one column in four cycles out of three (3.0 pixels a cycle), and LEAD = 4 makes the table 12 to 16.
+     - The loop is budgeted by the specification's table, rewritten at 12.0 ns before the RTL (specification 13.3). The ``fsr_`` pins meet only the fill's west-edge registers, and the fill writes its buffers from them in the next cycle, with the fetch state counted a cycle later and the credit taking each offered beat as accepted (specification 13.1). No stage is added inside the loop.
+     - the bench at 12.0 ns (round trip 14 by the table at every lane, 11 measured, 3.9996 pixels a cycle), the credit table of specification 13.1, and the review by cases in section 11
+   * - P2
+     - high
+     - The first limits scaled the external delays with the period (frame store 7.8 ns, pixels 4.77 ns, records 5.4 ns), but the chip's routes and the frame-store controller do not get faster, so a block signed off at 7.8 ns would be 0.9 ns short on every ``fsr_`` and ``fsw_`` path in the chip.
+     - The limits keep 8.7, 5.3 and 6.0 ns and APB 18 ns. Only the budget of the other functional ports follows the period (6.0 ns). The frame-store link keeps 3.3 ns inside.
+     - the locked limits and constraints/base_3/gtc_top_ports.sdc, sign-off's sdc and slack checks of gtc_top_base_3, runs F1 and F2
+   * - P3
+     - medium
+     - The released feedthrough split (source 2.5 ns, crossing 1.5 ns a lane) leaves ``fte_`` slots 2 and 3 destination budgets of 5.6 and 4.1 ns at 12.0 ns, against 6.07 and 4.60 ns that the merge's count needed in run T9.
+     - The split is source 2.0 ns and crossing 1.4 ns, which leaves slot 3 4.9 ns with 0.5 ns of margin (specification 13.4), in the lane's constraints and the top's feedthrough budgets.
+     - sign-off's slack check of gtc_lane_base_3 at those budgets, and flat timing's segment check at 12.0 ns (make own-checks-base-3)
+   * - P4
+     - medium
+     - The plan said that every path loses 1.333 ns. SRAM reads launch at the falling edge, so ``tr_``, ``px_lb_`` and px_mr lose 0.667 ns, while the frame-store ports lose the full 1.333 ns of inside time. ``px_lb_``, px_mr and ``px_pr_`` arrive in the cycle of ``tr_``, so a station on px_mr forces one on ``tr_`` and lengthens the loop.
+     - The SRAM-launched budgets move by 0.667 ns (specification 13.4), and no bus aligned with ``tr_`` has a station.
+     - the lane's constraints and sign-off's slack check of gtc_lane_base_3, flat timing's bus rows, and the bench's round trip
+
+11 Review of release 3.0's RTL changes
+======================================
+
+Before the RTL freeze, one engineer with no part in the change reviewed
+the fill and the collector of release 3.0 by cases, against release
+2.1's units, in throwaway benches. The fill ran beside 2.1's with the
+real row sequencer, random issue blocks, merge_full bursts, and fsr_valid
+patterns from every cycle to long gaps, both held until taken and
+withdrawn, over 276 runs of 200,000 cycles. The collector ran against a
+lane model that freezes on hold, with random, long and single-cycle
+fsw_ready drops, over 252 runs of 100,000 cycles, in both of its forms
+(ring of runs F3 to F5 and shift chain from F6).
+
+No fault of function was found. Writes, the fetched count and the
+restart of 3.0 equalled 2.1's for the same handshakes, 3.0's fsr_ready
+was never high where 2.1's was low, and with a beat offered in every
+cycle the two were identical. No fsw beat was lost, duplicated or
+reordered among 9.4 million, the count never passed 4, hold followed
+every stall by exactly three cycles, and no column reached frozen
+lanes. Mutants of both units were caught. The table gives what the
+review found by reasoning or measured as a cost.
+
+.. list-table:: Findings of the review of release 3.0's RTL
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - Id
+     - Severity
+     - Case
+     - Fix or reason for none
+     - Covered by
+   * - W1
+     - medium
+     - A fill that lets a beat past a pair's last column, or fetches before a frame's restart, passed the fill's own assertions.
+     - Two assertions: fsr_ready only with a pair in progress and with no restart pending.
+     - the bench (16 runs) with the assertions in
+   * - W2
+     - low
+     - A frame store that withdraws fsr_valid without a transfer can fall into step with the one-cycle drops of fsr_ready and be served far less often (handshake gaps of 700 to 1,150 cycles, against about 80 in 2.1). A source that holds its beat until taken is served as in 2.1.
+     - None in the RTL. Specification 13.1 states that the frame store keeps fsr_valid until its beat is taken, and the cost for conforming sources is under 1% of beats in the reviewer's random patterns.
+     - the review's closed-loop runs
+   * - W3
+     - low
+     - After a fsw stall, a column fetched just after it can wait the whole lead for its issue, so the worst round trip net of stall cycles is 14 where 2.1 gave 13.
+     - None: within the table's 11 to 14 (specification 13.2 and 13.3).
+     - the bench's round-trip figure (14)
+   * - W4
+     - low
+     - The 160-flop beat register now loads in every cycle without a clock gate, and the power figures were not re-derived for 3.0.
+     - Power is measured by sign-off's power check of gtc_top_base_3.
+     - sign-off's power check
+   * - W5
+     - low
+     - Text left from 2.1: the interface's fsw_ready row said three beats, a pixel-input comment named fsw_ready, and specification 13.2's list of fsw_ready's loads left out fsw_taken.
+     - Corrected.
+     - --
+
+The review ran the design and bench checks of sign-off and its own
+benches, and no synthesis, timing, gate-level simulation, equivalence or
+power run. The equality of the two fills rests on its cycle-by-cycle
+reasoning and the random runs, not on a proof.

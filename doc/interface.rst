@@ -52,6 +52,12 @@ data unchanged until the transfer.
    scan_out          out   20     north  scan chain outputs
    ================  ====  =====  =====  ===================================================
 
+Release 3.0 runs ``clk`` at 83.33 MHz with the same ports, pins and
+external delays. Its ``fsr_ready`` may stay low for one cycle after a
+cycle in which it was high and no beat was offered, and once
+``fsw_ready`` rises after a stall, up to four held beats follow back to
+back, one more than in 2.1 (specification, section 13).
+
 2 Registers
 ===========
 

@@ -655,3 +655,52 @@ Twenty-two mutants drawn by hand in the new logic (the sticky flop, bit
 revision bits) were all caught by the twelve runs in the simulator. The
 lost reset of the sticky flop and an ungated read term are caught only by
 the reset run.
+
+9 Release 3.0, at the RTL freeze
+================================
+
+Release 3.0 keeps release 2.1's bench. Its bench patch changes the
+expected ID to 0x47544330 and nothing else, and sign-off runs the bench
+at the 12.0 ns clock (``+period_ns`` from the design file). The model is
+unchanged, since no statement of the specification that it follows has
+changed. The fill and the collector, the two units that 3.0 changes, were
+also reviewed by cases in throwaway benches against release 2.1's units
+(design review, section 11), and those runs are not part of the project.
+
+9.1 Results
+-----------
+
+All 16 runs pass on the RTL, and sign-off's bench and gatesim checks pass
+on both netlists of the first full pass (runs F2 and F11). The workload
+gives 3.9996 pixels a cycle and a round trip of 14 cycles by the table at
+every lane, 11 measured. ``make own-checks-base-3`` gives 14 cycles at
+every lane on the RTL and on the final netlists. The worst round trip of
+the stall runs, net of the stall cycles, is 14, where release 2.1 gave
+13, because a column fetched right after a stall can wait the whole lead
+(specification 13.2).
+
+The table gives coverage and mutants from the sign-off runs of run F11's
+top and run F2's lane.
+
+.. table:: Coverage and mutants of release 3.0 at the RTL freeze
+
+   =====  ===========  ==========  ===================  ===================
+   Level  Lines        Branches    Mutants, all         Mutants, control
+   =====  ===========  ==========  ===================  ===================
+   top    99.85%       98.57%      27 of 30 caught      18 of 20 caught
+   lane   100%         98.95%      29 of 30 caught      16 of 20 caught
+   =====  ===========  ==========  ===================  ===================
+
+One further mutant of the top was proved equivalent. The survivors are
+13 and 19 (the status word's acknowledge and its synchronized request,
+inverted, in ``u_status_sync``), 20 (the read register's bit 17 stuck at
+0 before the OR, as in release 2.1, which ``make long-count-throttle``
+shows on 2.1's RTL), 97 (``next_frame[12]`` of the merge stuck at 0) and
+105 (``tr_valid`` without its reset). None lies in the fill or the
+collector. Survivors 13, 19, 97 and 105 sit where release 2.1's survivors
+11, 96 and 104 sat, but they were not analysed again for 3.0. No better
+test was written for them, because the bench and its patches are fixed
+for this stage of release 3.0. The lane's RTL is release
+2.0's, and its survivors (20, 92, 98, 100 and 110 in this draw, one
+control mutant set aside by sign-off's rule) were not analysed again
+either.

@@ -69,6 +69,19 @@ router's checker count, and area the standard-cell area.
    M3     read register, OR after it       SIGNOFF PASS     0.702    0.000   0.114  --        0     179,910
    R6     release 2.1, clean checkout      top fail         0.702    0.000   0.114  --        0     179,910
    R7     reference built with the stage   SIGNOFF PASS     0.702    0.000   0.114  --        0     179,910
+   F1     3.0 trial, 2.1's RTL, lane       final            0.043    0.000   0.132  --        0     --
+   F1     3.0 trial, 2.1's RTL, top        clock tree      -1.097   -6.352   0.112  1         --    --
+   F2     west-edge registers, lane        final, signoff   0.186    0.000   0.130  --        0     115,320
+   F2     west-edge registers, top         8_eco           -0.157  -12.445   0.078  0         0     --
+   F3     collector count as a select      clock tree       0.042    0.000  --      11        --    --
+   F4     collector padded 2 sites         clock tree       0.123    0.000  --      5         --    --
+   F5     collector padded 4 sites         clock tree      -0.247   --      --      2         --    --
+   F6     waiting beats as a shift chain   clock tree      -1.182   --      --      2         --    --
+   F7     density 0.50                     clock tree       0.101    0.000  --      4         --    --
+   F8     pin channel blocked              clock tree      -0.157   --      --      10        --    --
+   F9     tier gap 180 um                  clock tree       0.116    0.000  --      13        --    --
+   F10    pin channel 200, SRAM gaps 100   clock tree       0.039    0.000  --      13        --    --
+   F11    met1, met2 reserves 0.25, top    8_eco, signoff  -0.144   -0.977   0.102  0         0     --
    =====  ===============================  ==============  ======  =======  ======  ========  ====  ===========
 
 The area of L1 and T1 is the synthesized area with the scan swap; those of
@@ -118,3 +131,12 @@ R6 and R7 are release 2.1's release runs, and give the sign-off
 command's figures for gtc_top_throttle. In R6 it failed every check that
 reads the patched sources, which a clean checkout did not yet hold, while
 its slack, frozen and layout checks passed.
+F1 to F11 are release 3.0's runs in build/base_3, at 12.0 ns, with a
+row for each level where a run built both. F2's lane gives the sign-off
+command's figures for gtc_lane_base_3 and its cell_area_um2, and F3 to
+F11 used that lane. The rows of F3 to F10 stop at global routing, which
+overflowed, and give the clock-tree stage's setup and the overflow, each
+from the run with the settings named (F7 to F10 also had a second run
+with one setting changed, in F3's record). F11 gives the router's
+figures at the ECO stage. Its sign-off (gtc_top_base_3) missed setup by
+0.062 ns on six frame-store inputs.
