@@ -82,6 +82,8 @@ router's checker count, and area the standard-cell area.
    F9     tier gap 180 um                  clock tree       0.116    0.000  --      13        --    --
    F10    pin channel 200, SRAM gaps 100   clock tree       0.039    0.000  --      13        --    --
    F11    met1, met2 reserves 0.25, top    8_eco, signoff  -0.144   -0.977   0.102  0         0     --
+   F12    fill registers in a west region  clock tree      -0.145   --      --      4         --    --
+   F13    fill and collector regions       clock tree       0.155    0.000  --      16        --    --
    =====  ===============================  ==============  ======  =======  ======  ========  ====  ===========
 
 The area of L1 and T1 is the synthesized area with the scan swap; those of
@@ -139,4 +141,5 @@ overflowed, and give the clock-tree stage's setup and the overflow, each
 from the run with the settings named (F7 to F10 also had a second run
 with one setting changed, in F3's record). F11 gives the router's
 figures at the ECO stage. Its sign-off (gtc_top_base_3) missed setup by
-0.062 ns on six frame-store inputs.
+0.062 ns on six frame-store inputs. F12 and F13 were scratch trials on
+that miss, not kept, and stopped at global routing.
