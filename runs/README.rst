@@ -84,6 +84,7 @@ router's checker count, and area the standard-cell area.
    F11    met1, met2 reserves 0.25, top    8_eco, signoff  -0.144   -0.977   0.102  0         0     --
    F12    fill registers in a west region  clock tree      -0.145   --      --      4         --    --
    F13    fill and collector regions       clock tree       0.155    0.000  --      16        --    --
+   F14    fill regions beside u_tb0        clock tree      -0.088   --      --      1         --    --
    =====  ===============================  ==============  ======  =======  ======  ========  ====  ===========
 
 The area of L1 and T1 is the synthesized area with the scan swap; those of
@@ -141,5 +142,5 @@ overflowed, and give the clock-tree stage's setup and the overflow, each
 from the run with the settings named (F7 to F10 also had a second run
 with one setting changed, in F3's record). F11 gives the router's
 figures at the ECO stage. Its sign-off (gtc_top_base_3) missed setup by
-0.062 ns on six frame-store inputs. F12 and F13 were scratch trials on
+0.062 ns on six frame-store inputs. F12 to F14 were scratch trials on
 that miss, not kept, and stopped at global routing.
