@@ -25,3 +25,8 @@ uncertainty_ns = [0.05, 0.4]
 [routing]
 top_layer = "met4"                  # the partition owns met1 to met4
 top_supply_layer = "met4"
+
+[[goal]]
+figure = "die_area_um2"             # the near-square outline at 50% utilization, frozen with the RTL: 472.88 x 473.28 um
+min = 221600
+max = 226000
