@@ -204,12 +204,12 @@ covers it.
 4 Review of the variance-floor plan
 ===================================
 
-The plan of the variance floor (release 1.2) was reviewed once before any
-work on it, by one reviewer with no part in the plan, on the
-requirements, the plan and the released project. The table gives its five
-findings, each with the fix now in the plan and the check or run that is
-to cover it, and a sixth (D6) that release run R3 showed. The results of
-those checks on the ECO (runs V1 to V3) follow the table.
+The plan of the variance floor (release 1.2) was reviewed by cases once,
+before any work on it. The review was made apart from the plan and was
+given only the requirements, the plan and the released project. The table
+gives its five findings, each with the fix now in the plan and the check
+or run that is to cover it, and a sixth (D6) that release run R3 showed.
+The results of those checks on the ECO (runs V1 to V3) follow the table.
 
 .. list-table:: Findings on the variance-floor plan
    :header-rows: 1
@@ -267,9 +267,9 @@ make top-unchanged-variance-floor passed.
 5 Review of the variance-floor change
 =====================================
 
-The variance-floor change of release 1.2 was reviewed by one engineer who
-had no part in it, case by case, on the RTL patch applied after the
-frame-number patches, the lane RTL, the specification (sections 4.3, 4.4,
+The variance-floor change of release 1.2 was reviewed by cases, apart
+from the change, on the RTL patch applied after the frame-number patches,
+the lane RTL, the specification (sections 4.3, 4.4,
 4.9, 6 and 9.3), the interface, and the lane ECO stage with its results in
 build/variance_floor. Those results come from the stage with the edge
 blockages of run V3. The model and
@@ -459,10 +459,10 @@ of the design (finding G2). The table gives the findings.
 
 The plan of release 2.0, a new base at both levels with spare cells and a
 metal-programmable revision (specification, sections 10.3 and 12), was
-reviewed before any work on it by one reviewer with no part in the plan,
-on the requirements, the plan and the released project. The table gives
-the five findings, each with the fix now in the plan and the check or run
-that covers it.
+reviewed by cases before any work on it. The review was made apart from
+the plan and was given only the requirements, the plan and the released
+project. The table gives the five findings, each with the fix now in the
+plan and the check or run that covers it.
 
 .. list-table:: Findings on the release 2.0 plan
    :header-rows: 1
@@ -519,9 +519,9 @@ at release 2.0 and has not been taken.
 7 Review of release 2.0
 =======================
 
-Release 2.0 was reviewed by one engineer who had no part in it, case by
-case, on the RTL and bench patches, the spare and floorplan scripts, the
-own checks, the rehearsal scripts and records, the sign-off configurations
+Release 2.0 was reviewed by cases, apart from the change, on the RTL and
+bench patches, the spare and floorplan scripts, the own checks, the
+rehearsal scripts and records, the sign-off configurations
 of both levels, runs B1 to B3, the specification (sections 9, 10.3 and 12)
 and the interface (section 2). The databases are those of run B3 in
 build/base_2 as they stood when it was read (lane
@@ -896,10 +896,10 @@ since section 1 uses R.
 
 The plan of release 2.1, STATUS bit 17 built from release 2.0's spare
 cells by a change of the metal layers alone (specification, sections 7.2
-and 12.1), was reviewed before any work on it by one reviewer with no part
-in the plan, on the requirements, the plan and the released project. The
-table gives the five findings, each with the fix now in the plan and the
-check or run that covers it.
+and 12.1), was reviewed by cases before any work on it. The review was
+made apart from the plan and was given only the requirements, the plan
+and the released project. The table gives the five findings, each with
+the fix now in the plan and the check or run that covers it.
 
 .. list-table:: Findings on the release 2.1 plan
    :header-rows: 1
@@ -951,9 +951,9 @@ documents only.
 =======================
 
 Release 2.1 as built (run M3, commit 97d2bac) was reviewed by cases
-before its release run, by one engineer with no part in the change, on
-the documents, the eco/throttle sources and the stage's databases. The
-review worked each case in throwaway benches, static timing and netlist
+before its release run, apart from the change, on the documents, the
+eco/throttle sources and the stage's databases. The review worked each
+case in throwaway benches, static timing and netlist
 traces of its own. It found no fault of function, timing, scan or ledger.
 The table gives the five faults it found, all in records, CI and
 verification, with the fix and its cover.
@@ -1057,10 +1057,11 @@ the hash list (RELEASE_2.0_HASHES).
 
 The plan of release 3.0, the 83.33 MHz grade of release 2.1's function
 on release 2.0's die and pins (specification, section 13), was reviewed
-before any design work by one reviewer with no part in the plan, on the
-requirements, the plan, the proposed limits and the released project,
-with the budgets recomputed at 12.0 ns. The table gives the four
-findings, each with the fix and the check or run that covers it.
+by cases before any design work. The review was made apart from the plan
+and was given only the requirements, the plan, the proposed limits and
+the released project, and it recomputed the budgets at 12.0 ns. The table
+gives the four findings, each with the fix and the check or run that
+covers it.
 
 .. list-table:: Findings on the release 3.0 plan
    :header-rows: 1
@@ -1095,10 +1096,10 @@ findings, each with the fix and the check or run that covers it.
 11 Review of release 3.0's RTL changes
 ======================================
 
-Before the RTL freeze, one engineer with no part in the change reviewed
-the fill and the collector of release 3.0 by cases, against release
-2.1's units, in throwaway benches. The fill ran beside 2.1's with the
-real row sequencer, random issue blocks, merge_full bursts, and fsr_valid
+Before the RTL freeze, the fill and the collector of release 3.0 were
+reviewed by cases, apart from the change, against release 2.1's units,
+in throwaway benches. The fill ran beside 2.1's with the real row
+sequencer, random issue blocks, merge_full bursts, and fsr_valid
 patterns from every cycle to long gaps, both held until taken and
 withdrawn, over 276 runs of 200,000 cycles. The collector ran against a
 lane model that freezes on hold, with random, long and single-cycle
@@ -1131,7 +1132,7 @@ review found by reasoning or measured as a cost.
    * - W2
      - low
      - A frame store that withdraws fsr_valid without a transfer can fall into step with the one-cycle drops of fsr_ready and be served far less often (handshake gaps of 700 to 1,150 cycles, against about 80 in 2.1). A source that holds its beat until taken is served as in 2.1.
-     - None in the RTL. Specification 13.1 states that the frame store keeps fsr_valid until its beat is taken, and the cost for conforming sources is under 1% of beats in the reviewer's random patterns.
+     - None in the RTL. Specification 13.1 states that the frame store keeps fsr_valid until its beat is taken, and the cost for conforming sources is under 1% of beats in the review's random patterns.
      - the review's closed-loop runs
    * - W3
      - low
