@@ -201,3 +201,45 @@ own-checks-base-3:
 	done; \
 	echo "$$failed of $(words $(BASE_3_CHECK_TARGETS)) checks failed"; \
 	test $$failed -eq 0
+
+# ---------------------------------------------------------------------------
+# Generated documents
+# ---------------------------------------------------------------------------
+
+# 3.0's port budgets, feedthrough list and crossing congestion, written
+# beside the earlier releases' by the same generators from the flat runs
+# and the top's crossing report as they stand. BASE_3_DOC_RUN names the
+# top's run in each. An ECO round keeps the global route of an earlier
+# run, which BASE_3_CROSSINGS_RUN then names.
+BASE_3_DOC_RUN       ?= F15
+BASE_3_CROSSINGS_RUN ?= $(BASE_3_DOC_RUN)
+BASE_3_DOC_FLAT      := $(BASE_3_CHECKS)/flat
+BASE_3_DOC_SOURCES   := rtl eco constraints flow tools/synth.tcl tools/hooks tools/tools.mk base_2 base_3
+
+# A flat run older than the top's final database timed an earlier
+# layout, and would be documented under the new run's name.
+# $(call base_3_timed,flat run folders)
+base_3_timed = for run in $(1); do test ! $(BASE_3_TOP_FINAL) -nt $$run/summary.txt || \
+                   { echo "$$run is older than $(BASE_3_TOP_FINAL); run flat-setup-base-3 and flat-hold-base-3 again"; exit 1; }; done
+
+.PHONY: budgets-doc-base-3 feedthrough-list-base-3 crossings-doc-base-3 docs-base-3
+
+budgets-doc-base-3:
+	@$(BASE_3_TOP_SETTLED)
+	@$(call base_3_timed,$(BASE_3_DOC_FLAT)/slow_func $(BASE_3_DOC_FLAT)/fast_func)
+	python3 scripts/flat_docs.py budgets $(BASE_3_DOC_FLAT)/slow_func $(BASE_3_DOC_FLAT)/fast_func \
+	    doc/budgets_base_3.rst --release 3.0 --period $(BASE_3_PERIOD) --run $(BASE_3_DOC_RUN) --target $@
+
+feedthrough-list-base-3:
+	@$(BASE_3_TOP_SETTLED)
+	@$(call base_3_timed,$(BASE_3_DOC_FLAT)/slow_func)
+	python3 scripts/flat_docs.py feedthrough $(BASE_3_DOC_FLAT)/slow_func doc/feedthrough_list_base_3.rst \
+	    --release 3.0 --period $(BASE_3_PERIOD) --run $(BASE_3_DOC_RUN) --target $@
+
+crossings-doc-base-3:
+	@$(BASE_3_TOP_SETTLED)
+	python3 scripts/crossings_doc.py $(BASE_3_TOP)/reports/crossings.txt doc/crossing_congestion_base_3.rst \
+	    --stage $(BASE_3_TOP)/6_1_groute.odb --previous $(BASE_3_TOP)/5_cts.odb --run $(BASE_3_CROSSINGS_RUN) \
+	    --release 3.0 --period $(BASE_3_PERIOD) --target $@ --sources $(BASE_3_DOC_SOURCES)
+
+docs-base-3: budgets-doc-base-3 feedthrough-list-base-3 crossings-doc-base-3
