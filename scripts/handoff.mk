@@ -3,6 +3,7 @@
 # ===========================================================================
 
 HANDOFF     ?= build/handoff
+HANDOFF_2.1 ?= build/handoff_2.1
 HANDOFF_2.0 ?= build/handoff_2.0
 HANDOFF_1.2 ?= build/handoff_1.2
 HANDOFF_1.1 ?= build/handoff_1.1
@@ -22,8 +23,10 @@ HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 # and views that the layout tool reads, the checks that its databases
 # passed and the sign-off runs that the manifest reads. Release 2.0 is
 # both levels of build/base_2, and release 2.1 is 2.0's lane with the
-# throttle's metal change of 2.0's top.
-HANDOFF_RELEASES := 1.0 1.1 1.2 2.0 2.1
+# throttle's metal change of 2.0's top. Release 3.0 is both levels of
+# build/base_3, the 83.33 MHz grade, and the only one that names its own
+# constraints.
+HANDOFF_RELEASES := 1.0 1.1 1.2 2.0 2.1 3.0
 
 HANDOFF_FOLDER.1.0        := $(HANDOFF_1.0)
 HANDOFF_LANE.1.0          := $(LANE)
@@ -97,7 +100,7 @@ HANDOFF_VIEWS.2.0         := $(patsubst $(TOP)/%,$(BASE_2_TOP)/%,$(TOP_SRAM_VIEW
 HANDOFF_EXTRACT_LEFS.2.0  := $(BASE_2_LANE)/views/gtc_lane.lef $(patsubst $(TOP)/%,$(BASE_2_TOP)/%,$(filter %.lef,$(TOP_SRAM_VIEWS)))
 HANDOFF_CHECKS.2.0        := $(BASE_2_LANE)/7_final.passed $(BASE_2_TOP)/8_eco.passed $(BASE_2_TOP)/8_eco.antennas.passed
 
-HANDOFF_FOLDER.2.1        := $(HANDOFF)
+HANDOFF_FOLDER.2.1        := $(HANDOFF_2.1)
 HANDOFF_LANE.2.1          := $(BASE_2_LANE)
 HANDOFF_LANE_VIEWS.2.1    := $(BASE_2_LANE)/views
 HANDOFF_LANE_NETLIST.2.1  := $(BASE_2_LANE)/7_final.v
@@ -116,6 +119,46 @@ HANDOFF_EXTRACT_LEFS.2.1  := $(BASE_2_LANE)/views/gtc_lane.lef $(filter %.lef,$(
 HANDOFF_CHECKS.2.1        := $(BASE_2_LANE)/7_final.passed $(THROTTLE_TOP)/components.same $(THROTTLE_TOP)/check.passed \
                              $(THROTTLE_TOP)/antennas.passed check-release-2.0
 
+HANDOFF_FOLDER.3.0        := $(HANDOFF)
+HANDOFF_LANE.3.0          := $(BASE_3_LANE)
+HANDOFF_LANE_VIEWS.3.0    := $(BASE_3_LANE)/views
+HANDOFF_LANE_NETLIST.3.0  := $(BASE_3_LANE)/7_final.v
+HANDOFF_LANE_DB.3.0       := $(BASE_3_LANE)/7_final.odb
+HANDOFF_LANE_STAMP.3.0    := $(BASE_3_LANE)/finish.inputs
+HANDOFF_LANE_SDC.3.0      := $(addprefix $(BASE_3_CONSTRAINTS)/,gtc_lane_func.sdc gtc_lane_shift.sdc gtc_lane_ports.sdc)
+HANDOFF_DB.3.0            := $(BASE_3_TOP)/8_eco.odb
+HANDOFF_DEF.3.0           := $(BASE_3_TOP)/8_eco.def
+HANDOFF_NETLIST.3.0       := $(BASE_3_TOP)/8_eco.v
+HANDOFF_NETLIST_STAMP.3.0 := $(BASE_3_TOP)/eco.inputs
+HANDOFF_GDS.3.0           := $(BASE_3_TOP)/views/gtc_top.gds
+HANDOFF_GDS_STAMP.3.0     := $(BASE_3_TOP)/gds.inputs
+HANDOFF_TOP_SDC.3.0       := $(addprefix $(BASE_3_CONSTRAINTS)/,gtc_top_func.sdc gtc_top_shift.sdc gtc_top_ports.sdc)
+HANDOFF_ENV.3.0           := FLOW_RESULTS=$(BASE_3_TOP) FLOW_HOOKS=$(LAYOUT_HOOKS) FLOW_CONSTRAINTS=$(BASE_3_CONSTRAINTS) \
+                             FLOW_LANE_VIEWS=$(BASE_3_LANE)/views FLOW_LANE_PLACED=$(BASE_3_LANE)/4_4_detail.odb
+HANDOFF_VIEWS.3.0         := $(patsubst $(TOP)/%,$(BASE_3_TOP)/%,$(TOP_SRAM_VIEWS) $(TOP)/views/gtc_lane.lef) \
+                             $(foreach corner,$(HANDOFF_CORNERS),$(BASE_3_LANE)/views/gtc_lane_$(corner).lib)
+HANDOFF_EXTRACT_LEFS.3.0  := $(BASE_3_LANE)/views/gtc_lane.lef $(patsubst $(TOP)/%,$(BASE_3_TOP)/%,$(filter %.lef,$(TOP_SRAM_VIEWS)))
+HANDOFF_CHECKS.3.0        := $(BASE_3_LANE)/7_final.passed $(BASE_3_TOP)/8_eco.passed $(BASE_3_TOP)/8_eco.antennas.passed \
+                             handoff-settled-3.0
+
+# The releases at 75 MHz hand over the constraints in constraints/.
+$(foreach release,$(HANDOFF_RELEASES), \
+    $(eval HANDOFF_LANE_SDC.$(release) ?= $(LANE_SDC)) \
+    $(eval HANDOFF_TOP_SDC.$(release) ?= $(TOP_SDC)))
+
+# This make has no rules for build/base_3 and can't tell a database that
+# was rewritten after its checks. While release 3.0 is laid out again,
+# its hand-off fails as its own checks do, and also while a final
+# database is newer than the check that passed it.
+.PHONY: handoff-settled-3.0
+
+handoff-settled-3.0:
+	@$(BASE_3_TOP_SETTLED)
+	@for pair in $(BASE_3_LANE_FINAL):$(BASE_3_LANE)/7_final.passed $(BASE_3_TOP_FINAL):$(BASE_3_TOP)/8_eco.passed \
+	             $(BASE_3_TOP_FINAL):$(BASE_3_TOP)/8_eco.antennas.passed; do \
+	    test ! $${pair%%:*} -nt $${pair#*:} || { echo "$${pair%%:*} is newer than $${pair#*:}"; exit 1; }; \
+	done
+
 # Releases 1.0 and 1.1 were handed over together after run R2, so both
 # read the three runs of that release run.
 HANDOFF_RUNS.1.0 := gtc_lane gtc_top gtc_top_frame_number
@@ -123,6 +166,7 @@ HANDOFF_RUNS.1.1 := gtc_lane gtc_top gtc_top_frame_number
 HANDOFF_RUNS.1.2 := gtc_lane_variance_floor gtc_top_variance_floor
 HANDOFF_RUNS.2.0 := gtc_lane_base_2 gtc_top_base_2
 HANDOFF_RUNS.2.1 := gtc_lane_base_2 gtc_top_throttle
+HANDOFF_RUNS.3.0 := gtc_lane_base_3 gtc_top_base_3
 
 # Each entry tells the manifest how a file came about: copied or made,
 # the file it comes from and the input stamp of the stage that wrote that.
@@ -152,7 +196,7 @@ $(eval $(call handoff_copy,$(1),$(2)/gtc_lane.v,$(HANDOFF_LANE_NETLIST.$(1)),$(H
 $(foreach corner,$(HANDOFF_CORNERS), \
     $(eval $(call handoff_copy,$(1),$(2)/gtc_lane_$(corner).lib,$(HANDOFF_LANE_VIEWS.$(1))/gtc_lane_$(corner).lib,$(HANDOFF_LANE.$(1))/views.inputs)) \
     $(eval $(call handoff_copy,$(1),$(2)/gtc_lane_$(corner).spef,$(HANDOFF_LANE_VIEWS.$(1))/gtc_lane_$(corner).spef,$(HANDOFF_LANE.$(1))/views.inputs,$(HANDOFF_LANE_VIEWS.$(1))/gtc_lane_$(corner).lib)))
-$(foreach file,$(LANE_SDC),$(eval $(call handoff_copy,$(1),$(2)/$(notdir $(file)),$(file),-)))
+$(foreach file,$(HANDOFF_LANE_SDC.$(1)),$(eval $(call handoff_copy,$(1),$(2)/$(notdir $(file)),$(file),-)))
 endef
 
 $(foreach release,$(HANDOFF_RELEASES),$(call handoff_lane,$(release),$(HANDOFF_FOLDER.$(release))/gtc_lane))
@@ -164,7 +208,7 @@ $(foreach release,$(HANDOFF_RELEASES),$(call handoff_lane,$(release),$(HANDOFF_F
 define handoff_top_copies
 $(eval $(call handoff_copy,$(1),$(2)/gtc_top.gds,$(HANDOFF_GDS.$(1)),$(HANDOFF_GDS_STAMP.$(1))))
 $(eval $(call handoff_copy,$(1),$(2)/gtc_top.v,$(HANDOFF_NETLIST.$(1)),$(HANDOFF_NETLIST_STAMP.$(1)),$(HANDOFF_DB.$(1))))
-$(foreach file,$(TOP_SDC),$(eval $(call handoff_copy,$(1),$(2)/$(notdir $(file)),$(file),-)))
+$(foreach file,$(HANDOFF_TOP_SDC.$(1)),$(eval $(call handoff_copy,$(1),$(2)/$(notdir $(file)),$(file),-)))
 endef
 
 $(foreach release,$(HANDOFF_RELEASES),$(call handoff_top_copies,$(release),$(HANDOFF_FOLDER.$(release))/gtc_top))
@@ -196,7 +240,7 @@ $(foreach release,$(HANDOFF_RELEASES),$(eval $(call handoff_top_extract,$(releas
 # in a session of its own.
 define handoff_top_stamp
 $(2)/top_views.inputs: $(HANDOFF_DB.$(1)) $(HANDOFF_VIEWS.$(1)) FORCE
-	$$(call stamp,$(HANDOFF_DEF.$(1)) $(HANDOFF_VIEWS.$(1)) $(TOP_FLOW) $(TOP_SDC) flow/gtc_top/handoff.tcl,$(LAYOUT_VERSION))
+	$$(call stamp,$(HANDOFF_DEF.$(1)) $(HANDOFF_VIEWS.$(1)) $(TOP_FLOW) $(HANDOFF_TOP_SDC.$(1)) flow/gtc_top/handoff.tcl,$(LAYOUT_VERSION))
 endef
 
 define handoff_top_view
@@ -242,10 +286,11 @@ endef
 
 $(foreach release,$(HANDOFF_RELEASES),$(eval $(call handoff_manifest,$(release),$(HANDOFF_FOLDER.$(release)))))
 
-.PHONY: handoff handoff-2.0 handoff-1.2 handoff-1.1 handoff-1.0 clean-handoff clean-handoff-2.0 clean-handoff-1.2 \
-        clean-handoff-1.1 clean-handoff-1.0
+.PHONY: handoff handoff-2.1 handoff-2.0 handoff-1.2 handoff-1.1 handoff-1.0 clean-handoff clean-handoff-2.1 \
+        clean-handoff-2.0 clean-handoff-1.2 clean-handoff-1.1 clean-handoff-1.0
 
 handoff:     $(HANDOFF)/MANIFEST.txt
+handoff-2.1: $(HANDOFF_2.1)/MANIFEST.txt
 handoff-2.0: $(HANDOFF_2.0)/MANIFEST.txt
 handoff-1.2: $(HANDOFF_1.2)/MANIFEST.txt
 handoff-1.1: $(HANDOFF_1.1)/MANIFEST.txt
@@ -253,6 +298,9 @@ handoff-1.0: $(HANDOFF_1.0)/MANIFEST.txt
 
 clean-handoff:
 	rm -rf $(HANDOFF)
+
+clean-handoff-2.1:
+	rm -rf $(HANDOFF_2.1)
 
 clean-handoff-2.0:
 	rm -rf $(HANDOFF_2.0)
