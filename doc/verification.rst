@@ -670,8 +670,8 @@ also reviewed by cases in throwaway benches against release 2.1's units
 9.1 Results
 -----------
 
-All 16 runs pass on the RTL, and sign-off's bench and gatesim checks pass
-on both netlists of the first full pass (runs F2 and F11). The workload
+All twelve runs pass on the RTL, and sign-off's bench and gatesim checks
+pass on both netlists of the first full pass (runs F2 and F11). The workload
 gives 3.9996 pixels a cycle and a round trip of 14 cycles by the table at
 every lane, 11 measured. ``make own-checks-base-3`` gives 14 cycles at
 every lane on the RTL and on the final netlists. The worst round trip of
@@ -691,16 +691,180 @@ top and run F2's lane.
    lane   100%         98.95%      29 of 30 caught      16 of 20 caught
    =====  ===========  ==========  ===================  ===================
 
-One further mutant of the top was proved equivalent. The survivors are
-13 and 19 (the status word's acknowledge and its synchronized request,
-inverted, in ``u_status_sync``), 20 (the read register's bit 17 stuck at
-0 before the OR, as in release 2.1, which ``make long-count-throttle``
-shows on 2.1's RTL), 97 (``next_frame[12]`` of the merge stuck at 0) and
-105 (``tr_valid`` without its reset). None lies in the fill or the
-collector. Survivors 13, 19, 97 and 105 sit where release 2.1's survivors
-11, 96 and 104 sat, but they were not analysed again for 3.0. No better
-test was written for them, because the bench and its patches are fixed
-for this stage of release 3.0. The lane's RTL is release
-2.0's, and its survivors (20, 92, 98, 100 and 110 in this draw, one
-control mutant set aside by sign-off's rule) were not analysed again
-either.
+One further mutant of the top was proved equivalent, and one control
+mutant of the lane was set aside by sign-off's rule for RAM pins and
+redrawn. Ten mutants survive, five at each level, and none lies in the
+fill or the collector, the two units that 3.0 changes. The lane's RTL is
+release 2.0's. Section 9.2 gives each survivor.
+
+9.2 Surviving mutants
+---------------------
+
+The top's mutants are run in all twelve runs. The lane's are placed in
+lane 0 of the top (instance u_lane0) and run in the workload run alone,
+which is the only run that the lane's configuration lists. The bench and
+its patches are fixed for this stage of release 3.0, so no test was
+added for a survivor. Each entry comes from reading the mutation in the
+mutants list of the sign-off runs above, the RTL and the bench of
+build/base_3/src. Three scratch runs back some of the entries, and none
+of them is kept:
+
+* the status crossing (gtc_word_sync) alone in the simulator at 12 ns
+  and 40 ns, as written and with mutants 13 and 19, five random clock
+  phases each over 200 us, with a count of clk cycles as the word,
+* the top's mutants bench as sign-off built it, run again by hand in
+  the dense run with +records=140000, without a mutant and with mutant
+  20,
+* the lane's mutants bench as sign-off built it, run again by hand in
+  all twelve runs, without a mutant and with each of the lane's five
+  survivors in lane 0.
+
+The equivalence checker was not run on any survivor of release 3.0. The
+table gives each survivor with its change, the reason no sign-off run
+shows it, and the test that would catch it.
+
+.. list-table:: Surviving mutants of release 3.0 (sign-off runs of run F11's top and run F2's lane)
+   :header-rows: 1
+   :widths: 8 14 20 30 28
+
+   * - Mutant
+     - Unit and line
+     - Change
+     - Why no run shows it
+     - Test that would catch it
+   * - top 13
+     - gtc_word_sync, line 71 (u_status_sync)
+     - The acknowledge is inverted in the capture term, so the pclk copy
+       takes each word one pclk cycle later and takes it again while the
+       acknowledge stays high.
+     - The copy lags one pclk cycle more. In the scratch run of the
+       crossing the worst lag was 9.6 pclk cycles against 8.7 as
+       written. The bench reads STATUS, DEFECTS and ROWS in the middle of
+       a row, once the block is idle, or 16 pclk cycles after the event,
+       and both lags meet those reads.
+     - Only a read that demanded a lag under 9.6 pclk cycles. The
+       interface allows 16 (GTC Interface: Ports and Registers, section
+       2), so such a check would fail a conforming design. The survivor
+       stays listed as a weakness, as release 1.0's top 11 (section 2).
+   * - top 19
+     - gtc_sync, line 14 (request synchronizer of u_status_sync)
+     - The synchronized request is inverted, so the pclk side takes the
+       word while the request is low, which is when the clk side
+       launches the next word.
+     - In simulation without delays every word taken is whole, and the
+       copy refreshes twice as often (worst lag 3.6 pclk cycles in the
+       scratch run), which every check of the bench accepts. In the same
+       run every capture fell 4.5 to 11.7 ns after its word was
+       launched, against 84 ns or more as written, so in silicon the 76
+       bits could be taken while they change.
+     - None at the ports in a simulation without delays. A run with
+       delays of up to one clk cycle on the held word's bits, DEFECTS
+       climbing under dense records and read back to back, and a check
+       that every read is a count that was reached and never falls,
+       would catch it. Sign-off's mutants check simulates without
+       delays.
+   * - top 20
+     - gtc_top, line 130 (STATUS bit 17)
+     - Bit 17 of the read register is held at 0 ahead of the OR with the
+       THROTTLED read bit.
+     - The read register's bit 17 is 1 only on a read of DEFECTS or ROWS
+       at 2^17 or more, and no sign-off run sends that many records.
+     - The dense run with +records=140000, which the bench already
+       offers, and its DEFECTS reads. In the scratch run it passed as
+       written (140,370 records, DEFECTS 0x00022452, 21 s) and failed
+       with the mutant, whose three DEFECTS reads after the count passed
+       2^17 lacked bit 17 (26 s). It is not one of the twelve runs
+       because of its length (section 8.3).
+   * - top 97
+     - gtc_defect_merge, line 300 (frame counter)
+     - Bit 12 of next_frame is held at 0, so frame numbers run from 0 to
+       4,095 and then start again.
+     - The top's runs reach about 20 frames.
+     - A run of 4,097 frames or more, with every record's frame field
+       checked against the model as every run already does. Through the
+       top that is about 4.2 million cycles (section 5), or about two
+       minutes of simulation against the budget of 40 s for all twelve
+       runs. The merge's own wrap bench (make wrap-frame-number) failed
+       on this change at frame 4,096 in release 1.1 (section 5), and it
+       was not run on release 3.0's merge.
+   * - top 105
+     - gtc_row_sequencer, line 171 (tr_valid to the lanes)
+     - tr_valid loses its asynchronous reset.
+     - Its input process_enable is reset, so tr_valid clears on the
+       first clk edge in reset. Until that edge it can stay high after
+       rst_n falls, while the lanes are already held in reset by the
+       same core reset, and a lane register loaded then is loaded again
+       by the next valid column.
+     - Only a reset that starts and ends between two clk edges carries
+       the stale tr_valid into released lanes, and that needs test_mode
+       high, so that rst_n bypasses its synchronizer. Such a run would
+       pulse rst_n for under one clk cycle while columns are in flight
+       and check the next frame's writebacks and records against the
+       model. Whether the stray column then reaches an output has not
+       been worked out. As release 1.0's top 101 (section 2).
+   * - lane 20
+     - gtc_lane_correlator, line 67
+     - The sums start at column 3 in place of column W = 7.
+     - Columns 3 to 6 add squares to the sums, but column 7 restarts
+       every sum before any is sent, and a shift of the sending sums
+       takes priority over a square. Scores are unchanged, and only the
+       sums' clock runs four more cycles a row.
+     - None. By this reading the change shows at no output from reset,
+       and only a proof would retire it. All twelve runs pass with it in
+       the scratch run. The equivalence checker gave no answer in 545 s
+       on release 1.0's same change (section 2).
+   * - lane 92
+     - gtc_lane_packer, line 89
+     - frame_first is loaded on every pixel except the one with the
+       start-of-line marker.
+     - The top holds px_pr_sof for the whole row, so the value loaded
+       from column 1 on is the one that column 0 would load. No record
+       leaves on column 0, since a run from column 0 waits for the
+       row-end record.
+     - Only a lane driven alone with px_pr_sof changing within a row,
+       which the top never sends. Through the top no test can show it.
+       All twelve runs pass with it in the scratch run. As release 1.0's
+       lane 91 (section 2).
+   * - lane 98
+     - gtc_lane_window, line 103
+     - Bit 1 of the pre-read counter is held at 1, so the count never
+       reaches 0 and every line-buffer read shifts the pre-read
+       register.
+     - After the eight pre-read beats a read reaches the lane only
+       beside a column. Column 0 takes the pre-read at the edge at which
+       the read of column 8 arrives, and the next row's eight pre-read
+       beats refill the register before column 0 uses it again. Reads
+       do not shift it while hold freezes the lane.
+     - Only a lane driven alone with a line-buffer read between the
+       pre-read and column 0 and no column beside it, which the top
+       never sends. By reading, the window's assertion (a column taken
+       from the reads with no pre-read beat) would fire on every column
+       up to 503 with the mutant, but sign-off's mutants check runs the
+       RTL without its assertions. All twelve runs pass with it in the scratch run. As
+       release 1.0's lane 97 (section 2).
+   * - lane 100
+     - gtc_lane_window, line 194
+     - window_column loses its asynchronous reset.
+     - Every row's first column carries the start-of-line marker, which
+       sets the next column to 0 whatever window_column holds, and
+       window_column is used only when a column is taken.
+     - Only a lane driven alone whose first column after reset lacks
+       px_pr_sol. The top's sequencer starts every row at column 0 with
+       the marker, so no test through the top can show it. All twelve
+       runs pass with it in the scratch run. As release 1.0's lane 99
+       (section 2).
+   * - lane 110
+     - gtc_lane_packer, line 170
+     - held_valid takes a new value in every cycle, as if hold were low,
+       while the rest of the packer is frozen.
+     - When hold starts in the cycle after column 511, in which the
+       row-end record is due, held_valid clears during the hold, and the
+       row-end record then leaves without the run that waited from
+       column 0. The workload run does not stall lane 0 in that cycle.
+     - The stalls runs, which the lane's configuration does not list.
+       In the scratch run both seeds failed with the mutant in lane 0,
+       on the records of the stalled row (seed 1: the run from column 0
+       missing and three runs at band edges not joined, seed 2: one run
+       at a band edge not joined), and the other ten runs passed.
+
+The scratch runs without a mutant passed in every case.
