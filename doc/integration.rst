@@ -40,20 +40,47 @@ The lanes sit on the core's south edge in band order with channels of
 each mirrored so that its read port lies nearer its own lane, and the
 line buffers and the median reference form the shared tier above them.
 
+The block comes in two speed grades of one function, which share the
+die, the ports, the pins and the supply pins. The table gives the release
+to use at each core clock.
+
+.. table:: Speed grades
+
+   =========  =========  =======  ==========  =============
+   clk        Period     Release  ID          Hand-off
+   =========  =========  =======  ==========  =============
+   75 MHz     13.333 ns  2.1      0x47544321  handoff-2.1
+   83.33 MHz  12.0 ns    3.0      0x47544330  handoff
+   =========  =========  =======  ==========  =============
+
+Release 3.0 is a drop-in for release 2.0's top, and so for 2.1's. Its
+die, its ports, the layer and place of every pin, the order of the pins
+along each edge and the supply pins are those of release 2.0's routed
+top. Its floorplan fixes 2.0's die and puts 2.0's pins back from 2.0's
+pin report, and sign-off's frozen check holds the ports, pins, pin order
+and outline to that top. Inside the die, the lanes (472.88 x 473.28 um,
+run F2) and the SRAMs are placed afresh with wider gaps between the
+tiers, so the placement table above does not apply to release 3.0. The
+constraints and sign-off of release 3.0 are at 12.0 ns only, and a
+parent at 75 MHz takes release 2.1.
+
 2 Hand-off views
 ================
 
-``make handoff`` writes the views of release 2.1 to ``build/handoff``,
-and ``make handoff-2.0``, ``handoff-1.2``, ``handoff-1.1`` and
-``handoff-1.0`` those of the earlier releases to ``build/handoff_2.0``,
-``build/handoff_1.2``, ``build/handoff_1.1`` and ``build/handoff_1.0``.
-Release 2.1 is release 2.0's lane with release 2.0's top changed on metal
-alone (``9_throttle`` in build/throttle). Its cells, placement, ports,
-pins, outline and lane are release 2.0's, so its abstract and the lane's
-views are 2.0's, and its netlist, DEF, parasitics, timing views and GDS
-are new. Release 2.0 is both levels of build/base_2, laid out
-afresh on release 1.0's outlines and pins with spare cells. Its lane
-abstract equals release 1.0's but for the pins' antenna figures, and its
+``make handoff`` writes the views of release 3.0 to ``build/handoff``,
+and ``make handoff-2.1``, ``handoff-2.0``, ``handoff-1.2``,
+``handoff-1.1`` and ``handoff-1.0`` those of the earlier releases to
+``build/handoff_2.1``, ``build/handoff_2.0``, ``build/handoff_1.2``,
+``build/handoff_1.1`` and ``build/handoff_1.0``. Release 3.0 is both
+levels of build/base_3, laid out afresh at 12.0 ns on release 2.0's die
+and pins, so every file of it is new, the constraints of the 83.33 MHz
+grade among them. Release 2.1 is release 2.0's lane with release 2.0's
+top changed on metal alone (``9_throttle`` in build/throttle). Its
+cells, placement, ports, pins, outline and lane are release 2.0's, so
+its abstract and the lane's views are 2.0's, and its netlist, DEF,
+parasitics, timing views and GDS are new. Release 2.0 is both levels
+of build/base_2, laid out afresh on release 1.0's outlines and pins with
+spare cells. Its lane abstract equals release 1.0's but for the pins' antenna figures, and its
 netlist, timing views, parasitics and GDS are new at both levels.
 Release 1.2 is release 1.1's top (``9_frame_number``, the frame-number
 ECO of release 1.0's ``8_eco``) as it is, with the lane of the
@@ -73,15 +100,19 @@ lane stage's checks in both modes, the comparison of its LEF with release
 1.1's DEF and GDS with the hashes of its release run (run R2). For
 release 2.1 they are the 2.0 lane's final checks, the stage's list of
 unchanged cells, its checks and antenna check, and the comparison of
-release 2.0's databases with the hashes of run R5. None of the files is
-committed.
+release 2.0's databases with the hashes of run R5. For release 3.0 they
+are the lane's final checks and the top's final checks and antenna
+check. Its target also fails while either level is being laid out again,
+or while a final database is newer than the check that passed it. None
+of the files is committed.
 
 .. table:: Hand-off targets
 
    ===========  =================  ======================  ===================================
    Target       Folder             Lane                    Top
    ===========  =================  ======================  ===================================
-   handoff      build/handoff      2.0's ``7_final``       ``9_throttle`` (2.0's top on metal)
+   handoff      build/handoff      3.0's ``7_final``       3.0's ``8_eco``
+   handoff-2.1  build/handoff_2.1  2.0's ``7_final``       ``9_throttle`` (2.0's top on metal)
    handoff-2.0  build/handoff_2.0  2.0's ``7_final``       2.0's ``8_eco``
    handoff-1.2  build/handoff_1.2  ``8_variance_floor``    ``9_frame_number``, GDS merged with
                                                            the variance-floor lane
@@ -118,7 +149,8 @@ timing or a rebuild of the top.
 ``MANIFEST.txt`` in each folder lists every file with its size, its
 sha256, the file it was copied or written from and the input stamp of the
 stage that wrote that file. It names the sign-off runs of the release
-(``gtc_lane_variance_floor`` and ``gtc_top_variance_floor`` for 1.2, and
+(``gtc_lane_base_3`` and ``gtc_top_base_3`` for 3.0,
+``gtc_lane_variance_floor`` and ``gtc_top_variance_floor`` for 1.2, and
 for 1.1 and 1.0 the three runs of run R2, ``gtc_lane``, ``gtc_top`` and
 ``gtc_top_frame_number``) with the verdict of each, or says that the run
 has no report in ``build/signoff``. Where a named run read the same file,
@@ -129,13 +161,15 @@ file that no entry names fails the target, and a run that stops leaves
 no manifest.
 
 The top's LEF and timing views are written by the target from the
-release's top DEF (``9_frame_number.def`` for 1.2 and 1.1, ``8_eco.def``
-for 1.0). Each timing view is written in a session of its own, on the
-parasitics of its corner and with the lanes' views of the same corner,
-which for 1.2 are those of the variance-floor lane. They follow the
-functional constraints without the driving cell of the inputs, so the
-parent counts its own drivers. The SRAM has a typical view only, so its
-delays take the constraints' 10% derate at every corner. Exceptions given
+release's top DEF (``8_eco.def`` for 3.0, 2.0 and 1.0,
+``9_throttle.def`` for 2.1 and ``9_frame_number.def`` for 1.2 and 1.1).
+Each timing view is written in a session of its own, on the parasitics
+of its corner and with the lanes' views of the same corner, which for
+1.2 are those of the variance-floor lane. They follow the functional
+constraints of the release's grade without the driving cell of the
+inputs, so the parent counts its own drivers. The SRAM has a typical
+view only, so its delays take the constraints' 10% derate at every
+corner. Exceptions given
 with ``-to`` (the bounds and false hold paths between pclk and clk) are
 left out of the views, so the views may be tighter than the block. The
 parasitics of the top are extracted by OpenROAD from the same DEF, as
@@ -190,6 +224,20 @@ The same check found the clk port registers within 0.252 ns of the mean
 at ss (limit 0.5 ns) and the pclk port registers within 0.049 ns (limit
 1.2 ns).
 
+In release 3.0 ``clk`` runs at 83.33 MHz, and ``pclk`` and the shift
+clock keep 25 MHz. Its tree is new, so its mean arrivals differ. Those of
+its first full pass, from the clocks check of sign-off run F11, are
+listed below.
+
+.. table:: Mean clock arrival at the registers, release 3.0 (sign-off run F11)
+
+   =====  ===========  ===========  ===========
+   Clock  ss (ns)      tt (ns)      ff (ns)
+   =====  ===========  ===========  ===========
+   clk    5.29         2.96         1.98
+   pclk   1.94         1.06         0.70
+   =====  ===========  ===========  ===========
+
 3.3 Port budgets
 ----------------
 
@@ -214,6 +262,21 @@ counted from the mean arrival of the clock named.
 In shift mode the bound of ``rst_n``, ``presetn`` and ``scan_en`` is the
 core period (13.333 ns). Every output drives 15 fF in the constraints.
 
+Release 3.0 keeps the chip's external delays in ns, so its budgets are
+those above except for the ones that follow the core period, which are
+listed below. The 8.7 ns of the frame-store ports thus leave 3.3 ns
+inside the block at 12.0 ns, against 4.63 ns at 75 MHz.
+
+.. table:: Port budgets that change in release 3.0
+
+   ================================  ===========  ===========
+   Ports                             2.1 (ns)     3.0 (ns)
+   ================================  ===========  ===========
+   test_mode, scan_in/out            6.667        6.0
+   rst_n, presetn, scan_en           6.666        6.0
+   rst_n, presetn, scan_en, shift    13.333       12.0
+   ================================  ===========  ===========
+
 3.4 Lane port budget margins
 ----------------------------
 
@@ -237,6 +300,11 @@ This keeps the lane's hold repair from padding inputs that the top
 delivers well after the clock edge. px_mr takes the earliest time of
 px_lb\_ (0.45 ns) rather than its own 7.1 ns, because sign-off lets a
 named port entry only tighten the default entry.
+
+Release 3.0's lane budgets are those of specification, section 13.4. In
+its first full pass, flat timing found every bus inside its budget at
+every position, the tightest ``px_lb_`` at u_lane2 with 9.232 ns of
+9.43 ns (run F11).
 
 The smallest margins that flat timing of run T9 with lane L9 measured are
 listed below. Port Budgets, section 1, gives every bus at every position.
@@ -278,6 +346,12 @@ specification, section 11). The drop analysis draws the same
 10.18 mW per SRAM, so the drops above are upper bounds. All these figures
 rest on the SRAM's Liberty view and are estimates.
 
+Release 3.0 has release 2.0's supply pins, and its sign-off feeds the
+drop analysis at the same strap ends. Its first full pass gives the
+block 125.5 mW at the typical corner in the workload run, its lanes and
+SRAMs included, and a worst static drop of 0.40% with each SRAM counted
+at 6.67 mW (run F11). These figures are estimates on the same grounds.
+
 4 Frame-store controller
 ========================
 
@@ -290,6 +364,34 @@ beat that it offers and any writeback that it still expects, and start
 again from column 0 of template row 0. ``fsr_ready`` is low in the
 restart cycle and in the cycle after it. A writeback trails its fetch by
 11 to 14 cycles while ``fsw_ready`` is high.
+
+In release 3.0 the frame-store pins meet only registers at the block's
+west edge, and the rules above hold with the changes below
+(specification, section 13). The round trip stays 11 to 14 cycles.
+
+The block counts a fetched beat one cycle after its handshake. It forms
+the next ``fsr_ready`` before it knows whether a beat was taken in the
+current cycle, and counts every cycle with ``fsr_ready`` high as a beat
+taken. A cycle in which ``fsr_ready`` is high and ``fsr_valid`` is low
+can therefore be followed by a cycle in which ``fsr_ready`` is low. With
+a beat offered in every cycle, one beat is taken a cycle once the fetch
+has started, as in release 2.1, and the block keeps four pixels a cycle.
+
+The frame store must hold ``fsr_valid`` high, with its beat unchanged,
+until the beat is taken, as the valid and ready rule of the ports says
+(interface, section 1). A source that withdraws beats can fall into step
+with the one-cycle drops of ``fsr_ready`` and be taken far less often.
+
+A writeback stall reaches the lanes one cycle later than in release 2.1.
+When ``fsw_valid`` is high and ``fsw_ready`` low in cycle t, the block
+issues no column in cycle t + 2, and the lanes freeze from cycle t + 3
+for as many cycles as ``fsw_ready`` was low while ``fsw_valid`` was high.
+The block holds the beat on ``fsw_data`` and up to three beats behind
+it, so once ``fsw_ready`` rises after a stall, up to four held beats
+follow back to back, one more than in release 2.1. No beat is lost or
+reordered. A column fetched just after a stall can wait the whole lead
+for its issue, so the round trip after a stall reaches 14 cycles, where
+release 2.1 measured 13.
 
 5 Reset and test
 ================
@@ -333,6 +435,11 @@ as before, and in function they hold the throttle flag, the status
 word's bit 75 on each side of its synchronizer and STATUS bit 17's read
 register.
 
+Release 3.0 is stitched afresh by release 2.0's scan stage into the same
+twenty chains on the same pins. In its first full pass each lane's four
+chains hold 459, 460, 460 and 460 flip-flops (run F2), the top's three
+clk chains 1,194, 1,195 and 1,195 and its pclk chain 186 (run F11).
+
 6 Verification status
 =====================
 
@@ -373,6 +480,14 @@ Flat timing across both levels (run T9 with lane L9) meets setup by
 at any of the four positions, and all 260 feedthrough nets and all 28 slot
 segments are within their budgets. All 20 chains shifted in the
 project's scan shift simulation of both levels (runs L9 and T9).
+
+Release 3.0 is not signed off yet. In its first full pass,
+gtc_lane_base_3 gave SIGNOFF PASS with 28 checks (run F2, recorded), and
+gtc_top_base_3 gave SIGNOFF OPEN with 30 checks passed, the frozen check
+against release 2.0's routed top among them, and setup missed by
+0.062 ns at ss on six frame-store inputs (run F11). All 15 of its own
+checks passed on run F11. The figures of release 3.0 in these notes are
+those of the first full pass.
 
 The following were not checked:
 
@@ -415,6 +530,8 @@ The following were not checked:
   Release 2.1's manifest gives gtc_lane_base_2 and gtc_top_throttle as
   PASS, release runs, and release 2.0's manifest gives its own two runs
   as PASS, release runs.
+- No release run has written release 3.0's hand-off folder, and no
+  sign-off run has read its LEF, timing views or SPEF.
 - No parent design has instantiated the block, so the edge connections
   of the supplies and the pins are checked only by the block's own DRC,
   LVS and drop analysis.
