@@ -53,6 +53,7 @@ BASE_3_MAKE := $(MAKE) --no-print-directory CONSTRAINTS=constraints/base_3 \
                TOP_OWN_FLOW_place_global="flow/gtc_top/place_global.tcl base_3/gtc_top/route_reserve.tcl" \
                TOP_OWN_FLOW_route_global="flow/gtc_top/route_global.tcl base_3/gtc_top/route_reserve.tcl" \
                TOP_OWN_FLOW_place_scan=base_2/spares.tcl \
+               TOP_OWN_FLOW_eco=flow/gtc_top/eco.tcl \
                LANE_CHECK=base_2/check.tcl TOP_CHECK=base_2/check.tcl
 
 export BASE_3_PINS
