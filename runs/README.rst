@@ -85,6 +85,7 @@ router's checker count, and area the standard-cell area.
    F12    fill registers in a west region  clock tree      -0.145   --      --      4         --    --
    F13    fill and collector regions       clock tree       0.155    0.000  --      16        --    --
    F14    fill regions beside u_tb0        clock tree      -0.088   --      --      1         --    --
+   F15    hold delay trimmed, ECO stage    SIGNOFF PASS     0.104    0.000   0.105  0         0     190,506
    =====  ===============================  ==============  ======  =======  ======  ========  ====  ===========
 
 The area of L1 and T1 is the synthesized area with the scan swap; those of
@@ -144,3 +145,7 @@ with one setting changed, in F3's record). F11 gives the router's
 figures at the ECO stage. Its sign-off (gtc_top_base_3) missed setup by
 0.062 ns on six frame-store inputs. F12 to F14 were scratch trials on
 that miss, not kept, and stopped at global routing.
+F15 is F11's top with the ECO stage that trims unneeded hold delay on
+late paths, and gives the sign-off command's figures for gtc_top_base_3
+(SIGNOFF PASS, recorded) with its cell_area_um2. Its ECO stage read
++0.018 ns of setup and +0.102 ns of hold on the router's timer.

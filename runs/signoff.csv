@@ -119,6 +119,27 @@ gtc_top_base_2,setup_slack_ns,0.702807
 gtc_top_base_2,synth_cells,7833
 gtc_top_base_2,timed_endpoints,21265
 gtc_top_base_2,wire_length_um,1.74943e+06
+gtc_top_base_3,bench_measured_end_ns,377487
+gtc_top_base_3,bench_pixels_per_cycle,3.9996
+gtc_top_base_3,bench_round_trip_cycles,14
+gtc_top_base_3,bench_round_trip_cycles_lane0,14
+gtc_top_base_3,bench_round_trip_cycles_lane1,14
+gtc_top_base_3,bench_round_trip_cycles_lane2,14
+gtc_top_base_3,bench_round_trip_cycles_lane3,14
+gtc_top_base_3,bench_round_trip_cycles_measured,11
+gtc_top_base_3,cell_area_um2,190506
+gtc_top_base_3,core_area_um2,5.96691e+06
+gtc_top_base_3,die_area_um2,6.02371e+06
+gtc_top_base_3,excepted_endpoints,9394
+gtc_top_base_3,exceptions,10
+gtc_top_base_3,hold_slack_ns,0.10497
+gtc_top_base_3,max_delays_ns,18
+gtc_top_base_3,period_ns,12
+gtc_top_base_3,power_mw,125.467
+gtc_top_base_3,setup_slack_ns,0.103583
+gtc_top_base_3,synth_cells,8315
+gtc_top_base_3,timed_endpoints,21932
+gtc_top_base_3,wire_length_um,1.99508e+06
 gtc_top_frame_number,bench_measured_end_ns,419247
 gtc_top_frame_number,bench_pixels_per_cycle,3.9996
 gtc_top_frame_number,bench_round_trip_cycles,13
