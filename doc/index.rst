@@ -25,6 +25,9 @@ L9 and T9, repeated by the release run R1.
    Crossing Congestion (generated)                 global-route use over each crossing of the final top
    Port Budgets (generated)                        lane and top port budgets against flat timing
    Feedthrough List (generated)                    every feedthrough net against its segment budgets
+   Crossing Congestion of Release 3.0 (generated)  global-route use over each crossing of the 3.0 top
+   Port Budgets of Release 3.0 (generated)         3.0's lane and top port budgets against flat timing
+   Feedthrough List of Release 3.0 (generated)     every feedthrough net of 3.0 against its segment budgets
    Integration Notes                               hand-off views, placement, clocks, supplies, scan,
                                                    budget margins and verification status
    Verification                                    testbench, coverage, mutants, gate-level and per-lane
