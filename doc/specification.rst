@@ -1009,3 +1009,35 @@ table gives the budgets that change.
    feedthrough crossing                     1.5 ns      1.4 ns
    ``scan_en`` and ``test_mode`` arrival    8.0 ns      7.333 ns
    =======================================  ==========  ==========
+
+13.5 Power
+----------
+
+The beat register of the template fill loads in every cycle at 12.0 ns,
+with no clock gate, and the collector holds four beats, so the top's own
+cells draw more than in release 2.1 besides the faster clock. The power
+limits give each SRAM 6.67 mW for the power and drop analysis, the 6 mW
+of section 11 scaled with the clock. Sign-off adds that figure to the
+SRAM's Liberty power, counts each lane with the power of the lane's own
+run (7.535 mW, gtc_lane_base_3), and gives 125.467 mW at the typical
+corner in the workload run. The table splits that figure as section 11
+does, beside release 2.1's top (its own lane draws 7.037 mW). The
+figures come from the sign-off reports of run F15 and of release 2.1's
+top as recorded (the SRAMs' Liberty power from the power check's table
+of instances), and rest on the SRAM's Liberty view, so they are
+estimates.
+
+.. table:: Power of the top in mW (run F15 and release 2.1)
+
+   =======  ================  ========  ======  =======  ========  ======  =========
+   Release  Top               Sign-off  Four    SRAMs,   SRAMs,    Top's   SRAMs at
+                              figure    lanes   Liberty  7 stated  cells   stated
+   =======  ================  ========  ======  =======  ========  ======  =========
+   2.1      gtc_top_throttle  112.096   28.147  29.283   42.000    12.666  82.813
+   3.0      gtc_top_base_3    125.467   30.139  32.493   46.667    16.168  92.974
+   =======  ================  ========  ======  =======  ========  ======  =========
+
+The top's cells take 3.50 mW more, of which the clock accounts for about
+1.41 mW (12.666 mW scaled by 13.333/12.0) and the fill's and collector's
+registers with their wiring for the rest. The static drop of the top is
+0.40% (sign-off, run F15), under its 2% share.
