@@ -226,10 +226,11 @@ at ss (limit 0.5 ns) and the pclk port registers within 0.049 ns (limit
 
 In release 3.0 ``clk`` runs at 83.33 MHz, and ``pclk`` and the shift
 clock keep 25 MHz. Its tree is new, so its mean arrivals differ. Those of
-its first full pass, from the clocks check of sign-off run F11, are
-listed below.
+its signed-off top, from the clocks check of sign-off run F15, are
+listed below. The registers on the ports of clk stand
+within 0.221 ns of the mean at ss and 0.090 ns at ff.
 
-.. table:: Mean clock arrival at the registers, release 3.0 (sign-off run F11)
+.. table:: Mean clock arrival at the registers, release 3.0 (sign-off run F15)
 
    =====  ===========  ===========  ===========
    Clock  ss (ns)      tt (ns)      ff (ns)
@@ -301,10 +302,10 @@ delivers well after the clock edge. px_mr takes the earliest time of
 px_lb\_ (0.45 ns) rather than its own 7.1 ns, because sign-off lets a
 named port entry only tighten the default entry.
 
-Release 3.0's lane budgets are those of specification, section 13.4. In
-its first full pass, flat timing found every bus inside its budget at
-every position, the tightest ``px_lb_`` at u_lane2 with 9.232 ns of
-9.43 ns (run F11).
+Release 3.0's lane budgets are those of specification, section 13.4.
+Flat timing of its signed-off top found every bus inside its budget at
+every position, the tightest ``px_lb_`` at u_lane0 with 9.138 ns of
+9.43 ns (run F15).
 
 The smallest margins that flat timing of run T9 with lane L9 measured are
 listed below. Port Budgets, section 1, gives every bus at every position.
@@ -347,10 +348,10 @@ specification, section 11). The drop analysis draws the same
 rest on the SRAM's Liberty view and are estimates.
 
 Release 3.0 has release 2.0's supply pins, and its sign-off feeds the
-drop analysis at the same strap ends. Its first full pass gives the
-block 125.5 mW at the typical corner in the workload run, its lanes and
-SRAMs included, and a worst static drop of 0.40% with each SRAM counted
-at 6.67 mW (run F11). These figures are estimates on the same grounds.
+drop analysis at the same strap ends. Sign-off gives the block
+125.5 mW at the typical corner in the workload run, its lanes and SRAMs
+included, and a worst static drop of 0.40% with each SRAM counted at
+6.67 mW (run F15, specification 13.5). These figures are estimates on the same grounds.
 
 4 Frame-store controller
 ========================
@@ -438,7 +439,8 @@ register.
 Release 3.0 is stitched afresh by release 2.0's scan stage into the same
 twenty chains on the same pins. In its first full pass each lane's four
 chains hold 459, 460, 460 and 460 flip-flops (run F2), the top's three
-clk chains 1,194, 1,195 and 1,195 and its pclk chain 186 (run F11).
+clk chains 1,194, 1,195 and 1,195 and its pclk chain 186 (runs F11 and
+F15, whose ECO stage changed no flip-flop).
 
 6 Verification status
 =====================
@@ -481,13 +483,11 @@ at any of the four positions, and all 260 feedthrough nets and all 28 slot
 segments are within their budgets. All 20 chains shifted in the
 project's scan shift simulation of both levels (runs L9 and T9).
 
-Release 3.0 is not signed off yet. In its first full pass,
-gtc_lane_base_3 gave SIGNOFF PASS with 28 checks (run F2, recorded), and
-gtc_top_base_3 gave SIGNOFF OPEN with 30 checks passed, the frozen check
-against release 2.0's routed top among them, and setup missed by
-0.062 ns at ss on six frame-store inputs (run F11). All 15 of its own
-checks passed on run F11. The figures of release 3.0 in these notes are
-those of the first full pass.
+Release 3.0 is signed off by recorded sign-off runs. gtc_lane_base_3
+gave SIGNOFF PASS with 29 checks (run F2), its outline goal among them,
+and gtc_top_base_3 SIGNOFF PASS with 31 (run F15), the frozen check
+against release 2.0's routed top among them, with setup +0.104 ns at ss
+and hold +0.105 ns at ff. All 15 of its own checks passed on run F15.
 
 The following were not checked:
 
