@@ -86,6 +86,7 @@ router's checker count, and area the standard-cell area.
    F13    fill and collector regions       clock tree       0.155    0.000  --      16        --    --
    F14    fill regions beside u_tb0        clock tree      -0.088   --      --      1         --    --
    F15    hold delay trimmed, ECO stage    SIGNOFF PASS     0.104    0.000   0.105  0         0     190,506
+   R8     release 3.0, clean checkout      SIGNOFF PASS     0.104    0.000   0.105  0         0     190,506
    =====  ===============================  ==============  ======  =======  ======  ========  ====  ===========
 
 The area of L1 and T1 is the synthesized area with the scan swap; those of
@@ -149,3 +150,6 @@ F15 is F11's top with the ECO stage that trims unneeded hold delay on
 late paths, and gives the sign-off command's figures for gtc_top_base_3
 (SIGNOFF PASS, recorded) with its cell_area_um2. Its ECO stage read
 +0.018 ns of setup and +0.102 ns of hold on the router's timer.
+R8 is release 3.0's release run, which rebuilt every release, and gives
+the sign-off command's figures for release 3.0's top (its lane: +0.186 ns
+and +0.130 ns).
