@@ -483,11 +483,12 @@ at any of the four positions, and all 260 feedthrough nets and all 28 slot
 segments are within their budgets. All 20 chains shifted in the
 project's scan shift simulation of both levels (runs L9 and T9).
 
-Release 3.0 is signed off by recorded sign-off runs. gtc_lane_base_3
-gave SIGNOFF PASS with 29 checks (run F2), its outline goal among them,
-and gtc_top_base_3 SIGNOFF PASS with 31 (run F15), the frozen check
-against release 2.0's routed top among them, with setup +0.104 ns at ss
-and hold +0.105 ns at ff. All 15 of its own checks passed on run F15.
+Release 3.0 is signed off: its release run (run R8, commit ba17265,
+``--release``) gave SIGNOFF PASS for gtc_lane_base_3 with 30 checks, its
+outline goal among them, and for gtc_top_base_3 with 32, the frozen
+check against release 2.0's routed top among them, with setup +0.104 ns
+at ss and hold +0.105 ns at ff, on databases equal byte for byte to runs
+F2 and F15. All 15 of its own checks passed in that run.
 
 The following were not checked:
 
@@ -530,8 +531,12 @@ The following were not checked:
   Release 2.1's manifest gives gtc_lane_base_2 and gtc_top_throttle as
   PASS, release runs, and release 2.0's manifest gives its own two runs
   as PASS, release runs.
-- No release run has written release 3.0's hand-off folder, and no
-  sign-off run has read its LEF, timing views or SPEF.
+- Run R8 wrote release 3.0's folder (``make handoff``) and those of
+  releases 2.1, 2.0, 1.2, 1.1 and 1.0 in its clean checkout at commit
+  ba17265 (3 minutes), whose only local change was the 1.0 top's
+  picture. Release 3.0's manifest gives gtc_lane_base_3 and
+  gtc_top_base_3 as PASS, release runs. No sign-off run has read 3.0's
+  LEF, timing views or SPEF.
 - No parent design has instantiated the block, so the edge connections
   of the supplies and the pins are checked only by the block's own DRC,
   LVS and drop analysis.
