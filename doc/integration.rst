@@ -437,7 +437,7 @@ word's bit 75 on each side of its synchronizer and STATUS bit 17's read
 register.
 
 Release 3.0 is stitched afresh by release 2.0's scan stage into the same
-twenty chains on the same pins. In its first full pass each lane's four
+twenty chains on the same pins. Each lane's four
 chains hold 459, 460, 460 and 460 flip-flops (run F2), the top's three
 clk chains 1,194, 1,195 and 1,195 and its pclk chain 186 (runs F11 and
 F15, whose ECO stage changed no flip-flop).

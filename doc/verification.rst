@@ -671,7 +671,8 @@ also reviewed by cases in throwaway benches against release 2.1's units
 -----------
 
 All twelve runs pass on the RTL, and sign-off's bench and gatesim checks
-pass on both netlists of the first full pass (runs F2 and F11). The workload
+pass on the netlists of the released lane and top (runs F2 and F15,
+repeated in the release run R8). The workload
 gives 3.9996 pixels a cycle and a round trip of 14 cycles by the table at
 every lane, 11 measured. ``make own-checks-base-3`` gives 14 cycles at
 every lane on the RTL and on the final netlists. The worst round trip of
