@@ -55,7 +55,9 @@
     "data": [],
     "instance": "dut.u_lane0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

@@ -46,7 +46,7 @@ THROTTLE_ON_2.0_ARGS_stalls_2 := +test=stalls +seed=2
 THROTTLE_ON_2.0_ARGS_fsw_hold := +test=fsw_hold +seed=3
 THROTTLE_ON_2.0_ARGS_align    := +test=align +seed=4
 THROTTLE_ON_2.0_ARGS_window   := +test=window +seed=5
-THROTTLE_ON_2.0_ARGS_dense    := +test=dense +seed=6
+THROTTLE_ON_2.0_ARGS_dense    := +test=dense +seed=6 +records=140000
 THROTTLE_ON_2.0_ARGS_flush    := +test=flush +seed=7
 THROTTLE_ON_2.0_ARGS_edges    := +test=edges +seed=8
 THROTTLE_ON_2.0_ARGS_apb      := +test=apb +seed=9
@@ -59,7 +59,7 @@ THROTTLE_ON_2.0_LOGS          := $(foreach run,$(THROTTLE_ON_2.0_RUNS),$(THROTTL
 THROTTLE_ON_2.0_PLUSARGS := $(shell python3 -c 'import json; print(*json.load(open("$(THROTTLE_ON_2.0_DESIGN)"))["bench"]["plusargs"], sep=",")')
 THROTTLE_ON_2.0_ORDER    := $(foreach run,$(THROTTLE_ON_2.0_RUNS),$(THROTTLE_ON_2.0_ARGS_$(run)),)
 
-$(THROTTLE_ON_2.0)/%.log: $(THROTTLE_ON_2.0)/src.patched $(THROTTLE_ON_2.0)/sram_model.v
+$(THROTTLE_ON_2.0)/%.log: $(THROTTLE_ON_2.0)/src.patched $(THROTTLE_ON_2.0)/sram_model.v eco/throttle/bench.mk $(THROTTLE_ON_2.0_DESIGN)
 	@echo "$(THROTTLE_ON_2.0_ARGS_$*) on release 2.0's RTL"
 	@start=$$(date +%s); \
 	$(call simulate,gtc_tb,$(SIM_CELLS) $(THROTTLE_ON_2.0)/sram_model.v $(THROTTLE_ON_2.0_SOURCES),$(THROTTLE_ON_2.0_ARGS_$*) +keep_going +period_ns=$(THROTTLE_ON_2.0_PERIOD)) > $@.run 2>&1; \

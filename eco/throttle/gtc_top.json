@@ -74,7 +74,7 @@
       "+test=fsw_hold +seed=3",
       "+test=align +seed=4",
       "+test=window +seed=5",
-      "+test=dense +seed=6",
+      "+test=dense +seed=6 +records=140000",
       "+test=flush +seed=7",
       "+test=edges +seed=8",
       "+test=apb +seed=9",
