@@ -144,6 +144,71 @@ spares-top-base-2:
 	$(call base_2_spares,gtc_top,$(BASE_2_TOP_FINAL))
 
 # ---------------------------------------------------------------------------
+# Frame number wrap
+# ---------------------------------------------------------------------------
+
+# The top's runs reach about 20 frames, so a frame counter that wraps at
+# 4,096 passes them (mutant 97 of release 3.0's top, next_frame bit 12
+# held at 0). Release 1.1's wrap bench drives the merge alone past 65,536
+# frames. It runs on the release's merge, which must pass, and on a copy
+# whose counter keeps bit 12 at 0, which must fail where frame 4,096 takes
+# number 0. Later releases call the same recipe on their own sources. The
+# simulator exits 0 on a failed bench, so every log is judged by its lines.
+WRAP_SOURCES := rtl/common/gtc_pkg.sv rtl/common/gtc_clock_gate.sv rtl/top/gtc_record_queue.sv \
+                rtl/top/gtc_defect_merge.sv model/gtc_model_pkg.sv tb/gtc_frame_wrap_tb.sv
+WRAP_MERGE   := rtl/top/gtc_defect_merge.sv
+WRAP_BENCH   := tb/gtc_frame_wrap_tb.sv
+WRAP_COUNTER := next_frame <= next_frame + 16'd1;
+WRAP_MUTANT  ?= next_frame <= (next_frame + 16'd1) & 16'hEFFF;
+WRAP_ARGS    := +seed=1
+WRAP_FRAMES  := 65542
+
+# $(call wrap_run,sources,merge,log)
+define wrap_run
+	@start=$$(date +%s); \
+	$(call simulate,gtc_frame_wrap_tb,$(SIM_CELLS) $(subst $(1)/$(WRAP_MERGE),$(2),$(addprefix $(1)/,$(WRAP_SOURCES))),$(WRAP_ARGS)) > $(3) 2>&1; \
+	echo "exit $$? after $$(( $$(date +%s) - start )) s" >> $(3)
+	@grep -E '^(BENCH (PASS|FAIL)|[0-9]+ frames across|checked|exit)' $(3) | sed 's|^|$(notdir $(basename $(3))): |'
+endef
+
+# Every input of the merge must be driven by the bench. An output that a
+# later release adds (throttled in 2.1) may stay open.
+# $(call wrap_check,sources,results)
+define wrap_check
+	@$(call sim_require,$(addprefix $(1)/,$(WRAP_SOURCES)))
+	@inputs=$$(sed -n '/^module gtc_defect_merge/,/);/s/^ *input .* \([a-z_]*\),*$$/\1/p' $(1)/$(WRAP_MERGE)); \
+	test -n "$$inputs" || { echo "no input of gtc_defect_merge found in $(1)/$(WRAP_MERGE)"; exit 1; }; \
+	for port in $$inputs; do \
+	    grep -q "\.$$port *(" $(1)/$(WRAP_BENCH) || { echo "the wrap bench leaves the merge's input $$port open"; exit 1; }; \
+	done; \
+	echo "the wrap bench drives every input of the merge:" $$inputs
+	rm -rf $(2)
+	mkdir -p $(2)/mutant
+	cp $(1)/$(WRAP_MERGE) $(2)/mutant/gtc_defect_merge.sv
+	@test "$$(grep -c -F "$(WRAP_COUNTER)" $(1)/$(WRAP_MERGE))" -eq 1 || \
+	    { echo "$(WRAP_COUNTER) is not in $(WRAP_MERGE) exactly once"; exit 1; }
+	sed -i "s/$(WRAP_COUNTER)/$(subst &,\&,$(WRAP_MUTANT))/" $(2)/mutant/gtc_defect_merge.sv
+	@test "$$(diff $(1)/$(WRAP_MERGE) $(2)/mutant/gtc_defect_merge.sv | grep -c '^[<>]')" -eq 2 && \
+	    test "$$(grep -c -F "$(WRAP_MUTANT)" $(2)/mutant/gtc_defect_merge.sv)" -eq 1 || \
+	    { echo "the mutant is not one changed line of $(WRAP_MERGE)"; exit 1; }
+	$(call wrap_run,$(1),$(1)/$(WRAP_MERGE),$(2)/written.log)
+	$(call wrap_run,$(1),$(2)/mutant/gtc_defect_merge.sv,$(2)/mutant.log)
+	@grep -q '^exit 0 ' $(2)/written.log && grep -q '^BENCH PASS$$' $(2)/written.log && \
+	    ! grep -Eq '^BENCH (FAIL|ERROR)' $(2)/written.log && grep -q '^$(WRAP_FRAMES) frames across the wrap' $(2)/written.log || \
+	    { echo "wrap: the merge as written did not pass across the wrap, see $(2)/written.log"; exit 1; }
+	@grep -q '^exit 0 ' $(2)/mutant.log && grep -q '^BENCH FAIL: ' $(2)/mutant.log || \
+	    { echo "wrap: the mutant did not fail, see $(2)/mutant.log"; exit 1; }
+	@grep -m 1 '^BENCH ERROR' $(2)/mutant.log | grep -q 'frame 0) not expected; frame 4096 (number 4096)' || \
+	    { echo "wrap: the mutant's first error is not frame 4,096 numbered 0, see $(2)/mutant.log"; exit 1; }
+	@echo "wrap: the merge passes across the wrap and the mutant fails at frame 4,096"
+endef
+
+.PHONY: wrap-base-2
+
+wrap-base-2: $(BASE_2)/src.patched
+	$(call wrap_check,$(BASE_2_SRC),$(BASE_2_CHECKS)/wrap)
+
+# ---------------------------------------------------------------------------
 # All checks
 # ---------------------------------------------------------------------------
 
@@ -152,7 +217,7 @@ spares-top-base-2:
 BASE_2_CHECK_TARGETS := check-floorplan-lane-base-2 check-repeaters-lane-base-2 check-floorplan-top-base-2 \
                         utilization-top-base-2 equiv-lane-base-2 shift-lane-base-2 shift-top-base-2 \
                         fourstate-base-2 fourstate-final-base-2 roundtrip-base-2 flat-setup-base-2 \
-                        flat-hold-base-2 flat-shift-base-2 spares-lane-base-2 spares-top-base-2
+                        flat-hold-base-2 flat-shift-base-2 spares-lane-base-2 spares-top-base-2 wrap-base-2
 
 .PHONY: own-checks-base-2
 

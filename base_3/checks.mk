@@ -178,6 +178,77 @@ spares-top-base-3:
 	$(call base_3_spares,gtc_top,$(BASE_3_TOP_FINAL),$(BASE_3_TOP_SETTLED))
 
 # ---------------------------------------------------------------------------
+# Frame number wrap and status crossing
+# ---------------------------------------------------------------------------
+
+# Release 2.0's wrap recipe and release 2.1's crossing recipe on the 3.0
+# sources. The crossing runs at the clk period of both grades, 12.0 ns
+# for 3.0 and 13.333 ns for 2.1.
+.PHONY: wrap-base-3 status-crossing-base-3
+
+wrap-base-3: $(BASE_3)/src.patched
+	$(call wrap_check,$(BASE_3_SRC),$(BASE_3_CHECKS)/wrap)
+
+status-crossing-base-3: $(BASE_3)/src.patched
+	$(call crossing_check,$(BASE_3_SRC),$(BASE_3_CHECKS)/crossing,$(BASE_3_PERIOD) $(THROTTLE_PERIOD))
+
+# ---------------------------------------------------------------------------
+# Short reset in test mode
+# ---------------------------------------------------------------------------
+
+# The reset run again, with its first cut made a pulse between two clk
+# edges and test_mode held high from that cut on, so the pulse reaches the
+# registers without the reset synchronisers. 3.0 as written must pass. A
+# copy of the row sequencer whose tr_valid has lost its reset must fail,
+# which the bench's own runs do not show. The mutant's exit code is not
+# judged, because its assertions fail as well, so both logs must hold the
+# pulse line and the bench's verdict.
+BASE_3_PULSE_BENCH   ?= $(BASE_3_SRC)/tb/gtc_reset_pulse_tb.sv
+BASE_3_PULSE_NS      ?= 2.0
+BASE_3_PULSE         := $(BASE_3_CHECKS)/reset_pulse
+BASE_3_PULSE_RUN     := +test=reset +seed=10 +period_ns=$(BASE_3_PERIOD) +pulse_ns=$(BASE_3_PULSE_NS)
+BASE_3_SEQUENCER     := $(BASE_3_SRC)/rtl/top/gtc_row_sequencer.sv
+BASE_3_PULSE_MUTANT  := $(BASE_3_PULSE)/gtc_row_sequencer.sv
+BASE_3_PULSE_LINES   := ^(RESET PULSE|BENCH)
+
+# $(call base_3_pulse_sources,rtl files)
+base_3_pulse_sources = $(SIM_CELLS) $(BASE_3_PULSE)/sram_model.v $(1) $(BASE_3_BENCH) $(BASE_3_PULSE_BENCH)
+
+$(BASE_3_PULSE)/sram_model.v: $(SIM_SRAM_SOURCE)
+	$(sim_quiet_sram)
+
+.PHONY: reset-pulse-base-3
+
+reset-pulse-base-3: $(BASE_3)/src.patched $(BASE_3_PULSE)/sram_model.v
+	@$(call sim_require,$(BASE_3_RTL) $(BASE_3_BENCH) $(BASE_3_PULSE_BENCH))
+	rm -f $(BASE_3_PULSE)/*.log $(BASE_3_PULSE_MUTANT)
+
+# as written
+	$(call sim_run,gtc_reset_pulse_tb,$(call base_3_pulse_sources,$(BASE_3_RTL)),$(BASE_3_PULSE_RUN),,$(BASE_3_PULSE)/written.log)
+	@grep -E '^RESET PULSE' $(BASE_3_PULSE)/written.log || true
+	@grep -q '^RESET PULSE rst_n low' $(BASE_3_PULSE)/written.log || \
+	    { echo "as written: no short pulse was applied, see $(BASE_3_PULSE)/written.log"; exit 1; }
+	@grep -q '^BENCH PASS$$' $(BASE_3_PULSE)/written.log && ! grep -Eq '^BENCH (FAIL|ERROR)' $(BASE_3_PULSE)/written.log || \
+	    { echo "as written: the bench failed, see $(BASE_3_PULSE)/written.log"; exit 1; }
+
+# tr_valid without its reset
+	@test -n "$(filter $(BASE_3_SEQUENCER),$(BASE_3_RTL))" || \
+	    { echo "$(BASE_3_SEQUENCER) is not among the sources of $(BASE_3_DESIGN)"; exit 1; }
+	sed -e "/^      tr_valid <= 1.b0;$$/d" -e "/^      tr_valid <= process_enable;$$/d" \
+	    -e '/^endmodule/i\  always_ff @(posedge clk) tr_valid <= process_enable;\n' \
+	    $(BASE_3_SEQUENCER) > $(BASE_3_PULSE_MUTANT)
+	@test "$$(diff $(BASE_3_SEQUENCER) $(BASE_3_PULSE_MUTANT) | grep -c '^<')" = 2 && \
+	    grep -qx '  always_ff @(posedge clk) tr_valid <= process_enable;' $(BASE_3_PULSE_MUTANT) || \
+	    { echo "the edit that removes tr_valid's reset did not apply to $(BASE_3_SEQUENCER)"; exit 1; }
+	$(call simulate,gtc_reset_pulse_tb,$(call base_3_pulse_sources,$(subst $(BASE_3_SEQUENCER),$(BASE_3_PULSE_MUTANT),$(BASE_3_RTL))),$(BASE_3_PULSE_RUN)) \
+	    > $(BASE_3_PULSE)/mutant.log 2>&1; echo "mutant: the simulator exited with $$?"
+	@grep -E '$(BASE_3_PULSE_LINES)' $(BASE_3_PULSE)/mutant.log || tail -n 20 $(BASE_3_PULSE)/mutant.log
+	@grep -q '^RESET PULSE rst_n low' $(BASE_3_PULSE)/mutant.log || \
+	    { echo "mutant: no short pulse was applied, see $(BASE_3_PULSE)/mutant.log"; exit 1; }
+	@grep -q '^BENCH FAIL' $(BASE_3_PULSE)/mutant.log || \
+	    { echo "mutant: the bench did not fail, so tr_valid without its reset goes unseen"; exit 1; }
+
+# ---------------------------------------------------------------------------
 # All checks
 # ---------------------------------------------------------------------------
 
@@ -186,7 +257,8 @@ spares-top-base-3:
 BASE_3_CHECK_TARGETS := check-floorplan-lane-base-3 check-repeaters-lane-base-3 check-floorplan-top-base-3 \
                         utilization-top-base-3 equiv-lane-base-3 shift-lane-base-3 shift-top-base-3 \
                         fourstate-base-3 fourstate-final-base-3 roundtrip-base-3 flat-setup-base-3 \
-                        flat-hold-base-3 flat-shift-base-3 spares-lane-base-3 spares-top-base-3
+                        flat-hold-base-3 flat-shift-base-3 spares-lane-base-3 spares-top-base-3 \
+                        wrap-base-3 status-crossing-base-3 reset-pulse-base-3
 
 .PHONY: own-checks-base-3
 

@@ -150,12 +150,11 @@ spares-lane-throttle:
 # Long count
 # ---------------------------------------------------------------------------
 
-# The sign-off runs send about 3,000 records at most, so bit 17 of the
-# register unit's read data never rises in them and a stuck-at-0 on
-# read_data[17] in the OR with throttled_read goes unseen. The dense run
-# with +records goes on past 2^17 records, where DEFECTS must read with
-# bit 17 set on the patched sources and must fail on a copy with that
-# term tied to 0.
+# Bit 17 of the register unit's read data rises only past 2^17 records,
+# which the dense run reaches with +records. Sign-off's dense run takes
+# +records=140000 since release 3.0's hand-off, and this check keeps the
+# simulator's own run of it, where DEFECTS must read with bit 17 set on
+# the patched sources and must fail on a copy with that term tied to 0.
 LONG_COUNT         := $(THROTTLE_CHECKS)/long_count
 LONG_COUNT_RECORDS ?= 140000
 LONG_COUNT_ARGS    := +test=dense +seed=6 +records=$(LONG_COUNT_RECORDS) +keep_going +period_ns=$(THROTTLE_ON_2.0_PERIOD)
@@ -275,6 +274,142 @@ long-count-throttle: $(LONG_COUNT)/verdict.txt
 	@grep -q '^LONG COUNT CHECK PASS$$' $<
 
 # ---------------------------------------------------------------------------
+# Frame number wrap
+# ---------------------------------------------------------------------------
+
+# Release 2.0's recipe on the 2.1 merge, which adds the throttled output
+.PHONY: wrap-throttle
+
+wrap-throttle: $(THROTTLE)/src.patched
+	$(call wrap_check,$(THROTTLE_SRC),$(THROTTLE_CHECKS)/wrap)
+
+# ---------------------------------------------------------------------------
+# Status crossing
+# ---------------------------------------------------------------------------
+
+# The top's runs have no delays, so the status crossing passes them with
+# its request synchronizer's output inverted (mutant 19 of release 3.0's
+# top), though it then takes the held word as the clk side launches the
+# next. The crossing's own bench runs gtc_word_sync at the status word's
+# width from gtc_top, with every bit of the held word reaching the capture
+# register after a delay of up to one clk cycle, drawn again at every
+# launch, and it reads the pclk copy in every pclk cycle. The bench needs a
+# copy of gtc_word_sync whose capture reads held_word_late, which the bench
+# drives. The check passes only when that copy passes at every period given
+# and a second copy with the mutant fails there on words read.
+#
+# The mutant inverts the request synchronizer's output of this instance
+# alone, so both readers of request_seen take its complement. gtc_sync
+# itself is left alone, since the acknowledge synchronizer is one too.
+# CROSSING_BENCH, where set, replaces the bench of the release's sources.
+CROSSING_BENCH ?=
+crossing_bench  = $(or $(CROSSING_BENCH),$(1)/tb/gtc_status_crossing_tb.sv)
+CROSSING_SYNC  := rtl/top/gtc_word_sync.sv
+CROSSING_RTL   := rtl/common/gtc_sync.sv rtl/common/gtc_clock_gate.sv
+CROSSING_ARGS  := +seed=1 +pclk_cycles=100000
+
+THROTTLE_PERIOD := $(shell python3 -c 'import json; print(json.load(open("$(THROTTLE_DESIGN)"))["clocks"][0]["period_ns"])')
+
+# The written copy must pass with no error. The mutant's copy must fail
+# with at least one word read that is not a count reached or that falls,
+# and with captures taken while word bits were in flight.
+define CROSSING_VERDICT
+BEGIN {
+    printf "%-8s %7s %4s %6s %7s %8s %9s %17s %12s %11s %6s  %s\n", "sources", "period", "exit", "result", "reads",
+           "captures", "in flight", "launch to capture", "worst lag", "pclk cycles", "errors", "verdict"
+}
+function finding(run, text) { why[run] = why[run] " " text "," }
+FNR == 1 { run = FILENAME; sub(/.*\//, "", run); sub(/\.log$$/, "", run); found[run] = 1 }
+/^crossing of [0-9]+ bits, clk [0-9.]+ ns/ { period[run] = $$6; next }
+/^[0-9]+ words read after target_loaded/ { reads[run] = $$1; next }
+/^[0-9]+ launches, [0-9]+ captures, [0-9]+ of them with word bits in flight/ { captures[run] = $$3; flight[run] = $$5; next }
+/^launch to capture [0-9.]+ to [0-9.]+ ns, worst lag [0-9.]+ ns, [0-9]+ pclk cycles$$/ {
+    take[run]   = $$4
+    lag[run]    = $$10
+    cycles[run] = $$12
+    next
+}
+/^BENCH PASS$$/ { result[run] = "PASS"; next }
+/^BENCH FAIL: [0-9]+ errors/ { result[run] = "FAIL"; errors[run] = $$3; next }
+/^BENCH ERROR at [0-9.]+ ns: read [0-9a-f]+ (is not a count reached|falls below the previous read)/ { wrong_read[run]++; next }
+/^BENCH ERROR/ { other[run]++; next }
+/^exit [0-9]+ after [0-9]+ s$$/ { status[run] = $$2 }
+END {
+    count = split(runs, order, " ")
+    for (i = 1; i <= count; i++) {
+        r = order[i]
+        copy = r
+        sub(/_.*/, "", copy)
+        if (!found[r]) finding(r, "no log")
+        else if (status[r] != "0") finding(r, "simulator exit " (status[r] == "" ? "missing" : status[r]))
+        if (found[r] && reads[r] + 0 == 0) finding(r, "no words read")
+        if (copy == "written") {
+            if (result[r] != "PASS") finding(r, "no BENCH PASS")
+            if (wrong_read[r] + other[r] > 0) finding(r, wrong_read[r] + other[r] " errors printed")
+        } else {
+            if (result[r] != "FAIL") finding(r, "no BENCH FAIL")
+            if (wrong_read[r] == 0) finding(r, "no read word that was not reached or fell")
+            if (flight[r] + 0 == 0) finding(r, "no capture with bits in flight")
+        }
+        sub(/,$$/, "", why[r])
+        if (why[r] != "") wrong++
+        printf "%-8s %7s %4s %6s %7s %8s %9s %17s %12s %11s %6s  %s\n", copy, period[r] == "" ? "-" : period[r],
+               status[r] == "" ? "-" : status[r], result[r] == "" ? "-" : result[r], reads[r] == "" ? "-" : reads[r],
+               captures[r] == "" ? "-" : captures[r], flight[r] == "" ? "-" : flight[r],
+               take[r] == "" ? "-" : take[r] " ns", lag[r] == "" ? "-" : lag[r] " ns", cycles[r] == "" ? "-" : cycles[r],
+               errors[r] + 0,
+               why[r] != "" ? "WRONG:" why[r] : copy == "written" ? "passes" : "fails on words read"
+    }
+    print ""
+    print wrong ? "STATUS CROSSING CHECK FAIL: " wrong " findings" : "STATUS CROSSING CHECK PASS"
+}
+endef
+export CROSSING_VERDICT
+
+# $(call crossing_check,sources,results,periods)
+define crossing_check
+	@$(call sim_require,$(addprefix $(1)/,$(CROSSING_SYNC) $(CROSSING_RTL) rtl/top/gtc_top.sv) $(call crossing_bench,$(1)))
+	rm -rf $(2)
+	mkdir -p $(2)/written $(2)/mutant
+	@awk '/\.WIDTH *\(/ { width = $$0; gsub(/[^0-9]/, "", width) } /\) u_status_sync \(/ { print width; exit }' \
+	    $(1)/rtl/top/gtc_top.sv > $(2)/width
+	@grep -Eqx '[0-9]+' $(2)/width || { echo "no width of u_status_sync in $(1)/rtl/top/gtc_top.sv"; exit 1; }
+	@echo "u_status_sync is $$(cat $(2)/width) bits wide"
+	sed -e 's/^  logic \[WIDTH-1:0\] held_word;$$/&\n  logic [WIDTH-1:0] held_word_late;/' \
+	    -e 's/^    target_word <= held_word;$$/    target_word <= held_word_late;/' \
+	    $(1)/$(CROSSING_SYNC) > $(2)/written/gtc_word_sync.sv
+	@test "$$(diff $(1)/$(CROSSING_SYNC) $(2)/written/gtc_word_sync.sv | grep -c '^[<>]')" -eq 3 && \
+	    test "$$(grep -c -w held_word_late $(2)/written/gtc_word_sync.sv)" -eq 2 || \
+	    { echo "the copy's capture does not read held_word_late"; exit 1; }
+	@test "$$(grep -c -w request_seen $(2)/written/gtc_word_sync.sv)" -eq 4 || \
+	    { echo "request_seen is not declared, driven and read in the capture and the acknowledge alone"; exit 1; }
+	sed -e 's/^  assign capture = request_seen & ~acknowledge;$$/  assign capture = ~request_seen \& ~acknowledge;/' \
+	    -e 's/^      acknowledge   <= request_seen;$$/      acknowledge   <= ~request_seen;/' \
+	    $(2)/written/gtc_word_sync.sv > $(2)/mutant/gtc_word_sync.sv
+	@test "$$(diff $(2)/written/gtc_word_sync.sv $(2)/mutant/gtc_word_sync.sv | grep -c '^[<>]')" -eq 4 && \
+	    test "$$(grep -c -F '~request_seen' $(2)/mutant/gtc_word_sync.sv)" -eq 2 || \
+	    { echo "the mutant does not invert both reads of request_seen"; exit 1; }
+	@width=$$(cat $(2)/width); \
+	for period in $(3); do \
+	    for copy in written mutant; do \
+	        echo "$$copy copy at $$period ns"; \
+	        log=$(2)/$${copy}_$$period.log; \
+	        start=$$(date +%s); \
+	        $(call simulate,gtc_status_crossing_tb,$(SIM_CELLS) $(addprefix $(1)/,$(CROSSING_RTL)) $(2)/$$copy/gtc_word_sync.sv $(call crossing_bench,$(1)),$(CROSSING_ARGS) +period_ns=$$period,STATUS_WIDTH=$$width) > $$log 2>&1; \
+	        echo "exit $$? after $$(( $$(date +%s) - start )) s" >> $$log; \
+	    done; \
+	done
+	@awk -v runs="$(foreach period,$(3),written_$(period) mutant_$(period))" "$$CROSSING_VERDICT" $(2)/*.log > $(2)/verdict.txt
+	@cat $(2)/verdict.txt
+	@grep -q '^STATUS CROSSING CHECK PASS$$' $(2)/verdict.txt
+endef
+
+.PHONY: status-crossing-throttle
+
+status-crossing-throttle: $(THROTTLE)/src.patched
+	$(call crossing_check,$(THROTTLE_SRC),$(THROTTLE_CHECKS)/crossing,$(THROTTLE_PERIOD))
+
+# ---------------------------------------------------------------------------
 # All checks
 # ---------------------------------------------------------------------------
 
@@ -285,7 +420,7 @@ THROTTLE_CHECK_TARGETS := check-floorplan-lane-throttle check-repeaters-lane-thr
                           utilization-top-throttle equiv-lane-throttle shift-lane-throttle shift-top-throttle \
                           fourstate-throttle fourstate-final-throttle roundtrip-throttle flat-setup-throttle \
                           flat-hold-throttle flat-shift-throttle spares-lane-throttle ledger-throttle \
-                          release-2.0-fails-throttle long-count-throttle
+                          release-2.0-fails-throttle long-count-throttle wrap-throttle status-crossing-throttle
 
 .PHONY: own-checks-throttle
 
