@@ -1002,9 +1002,10 @@ verification, with the fix and its cover.
      - The bench's dense run takes +records=N and goes on past N records.
        An own check runs it to 140,000 records on the patched RTL, where
        DEFECTS reads with bit 17 set, and on a copy with the mutant, which
-       fails on the DEFECTS reads. Sign-off's mutants check still lists
-       the survivor, since its runs stay short.
-     - make long-count-throttle
+       fails on the DEFECTS reads. Sign-off's mutants check listed the
+       survivor until release 3.0's hand-off, when sign-off's dense run
+       took +records=140000 and caught it (verification, section 9.3).
+     - make long-count-throttle; sign-off's dense run
 
 The cases below showed no fault.
 

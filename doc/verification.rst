@@ -403,8 +403,8 @@ so that no run of defects joins two cases.
    which only the new value's floor flags
    ========================================================  ====================
 
-The lane's sign-off runs the workload alone, so its scene holds every
-kind. Column 511 in the APB run is tested while the next row's ``K2`` is
+At release 1.2 the lane's sign-off ran the workload alone, so its scene
+holds every kind. Column 511 in the APB run is tested while the next row's ``K2`` is
 already loaded one step earlier in the lane, and the RTL takes the row's
 value along with the pixel for the floor. A scratch copy of the RTL whose
 floor read the earlier step's ``K2`` failed the APB run at row 2, column
@@ -554,7 +554,9 @@ coverage check lists as not reached.
 The survivors are earlier releases' (sections 2 and 5): at the top the
 status word's acknowledge inverted, next_frame[12] stuck at 0 and the
 unreset tr_valid. No mutant was drawn in the revision field, which the
-APB run's exact compare of ID covers. No test was added for a survivor.
+APB run's exact compare of ID covers. No test was added for a survivor at
+this release. The own check wrap-base-2, added at release 3.0's hand-off,
+fails on next_frame[12] stuck at 0 (section 9.3).
 
 8 Release 2.1
 =============
@@ -621,15 +623,18 @@ with one error message edited and with the runs' arguments overridden.
 8.3 Coverage and mutants
 ------------------------
 
-Sign-off's coverage and mutants checks of gtc_top_throttle (run M3) give
-the figures below. No point of the new logic is among those not reached.
+Sign-off's coverage and mutants checks of gtc_top_throttle give the
+figures below, in run M3 and, with the longer dense run of release 3.0's
+hand-off, in run R9. No point of the new logic is among those not
+reached.
 
-.. table:: Coverage and mutants of release 2.1's top (run M3)
+.. table:: Coverage and mutants of release 2.1's top (runs M3 and R9)
 
    =====  ===========  ==========  ===================  ===================
-   Level  Lines        Branches    Mutants, all         Mutants, control
+   Run    Lines        Branches    Mutants, all         Mutants, control
    =====  ===========  ==========  ===================  ===================
-   top    99.85%       98.54%      28 of 30 caught      18 of 20 caught
+   M3     99.85%       98.54%      28 of 30 caught      18 of 20 caught
+   R9     99.85%       98.54%      29 of 30 caught      18 of 20 caught
    =====  ===========  ==========  ===================  ===================
 
 Survivors 11, 96 and 104 are earlier releases' (section 7). Survivor 20
@@ -650,14 +655,20 @@ DEFECTS reads after the count passed 2^17 missed bit 17. Each run took
 about 30 s. With N = 120,000 the count never reached bit 17 and the check
 failed. It runs on the RTL only, and ROWS never reaches 2^17.
 
+Since the hand-off of release 3.0, sign-off's own dense run takes
++records=140000 at this top, so survivor 20 is caught in sign-off's
+mutants check. The configuration went from 28 of 30 in run R8 to 29 of 30
+in run R9 with coverage unchanged, and its survivors are now 11, 96 and
+104. Section 9.3 gives the change and its figures.
+
 Twenty-two mutants drawn by hand in the new logic (the sticky flop, bit
 75 of the status word, the read term, the read register, the OR and the
 revision bits) were all caught by the twelve runs in the simulator. The
 lost reset of the sticky flop and an ungated read term are caught only by
 the reset run.
 
-9 Release 3.0, at the RTL freeze
-================================
+9 Release 3.0
+=============
 
 Release 3.0 keeps release 2.1's bench. Its bench patch changes the
 expected ID to 0x47544330 and nothing else, and sign-off runs the bench
@@ -696,19 +707,21 @@ One further mutant of the top was proved equivalent, and one control
 mutant of the lane was set aside by sign-off's rule for RAM pins and
 redrawn. Ten mutants survive, five at each level, and none lies in the
 fill or the collector, the two units that 3.0 changes. The lane's RTL is
-release 2.0's. Section 9.2 gives each survivor.
+release 2.0's. Section 9.2 gives each survivor. These are the figures at
+the RTL freeze, and section 9.3 gives them after the tests that the
+hand-off added.
 
 9.2 Surviving mutants
 ---------------------
 
 The top's mutants are run in all twelve runs. The lane's are placed in
-lane 0 of the top (instance u_lane0) and run in the workload run alone,
-which is the only run that the lane's configuration lists. The bench and
-its patches are fixed for this stage of release 3.0, so no test was
-added for a survivor. Each entry comes from reading the mutation in the
-mutants list of the sign-off runs above, the RTL and the bench of
-build/base_3/src. Three scratch runs back some of the entries, and none
-of them is kept:
+lane 0 of the top (instance u_lane0) and run in the runs that the lane's
+configuration lists. At the RTL freeze that was the workload run alone,
+and since the hand-off it is the workload and both stalls runs (section
+9.3). The entries give each survivor as the sign-off runs at the RTL
+freeze found it. Each comes from reading the mutation in the mutants list
+of those runs, the RTL and the bench of build/base_3/src. Three scratch
+runs back some of the entries, and none of them is kept:
 
 * the status crossing (gtc_word_sync) alone in the simulator at 12 ns
   and 40 ns, as written and with mutants 13 and 19, five random clock
@@ -721,8 +734,9 @@ of them is kept:
   survivors in lane 0.
 
 The equivalence checker was not run on any survivor of release 3.0. The
-table gives each survivor with its change, the reason no sign-off run
-shows it, and the test that would catch it.
+table gives each survivor with its change and the reason no sign-off run
+at the RTL freeze showed it. The last column names the test that now
+catches it and where that test runs, or says why no test can.
 
 .. list-table:: Surviving mutants of release 3.0 (sign-off runs of run F11's top and run F2's lane)
    :header-rows: 1
@@ -732,7 +746,7 @@ shows it, and the test that would catch it.
      - Unit and line
      - Change
      - Why no run shows it
-     - Test that would catch it
+     - Test that catches it, or why none can
    * - top 13
      - gtc_word_sync, line 71 (u_status_sync)
      - The acknowledge is inverted in the capture term, so the pclk copy
@@ -743,10 +757,11 @@ shows it, and the test that would catch it.
        written. The bench reads STATUS, DEFECTS and ROWS in the middle of
        a row, once the block is idle, or 16 pclk cycles after the event,
        and both lags meet those reads.
-     - Only a read that demanded a lag under 9.6 pclk cycles. The
-       interface allows 16 (GTC Interface: Ports and Registers, section
-       2), so such a check would fail a conforming design. The survivor
-       stays listed as a weakness, as release 1.0's top 11 (section 2).
+     - None. Only a read that demanded a lag under 9.6 pclk cycles would
+       show it. The interface allows 16 (GTC Interface: Ports and
+       Registers, section 2), so such a check would fail a conforming
+       design. The survivor stays listed as a weakness, as release 1.0's
+       top 11 (section 2), and sign-off's mutants check still counts it.
    * - top 19
      - gtc_sync, line 14 (request synchronizer of u_status_sync)
      - The synchronized request is inverted, so the pclk side takes the
@@ -754,55 +769,61 @@ shows it, and the test that would catch it.
        launches the next word.
      - In simulation without delays every word taken is whole, and the
        copy refreshes twice as often (worst lag 3.6 pclk cycles in the
-       scratch run), which every check of the bench accepts. In the same
-       run every capture fell 4.5 to 11.7 ns after its word was
-       launched, against 84 ns or more as written, so in silicon the 76
-       bits could be taken while they change.
-     - None at the ports in a simulation without delays. A run with
-       delays of up to one clk cycle on the held word's bits, DEFECTS
-       climbing under dense records and read back to back, and a check
-       that every read is a count that was reached and never falls,
-       would catch it. Sign-off's mutants check simulates without
-       delays.
+       scratch run), which every check of the bench accepts at the
+       bench's fixed clock phase. In the same run every capture fell 4.5
+       to 11.7 ns after its word was launched, against 84 ns or more as
+       written, so in silicon the 76 bits could be taken while they
+       change.
+     - The own checks status-crossing-base-3 of release 3.0 (12.0 and
+       13.333 ns) and status-crossing-throttle of release 2.1 (13.333
+       ns), which delay each bit of the held word by up to one clk cycle
+       (section 9.3). Sign-off's mutants check still counts it, because
+       it simulates without delays. The crossing bench also showed that
+       at 13.333 ns the mutant can stop for good. The request's low
+       pulse lasts two clk cycles (26.7 ns), shorter than a pclk cycle,
+       so a pclk edge can miss it, and both sides then wait for each
+       other.
    * - top 20
      - gtc_top, line 130 (STATUS bit 17)
      - Bit 17 of the read register is held at 0 ahead of the OR with the
        THROTTLED read bit.
      - The read register's bit 17 is 1 only on a read of DEFECTS or ROWS
-       at 2^17 or more, and no sign-off run sends that many records.
-     - The dense run with +records=140000, which the bench already
-       offers, and its DEFECTS reads. In the scratch run it passed as
-       written (140,370 records, DEFECTS 0x00022452, 21 s) and failed
-       with the mutant, whose three DEFECTS reads after the count passed
-       2^17 lacked bit 17 (26 s). It is not one of the twelve runs
-       because of its length (section 8.3).
+       at 2^17 or more, and no sign-off run at the RTL freeze sent that
+       many records.
+     - Sign-off's dense run, which takes +records=140000 since the
+       hand-off (section 9.3). Its DEFECTS reads after the count passes
+       2^17 lack bit 17 with the mutant, and sign-off's mutants check
+       catches it (run R9).
    * - top 97
      - gtc_defect_merge, line 300 (frame counter)
      - Bit 12 of next_frame is held at 0, so frame numbers run from 0 to
        4,095 and then start again.
      - The top's runs reach about 20 frames.
-     - A run of 4,097 frames or more, with every record's frame field
-       checked against the model as every run already does. Through the
-       top that is about 4.2 million cycles (section 5), or about two
-       minutes of simulation against the budget of 40 s for all twelve
-       runs. The merge's own wrap bench (make wrap-frame-number) failed
-       on this change at frame 4,096 in release 1.1 (section 5), and it
-       was not run on release 3.0's merge.
+     - The own check wrap-base-3 of release 3.0, and wrap-base-2 and
+       wrap-throttle on the merges of releases 2.0 and 2.1 (section
+       9.3). They run the merge's wrap bench past 65,536 frames, and the
+       mutant fails at frame 4,096. Sign-off's mutants check still
+       counts it. Through the top, 4,097 frames take about 4.2 million
+       cycles (section 5), or about two minutes of simulation against
+       the 40 s guideline for all twelve runs.
    * - top 105
      - gtc_row_sequencer, line 171 (tr_valid to the lanes)
      - tr_valid loses its asynchronous reset.
      - Its input process_enable is reset, so tr_valid clears on the
        first clk edge in reset. Until that edge it can stay high after
        rst_n falls, while the lanes are already held in reset by the
-       same core reset, and a lane register loaded then is loaded again
-       by the next valid column.
-     - Only a reset that starts and ends between two clk edges carries
-       the stale tr_valid into released lanes, and that needs test_mode
-       high, so that rst_n bypasses its synchronizer. Such a run would
-       pulse rst_n for under one clk cycle while columns are in flight
-       and check the next frame's writebacks and records against the
-       model. Whether the stray column then reaches an output has not
-       been worked out. As release 1.0's top 101 (section 2).
+       same core reset. A reset that starts and ends between two clk
+       edges, which needs test_mode high so that rst_n bypasses its
+       synchronizer, carries the stale tr_valid into the released lanes.
+       The stray column then leaves as one fsw writeback, the fill's
+       outstanding count wraps from 0 to 31, and the block gives no
+       output until the next reset. This breaks the specification
+       (section 9.2: a frame cut by ``rst_n`` gives no further output)
+       in test mode only.
+     - The own check reset-pulse-base-3 of release 3.0 (section 9.3),
+       whose reset run cuts rst_n for 2 ns between clk edges in test
+       mode. No run of sign-off's bench does so, and its mutants check
+       still counts it.
    * - lane 20
      - gtc_lane_correlator, line 67
      - The sums start at column 3 in place of column W = 7.
@@ -835,14 +856,20 @@ shows it, and the test that would catch it.
        beside a column. Column 0 takes the pre-read at the edge at which
        the read of column 8 arrives, and the next row's eight pre-read
        beats refill the register before column 0 uses it again. Reads
-       do not shift it while hold freezes the lane.
-     - Only a lane driven alone with a line-buffer read between the
-       pre-read and column 0 and no column beside it, which the top
-       never sends. By reading, the window's assertion (a column taken
-       from the reads with no pre-read beat) would fire on every column
-       up to 503 with the mutant, but sign-off's mutants check runs the
-       RTL without its assertions. All twelve runs pass with it in the scratch run. As
-       release 1.0's lane 97 (section 2).
+       do not shift it while hold freezes the lane. All twelve runs pass
+       with it in the scratch run. As release 1.0's lane 97 (section
+       2).
+     - No test at the ports, since the top never sends a line-buffer
+       read between the pre-read and column 0 without a column beside
+       it. A monitor in the bench was not added. The bench may not reach
+       inside the design, and sign-off's mutant netlist is a flattened
+       gtc_lane without the window module, so a bound monitor would sit
+       only in the unmutated lanes. The window's assertion (a column
+       taken from the reads with no pre-read beat) holds the same rule.
+       It runs in the project's own simulator runs, so the own checks
+       fourstate-base-3 and roundtrip-base-3 fail on the mutant, as a
+       scratch copy showed (section 9.3). Sign-off's mutants check runs
+       the RTL without assertions and still counts it.
    * - lane 100
      - gtc_lane_window, line 194
      - window_column loses its asynchronous reset.
@@ -862,10 +889,288 @@ shows it, and the test that would catch it.
        row-end record is due, held_valid clears during the hold, and the
        row-end record then leaves without the run that waited from
        column 0. The workload run does not stall lane 0 in that cycle.
-     - The stalls runs, which the lane's configuration does not list.
-       In the scratch run both seeds failed with the mutant in lane 0,
-       on the records of the stalled row (seed 1: the run from column 0
-       missing and three runs at band edges not joined, seed 2: one run
-       at a band edge not joined), and the other ten runs passed.
+     - The stalls runs, which every lane configuration lists since the
+       hand-off (section 9.3). Sign-off's mutants check catches it in
+       the stalls run with seed 1 (run R9). In the scratch run both
+       seeds failed with the mutant in lane 0, on the records of the
+       stalled row (seed 1: the run from column 0 missing and three runs
+       at band edges not joined, seed 2: one run at a band edge not
+       joined), and the other ten runs passed.
 
 The scratch runs without a mutant passed in every case.
+
+9.3 Tests added at the hand-off
+-------------------------------
+
+The hand-off of release 3.0 added tests for the survivors of section 9.2
+and changed no RTL, constraint or layout. Two are runs of sign-off's
+benches, set in the design files' run lists, and three are own checks,
+two of which also run on earlier releases. Each was seen to pass on the
+design as written and to fail on its mutant. The tests are listed below.
+
+.. table:: Tests added at the hand-off
+
+   ==============================  ===============================  ==============
+   Test                            Runs in                          Mutant of 3.0
+   ==============================  ===============================  ==============
+   dense run with +records=140000  sign-off's bench of              top 20
+                                   gtc_top_base_3 and
+                                   gtc_top_throttle
+   stalls runs, seeds 1 and 2      sign-off's bench of every lane   lane 110
+                                   configuration
+   wrap-base-3, wrap-base-2,       own checks of releases 3.0, 2.0  top 97
+   wrap-throttle                   and 2.1
+   status-crossing-base-3,         own checks of releases 3.0 and   top 19
+   status-crossing-throttle        2.1
+   reset-pulse-base-3              own check of release 3.0         top 105
+   ==============================  ===============================  ==============
+
+The two tops that read STATUS bit 17, gtc_top_throttle and
+gtc_top_base_3, give the dense run +records=140000 in their design files.
+The bench already took the argument (section 8.3), and each top keeps
+twelve runs, the most that sign-off allows. The run sends the same dense
+frames until 140,000 records have gone out and then ends with its reads
+of DEFECTS and ROWS. At 3.0's top it read DEFECTS 140,370 (0x00022452)
+after 140,370 records and 686 output rows in 14.4 s, and at 2.1's top the
+same in 13.7 s (sign-off's bench check, run R9). With mutant 20 the
+DEFECTS reads after the count passes 2^17 lack bit 17, and sign-off's
+mutants check catches it at both tops. Sign-off's gatesim passes the
+longer run on the synthesized and final netlists of both tops, from three
+random starting states and from all ones, each reading DEFECTS 140,370 in
+21.4 to 35.4 s with three tops' sign-off runs side by side (run R9). ``make release-2.0-fails-throttle`` gives its
+own dense run the same count and still passed (44 s), with no error other
+than ID and THROTTLED.
+
+Every lane configuration (gtc_lane, gtc_lane_variance_floor,
+gtc_lane_base_2 and gtc_lane_base_3) lists the stalls runs with seeds 1
+and 2 after the workload. All four packers hold held_valid, and those of
+releases 1.2, 2.0 and 3.0 are release 1.0's byte for byte. In
+gtc_lane_base_3 the stalls run with seed 1 catches lane 110, which takes
+the lane's control mutants from 16 to 17 of 20. The same change in the
+lanes of releases 1.0, 1.2 and 2.0 was already caught by their workload
+at 13.333 ns, and sign-off now credits it to a stalls run. Sign-off's
+gatesim of each lane runs all three runs (6 items, against 2 before).
+
+The wrap checks (wrap-base-2, wrap-throttle and wrap-base-3) run release
+1.1's wrap bench (section 5), which the later patches leave unchanged, on
+the release's merge and on a copy whose frame counter holds bit 12 at 0.
+The copy changes one line to ``next_frame <= (next_frame + 16'd1) &
+16'hEFFF;``, and the check confirms that exactly this line changed. The
+merge as written must print BENCH PASS after 65,542 frames with no
+error, and the copy must print BENCH FAIL with its first error at frame
+4,096, numbered 0. The check also fails when the bench leaves an input
+of the merge open, while the output throttled that releases 2.1 and 3.0
+add stays open. The three releases gave the same figures, listed below
+(``make`` of each target at commit 5d3b0b0). Each check takes 7 to 8 s.
+
+.. table:: Wrap checks of releases 2.0, 2.1 and 3.0
+
+   ==========  ======  =================  ===============  ======  ==============================
+   Merge       Frames  Records checked    Result           Errors  First error
+   ==========  ======  =================  ===============  ======  ==============================
+   as written  65,542  65,647             BENCH PASS       0       --
+   mutant      --      4,114              BENCH FAIL       61,538  cycle 24,608, frame 4,096
+                                                                   numbered 0
+   ==========  ======  =================  ===============  ======  ==============================
+
+The wrap check was seen to fail on a merge whose record_frame drops bit
+12 (the merge as written then fails at frame 4,096), with a harmless
+change of spacing as the mutant (the mutant passes), with bit 15 masked
+in place of bit 12 (the first error is not at frame 4,096), with a mutant
+equal to the original, and on a merge that already carries the mutant
+(the line is not found).
+
+The crossing checks run a bench of their own, tb/gtc_status_crossing_tb.sv,
+on gtc_word_sync alone at the width at which gtc_top instantiates
+u_status_sync (76 bits in releases 2.1 and 3.0). They compile a copy of
+gtc_word_sync whose capture register reads held_word_late, and the bench
+drives each bit of held_word_late from held_word after a delay of its
+own, drawn from 0 to one clk cycle at every launch. The word is a count
+that climbs by 1 in half of the clk cycles. The pclk copy is read in
+every pclk cycle of 40 ns, from a random first phase, with one low phase
+in every 64 stretched by a random amount. Every read after target_loaded
+must be a count that was reached and must not fall below the previous
+read. A run also fails on 100 pclk cycles without a capture, on fewer
+than 1,000 captures, on a last read other than the final count, and at
+its watchdog. Each run has 100,000 pclk cycles with seed 1. The mutant
+copy inverts both reads of request_seen in this instance, which is
+sign-off's mutant 19 written in the source, and leaves gtc_sync alone,
+since the acknowledge synchronizer is another instance of it. A check
+passes only when the copy as written passes and the mutant fails at
+every period, with at least one wrong read and at least one capture
+taken while word bits were in flight. status-crossing-base-3 runs at
+12.0 and 13.333 ns on 3.0's sources and status-crossing-throttle at
+13.333 ns on 2.1's. gtc_word_sync, gtc_sync and gtc_clock_gate are the
+same from release 1.1 to 3.0.
+
+The figures of both checks are listed below (``make`` of each target at
+commit 5d3b0b0). status-crossing-throttle gave the same 13.333 ns rows as
+status-crossing-base-3. Each check takes 4 to 7 s.
+
+.. table:: Crossing checks (76 bits, seed 1, 100,000 pclk cycles)
+
+   ==========  ========  =======  ========  ==================  =================  ==================  ======
+   Copy        clk (ns)  Reads    Captures  Captured in flight  Launch to capture  Worst lag           Errors
+   ==========  ========  =======  ========  ==================  =================  ==================  ======
+   as written  12.0      100,060  16,677    0                   84.020 to          375.180 ns,         0
+                                                                225.540 ns         9 pclk edges
+   mutant      12.0      100,062  33,359    12,725              from 4.020 ns      --                  11,669
+   as written  13.333    100,060  16,676    0                   80.002 to          372.672 ns,         0
+                                                                220.718 ns         10 pclk edges
+   mutant      13.333    100,062  2,547     1,702               from 0.002 ns      --                  1,009
+   ==========  ========  =======  ========  ==================  =================  ==================  ======
+
+At 13.333 ns the mutant crossing stops for good. The request's low pulse
+lasts two clk cycles (26.7 ns), shorter than a pclk cycle, so a pclk
+edge can miss it, and both sides then wait for each other. With seed 1
+this happened at 307.5 us, which is why the mutant took so few captures
+at that period. Twenty seeds at each period, run by hand and not kept,
+passed as written (worst lag 9 pclk edges at 12.0 ns and 10 at
+13.333 ns, shortest launch to capture 84.000 and 80.001 ns) and failed
+with the mutant, and the crossing stopped in every seed at 13.333 ns and
+in none at 12.0 ns. The top's bench therefore accepts the mutant only at
+its own fixed clock phase. The crossing check was seen to fail with the
+design's request synchronizer input inverted (the copy never loads), on
+a source whose spacing was changed (the edit does not apply), on a top
+without u_status_sync, with the bench missing, and with its watchdog
+shortened.
+
+The reset-pulse check runs tb/gtc_reset_pulse_tb.sv, a wrapper around
+the unchanged bench, with the reset run (``+test=reset +seed=10``) at
+12.0 ns. After the power-on reset it waits for the reset run's first
+cut, which falls in the middle of a row with the fetch at column 200 or
+later. It raises the bench's rst_n 2.0 ns later and forces test_mode high
+from that cut on, so that the pulse reaches the registers without the
+reset synchronizers. It prints its pulse line only when no clk edge came
+inside the pulse and the design sees test_mode and rst_n high after it,
+and RESET PULSE FAIL otherwise. The check runs 3.0's RTL as written,
+which must print the pulse line and BENCH PASS with no error, and a copy
+of gtc_row_sequencer.sv in which tr_valid loses its asynchronous reset,
+which must print the pulse line and BENCH FAIL. The copy is checked to
+have exactly the two reset lines removed and the new line added. The
+mutant's exit status is not judged, because its assertions fail too. The
+results are listed below (``make reset-pulse-base-3`` at commit 5d3b0b0,
+5.3 s).
+
+.. table:: Reset-pulse check (rst_n low at 49,258.440 ns for 2.000 ns, 4.440 ns after a clk edge)
+
+   ==========  ==========  ================================================================
+   RTL         Result      Bench output
+   ==========  ==========  ================================================================
+   as written  BENCH PASS  8,381 fsw beats, 16 output rows, 715 records, round trip 11 to
+                           14 cycles
+   mutant      BENCH FAIL  at cycle 4,114, fsw beat of row 3, column 190, fetched before
+                           rst_n, with 4 failures of the window's assertion
+   ==========  ==========  ================================================================
+
+With a pulse of 9 ns, which spans a clk edge, the wrapper printed RESET
+PULSE FAIL and the check stopped on the design as written (the mutant
+then passes). The edit guard, a mutant that does not fail, and a missing
+pulse line were shown by running the recipe's commands by hand. Pulses of
+0.5, 1, 4, 7 and 7.5 ns gave the same verdicts, and without test_mode
+forced, or in the plain reset run, the mutant passed. In sign-off's own
+mutant build (Verilator, mutant 105) a scratch copy of the pulse bench
+failed at cycle 4,141 and passed without the mutant.
+
+Lane 98 is caught by the window's assertion, which the project's own
+simulator runs compile. A scratch copy with the mutant in the window
+module, and so in all four lanes, gave 33,240 assertion failures in the
+reset run of fourstate-base-3 (8,310 a lane, make exit 2) and 203,616 in
+the workload of roundtrip-base-3 (50,904 a lane, 101 rows of 504
+columns, exit 1). The sources as written gave none. The two own checks
+would therefore fail on the mutant, while sign-off's mutants check runs
+the RTL without assertions.
+
+Sign-off's coverage and mutants checks gave the figures below for every
+configuration that the hand-off touched, before in the release run R8 and
+after in run R9. Coverage did not move, and in each configuration every
+other mutant kept its verdict.
+
+.. table:: Coverage and mutants before and after the hand-off's tests (runs R8 and R9)
+
+   =======================  ========  ======  ========  =============  =============
+   Configuration            Runs      Lines   Branches  Mutants, all   Mutants,
+                                                                       control
+   =======================  ========  ======  ========  =============  =============
+   gtc_top_base_3           12        99.85%  98.57%    27, now 28     18, now 18
+   gtc_top_throttle         12        99.85%  98.54%    28, now 29     18, now 18
+   gtc_lane_base_3          1, now 3  100%    98.95%    29, now 29     16, now 17
+   gtc_lane                 1, now 3  100%    98.95%    29, now 29     17, now 17
+   gtc_lane_variance_floor  1, now 3  100%    98.95%    29, now 29     17, now 17
+   gtc_lane_base_2          1, now 3  100%    98.95%    29, now 29     17, now 17
+   =======================  ========  ======  ========  =============  =============
+
+Mutants are counted of 30 drawn over all modules and of 20 in control
+logic. The survivors after the tests are top 13, 19, 97 and 105 at
+3.0's top, 11, 96 and 104 at 2.1's, and lanes 20, 92, 98 and 100 at
+3.0's lane (lane 103 set aside by the rule for RAM pins). The lanes of
+releases 1.0, 1.2 and 2.0 keep their survivors.
+
+The longer dense run more than doubles the simulation time of the tops.
+The table gives sign-off's simulation time of all runs of each bench, in
+both release runs with three sign-off runs side by side, so the figures
+carry the machine's load. In R9 the tops' twelve runs took 25.8 and
+24.2 s together, under the 40 s guideline, and on a lightly loaded
+machine, one thread and one run after another, they took 20 to 23 s
+against 8 to 11 s before.
+
+.. table:: Simulation time of the bench (s, sign-off's bench check, runs R8 and R9)
+
+   =======================  ======  ======
+   Configuration            R8      R9
+   =======================  ======  ======
+   gtc_top_base_3           10.099  25.800
+   gtc_top_throttle         10.787  24.157
+   gtc_lane_base_3          1.531   6.739
+   gtc_lane                 1.380   3.224
+   gtc_lane_variance_floor  2.482   5.975
+   gtc_lane_base_2          1.587   5.142
+   =======================  ======  ======
+
+Every figure that runs/signoff.csv records for these configurations came
+out the same, so none was recorded again. Only gtc_lane's
+bench_max_round_trip_cycles, which is not recorded, went from 11 to 13,
+the figure that the stalls runs print.
+
+9.4 Weak points found
+---------------------
+
+The work on the survivors found the weak points below. None of them was
+fixed, since the RTL and the bench of release 3.0 stay as released.
+
+- The merge's assertion at line 377 (``throttled == $past(throttled) |
+  $past(|crowded)``, disabled while rst_n is low) fires on the design as
+  written when a reset that starts and ends between two clk edges comes
+  while THROTTLED is set. Such a reset is possible in test mode only.
+- The fill has no check that fsw_taken never comes while its outstanding
+  count is 0. With mutant 105 the count wraps silently from 0 to 31 and
+  the block hangs until the next reset.
+- The bench's protocol checker samples rst_n only at clk edges, so it
+  cannot model a reset shorter than a clk cycle. A short pulse while an
+  fsw beat waits gives a false "fsw beat withdrawn". For this reason and
+  the assertion above, the reset-pulse check shortens only the reset
+  run's first cut.
+- The crossing bench delays only the held word's path to the capture.
+  Its synchronizers have no delay and no metastability, the check runs
+  one seed at each period, and the count starts at a random value, so
+  only its low bits toggle and not the real status fields. A stretched
+  pclk cycle is longer than 40 ns. The mutant is a source edit equivalent
+  to sign-off's and not sign-off's netlist, and the bench was not tried
+  in Verilator.
+- The reset-pulse check tries one spot: a 2 ns pulse, 4.44 ns after a
+  clk edge, at the first cut of seed 10. It runs in test mode only, on
+  the RTL only, without the unknown-value monitor, and any BENCH FAIL
+  counts for the mutant. The wrapper reaches inside the bench, so a
+  renamed signal stops the build, which fails the check. It runs on
+  3.0's sources alone, and release 2.1's survivor 104, the same change,
+  has no own check.
+- The two simulators draw different random values for the same seed. The
+  dense run of 140,000 records sends 140,370 records in sign-off's
+  Verilator run and 140,580 in ``make long-count-throttle``. The scratch
+  reset-pulse run without a mutant checked 8,395 fsw beats and 686
+  records in Verilator and 8,434 and 715 in the simulator. A figure of
+  one simulator is therefore not a figure of the other.
+- Sign-off's mutants check still counts top 13, 19, 97 and 105 as
+  survivors at 3.0's top, since its runs have no delays, no sub-cycle
+  reset and about 20 frames. The top meets the bars of 26 of 30 and 14
+  of 20 with 28 and 18.
