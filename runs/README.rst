@@ -87,6 +87,7 @@ router's checker count, and area the standard-cell area.
    F14    fill regions beside u_tb0        clock tree      -0.088   --      --      1         --    --
    F15    hold delay trimmed, ECO stage    SIGNOFF PASS     0.104    0.000   0.105  0         0     190,506
    R8     release 3.0, clean checkout      SIGNOFF PASS     0.104    0.000   0.105  0         0     190,506
+   R9     3.0 hand-off tests, clean        SIGNOFF PASS     0.104    0.000   0.105  0         0     190,506
    =====  ===============================  ==============  ======  =======  ======  ========  ====  ===========
 
 The area of L1 and T1 is the synthesized area with the scan swap; those of
@@ -153,3 +154,6 @@ late paths, and gives the sign-off command's figures for gtc_top_base_3
 R8 is release 3.0's release run, which rebuilt every release, and gives
 the sign-off command's figures for release 3.0's top (its lane: +0.186 ns
 and +0.130 ns).
+R9 is the release run after the tests that release 3.0's hand-off added
+for its surviving mutants. It rebuilt every release to the same bytes
+and gives the same figures as R8.
