@@ -488,7 +488,10 @@ Release 3.0 is signed off: its release run (run R8, commit ba17265,
 outline goal among them, and for gtc_top_base_3 with 32, the frozen
 check against release 2.0's routed top among them, with setup +0.104 ns
 at ss and hold +0.105 ns at ff, on databases equal byte for byte to runs
-F2 and F15. All 15 of its own checks passed in that run.
+F2 and F15. All 15 of its own checks passed in that run. Release run R9
+(commit c4bba7a) repeated it after the tests for 3.0's surviving mutants
+were added, on the same bytes with the same figures, and all 18 own
+checks of 3.0 passed there.
 
 The following were not checked:
 

@@ -854,8 +854,10 @@ patched RTL and on the synthesized and final netlists (sign-off's bench
 and gatesim checks). Release 2.0's RTL fails the new bench on ID in every
 run and on THROTTLED in the eight runs that crowd a queue, and on nothing
 else (``make release-2.0-fails-throttle``). Coverage of the patched top
-is 99.85% of lines and 98.54% of branches, and sign-off's mutants check
-caught 28 of 30 mutants and 18 of 20 in control logic.
+is 99.85% of lines and 98.54% of branches. Sign-off's mutants check
+caught 28 of 30 mutants and 18 of 20 in control logic in run M3, and 29
+of 30 and 18 of 20 in run R9, once release 3.0's hand-off had taken the
+dense run to 140,000 records (Verification, section 8.3).
 
 5.4 Status
 ----------
@@ -899,11 +901,18 @@ release 2.1's top to run M3's DEF and GDS byte for byte.
 
 Weak points of release 2.1, beyond those of release 2.0 (section 4.5):
 
-- Sign-off's mutants check keeps survivor 20 in the new OR, whose input
-  from ``apb_prdata``'s register carries 1 only once DEFECTS or ROWS
-  reaches 2^17. ``make long-count-throttle`` shows it on the RTL with a
-  dense run of 140,000 records; no netlist run and no run of ROWS reach
-  that count.
+- Until release 3.0's hand-off, sign-off's mutants check kept survivor 20
+  in the new OR, whose input from ``apb_prdata``'s register carries 1
+  only once DEFECTS or ROWS reaches 2^17. Sign-off's dense run now goes
+  on to 140,000 records and catches it (run R9), and gatesim passes that
+  run on the synthesized and final netlists. ``make long-count-throttle``
+  keeps the simulator's own run of the case. No run of ROWS reaches that
+  count.
+- Survivors 11, 96 and 104, which are earlier releases', stay in
+  sign-off's count. The own check wrap-throttle fails on 96 (bit 12 of
+  the frame counter held at 0). The short-reset check that fails on 104
+  runs on release 3.0's sources only, and 11 lags within what the
+  interface allows (Verification, section 9.2).
 - The bench expects STATUS bit 17 at 0 where its scenes leave records
   sparse, but does not prove that no queue crowds there. Its short stall
   holds back five records, one short of the crowding level of six, but
@@ -961,7 +970,12 @@ and record among them) and gtc_top_base_3 (32 checks, among them frozen
 against release 2.0's routed top, levels, record, equiv, rtl, DRC, LVS,
 bench, gatesim, coverage and mutants), beside the other eight
 configurations. ``make own-checks-base-3`` passed all 15 checks there,
-and every own check of the six releases passed (86 in all).
+and every own check of the six releases passed (86 in all). Release run
+R9 repeated all of this from a clean checkout of commit c4bba7a, which
+adds the tests of section 6.3 and changes no RTL, constraint or layout:
+the same bytes and figures, SIGNOFF PASS with ``--release`` for all ten
+configurations (the same check counts), and all 92 own checks passed,
+18 of them release 3.0's (run record of R9).
 ``make handoff`` writes 3.0's views, and the integration notes cover its
 use. The table sets the targets against these runs.
 
@@ -1030,9 +1044,10 @@ use. The table sets the targets against these runs.
      - F2, F15
    * - Coverage and mutants
      - 90% lines and branches; 85% of mutants, 70% in control
-     - top 99.85% and 98.57%, 27 of 30 and 18 of 20; lane 100% and
-       98.95%, 29 of 30 and 16 of 20
-     - F2, F15
+     - top 99.85% and 98.57%, 28 of 30 and 18 of 20; lane 100% and
+       98.95%, 29 of 30 and 17 of 20 (27 of 30 at the top and 16 of 20
+       at the lane in run R8)
+     - R9, R8
 
 6.2 Closure of the top
 ----------------------
@@ -1088,11 +1103,24 @@ frame-store class is no longer among the worst paths.
   fsr_data[113], the worst setup path at sign-off (+0.104 ns), still
   carries a delay buffer of 0.82 ns at ss that the repair put in as a
   resize, and the trim does not see it.
-- Ten mutants survive sign-off's mutant check, five at the top and five
-  at the lane. Verification, section 9.2, gives each one with what a test
-  would need to catch it. No test was added, since the bench and its
-  patches are fixed for this release, and none of the ten was run through
-  the equivalence checker.
+- At the RTL freeze ten mutants survived sign-off's mutant check, five at
+  the top and five at the lane. The hand-off added tests for them and
+  changed no RTL, constraint or layout. Sign-off's dense run of 140,000
+  records and the lane's stalls runs catch top 20 and lane 110, which
+  leaves four survivors at each level in run R9 (top 28 of 30 and 18 of
+  20, lane 29 of 30 and 17 of 20). Own checks catch three of the four at
+  the top: status-crossing-base-3 top 19, wrap-base-3 top 97 and
+  reset-pulse-base-3 top 105. With these and wrap-base-2, wrap-throttle
+  and status-crossing-throttle the six releases have 92 own checks. Lane
+  98 trips the window's assertion, which the own simulator runs compile
+  and sign-off's mutants check leaves out. Top 13 and lanes 20, 92 and
+  100 stay without a test. None of the eight was run through the
+  equivalence checker. Verification, sections 9.2 and 9.3, gives each
+  survivor and the tests.
+- The same work found that the merge's THROTTLED assertion fails on the
+  design as written under a reset shorter than a clk cycle in test mode,
+  and that the fill does not check its outstanding count against an
+  fsw beat taken at 0 (Verification, section 9.4).
 - The crossing congestion document of 3.0 is run F11's global route,
   which F15 keeps unchanged.
 - The release run was started at commit ba17265. The commits after it
@@ -1207,8 +1235,9 @@ make targets of all releases.
                              patched sources (base-2-sources), synthesis,
                              layout to GDS (final-lane-base-2,
                              final-top-base-2)
-   make own-checks-base-2    release 1.0's own checks on the 2.0 databases
-                             and the spare checks of both levels
+   make own-checks-base-2    release 1.0's own checks on the 2.0 databases,
+                             the spare checks of both levels and the frame
+                             number's wrap (wrap-base-2)
    make rehearsal-lane-      the metal-only rehearsals on copies of the 2.0
    base-2, rehearsal-top-    databases, each judged by a scratch sign-off
    base-2                    run (not part of make signoff)
@@ -1223,8 +1252,9 @@ make targets of all releases.
                              and the merged GDS
    make own-checks-throttle  release 2.0's own checks on the 2.1 top, the
                              ledger check in place of the top's spare check,
-                             and release 2.0 against the new bench
-                             (release-2.0-fails-throttle)
+                             release 2.0 against the new bench
+                             (release-2.0-fails-throttle), the long count and
+                             the status crossing
    make ledger-fails-        the ledger check on the rehearsal's top, which
    unlisted-throttle         must fail for its unlisted spares
    make picture-throttle     the picture of the changed nets and used spares
@@ -1235,7 +1265,8 @@ make targets of all releases.
                              final-lane-base-3 and place-top-base-3 stop
                              earlier)
    make own-checks-base-3    release 2.0's own checks on the 3.0 databases
-                             at 12.0 ns, flat timing among them
+                             at 12.0 ns, flat timing among them, the status
+                             crossing and a short reset in test mode
    make pictures-base-3      the pictures of 3.0's lane and top in doc/images
    make docs-base-3          3.0's port budgets, feedthrough list and
                              crossing congestion in doc/ (BASE_3_DOC_RUN
