@@ -364,7 +364,10 @@ beat has been written back. On that pulse the frame store must drop any
 beat that it offers and any writeback that it still expects, and start
 again from column 0 of template row 0. ``fsr_ready`` is low in the
 restart cycle and in the cycle after it. A writeback trails its fetch by
-11 to 14 cycles while ``fsw_ready`` is high.
+11 to 14 cycles while ``fsw_ready`` is high. Each cycle in which
+``fsw_valid`` is high and ``fsw_ready`` low adds at most one cycle to the
+round trip of every column fetched no more than one cycle after it and
+written back later (specification, section 6).
 
 In release 3.0 the frame-store pins meet only registers at the block's
 west edge, and the rules above hold with the changes below
@@ -390,9 +393,9 @@ for as many cycles as ``fsw_ready`` was low while ``fsw_valid`` was high.
 The block holds the beat on ``fsw_data`` and up to three beats behind
 it, so once ``fsw_ready`` rises after a stall, up to four held beats
 follow back to back, one more than in release 2.1. No beat is lost or
-reordered. A column fetched just after a stall can wait the whole lead
-for its issue, so the round trip after a stall reaches 14 cycles, where
-release 2.1 measured 13.
+reordered. The rule above for the round trip after a stall holds for
+every column fetched no more than two cycles after the stall
+(specification, section 13.2).
 
 5 Reset and test
 ================

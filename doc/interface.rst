@@ -63,9 +63,9 @@ back, one more than in 2.1 (specification, section 13).
 
 The registers sit in the pclk domain. An access takes two pclk cycles
 (setup and access) with ``apb_pready`` high. ``apb_pready`` is low while
-``presetn`` is asserted and for the two pclk cycles of its synchroniser after
-the release, so an access in the first cycle after the release is extended
-by wait states. Address bits 1:0 are ignored. A read of
+``presetn`` is asserted and at the first three rising edges of ``pclk``
+after its release, so an access whose setup phase is the first cycle after
+the release takes two wait states. Address bits 1:0 are ignored. A read of
 an unmapped address returns zero with ``apb_pslverr`` high. A write to an
 unmapped or read-only address changes nothing and gives ``apb_pslverr``
 high.
@@ -96,8 +96,11 @@ Unused bits read as zero and ignore writes. STATUS, DEFECTS and ROWS are
 copies that the synchroniser refreshes continuously, and lag the clk domain
 by at most 16 pclk cycles. STATUS and the counters read zero from the
 assertion of ``rst_n`` until their first refresh after its release, and
-keep their values through ``presetn``. DEFECTS counts dr handshakes, and
-ROWS counts output rows whose records the merge has resolved.
+keep their values through ``presetn``. A read returns the value that the
+register held at the start of its access phase, so a read whose access
+phase began before the assertion of ``rst_n`` returns the earlier value.
+DEFECTS counts dr handshakes, and ROWS counts output rows whose records the
+merge has resolved.
 
 From release 1.1, bits 15:0 of ``dr_data`` carry the frame number of the
 record's output row (specification 3.4). It counts frames that gave an

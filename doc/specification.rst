@@ -298,6 +298,10 @@ throughout, and from release 1.2 the floor of section 4.3 takes the row's
 the middle of the row. Software changes them while the block is idle between
 frames when it needs to know which row a change reaches.
 
+A write reaches every output row whose pair becomes ready 10 pclk cycles or
+more after the write's access phase. A row that becomes ready earlier may
+take the old or the new value.
+
 5 Row sequencing
 ================
 
@@ -414,8 +418,9 @@ the fsw handshake of that column's update.
    ====================================================  =======
 
 While ``fsw_ready`` is high, hold never rises and the round trip is exactly
-this. Each cycle in which ``fsw_ready`` is low adds one cycle to the round
-trip of the columns in flight.
+this. Each cycle in which ``fsw_valid`` is high and ``fsw_ready`` low adds at
+most one cycle to the round trip of every column whose fsr handshake comes no
+more than one cycle after it and whose fsw handshake comes later.
 
 7 Hold and flow control
 =======================
@@ -584,12 +589,19 @@ alone.
               the registers after the release. The APB registers keep their
               values.
    presetn    Returns the APB registers to their defaults. ``apb_pready`` is
-              low while it is asserted. The clk domain keeps running and
-              takes the default values from the next output row start.
+              low while it is asserted. The clk domain keeps running on the
+              configuration that it last received, and takes the defaults
+              after the release as it takes a write (section 4.9). A write
+              whose transfer had not finished when ``presetn`` was asserted
+              may not reach it.
    =========  ================================================================
 
 A frame that is cut by ``rst_n`` gives no further output. Its rows after the
 release begin a new stream, which must start with ``pix_sof``.
+
+If ``rst_n`` is released while ``presetn`` is asserted, the block takes no
+pixel or template beat until ``presetn`` has been released and the
+configuration reloaded.
 
 9.3 Scan and clock gating
 -------------------------
@@ -946,7 +958,9 @@ freeze from cycle t + 3, for exactly as many cycles as ``fsw_ready`` was
 low while ``fsw_valid`` was high, as in section 7.1 with one cycle more
 before the freeze. A column whose beat was fetched just after such a
 stall can then wait the whole lead for its issue, so the round trip
-reaches 14 cycles where release 2.1 measured 13.
+reaches 14 cycles where release 2.1 measured 13. In release 3.0 the rule
+of section 6 for stall cycles holds for a column fetched no more than two
+cycles after the stall.
 
 The collector keeps the fsw register and three beats behind it, which
 cover the three cycles between ``fsw_ready`` falling and the lanes
