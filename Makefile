@@ -199,4 +199,5 @@ include eco/variance_floor/build.mk
 include base_2/build.mk
 include eco/throttle/build.mk
 include base_3/build.mk
+include eco/launch_hold/build.mk
 include scripts/handoff.mk
