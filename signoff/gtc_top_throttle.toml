@@ -89,7 +89,7 @@ reason = "four-phase handshake between pclk and clk: the request and the acknowl
 [[crossing]]
 scheme = "qualified"
 from   = ["u_config_sync.held_word", "u_status_sync.held_word"]
-reason = "held word: its launch gate stays closed from the request until the acknowledge returns, and the capture gate opens on the synchronized request"
+reason = "held word: its launch gate stays closed from the request until the acknowledge returns, and the capture gate opens on the synchronized request; presetn alone clears the request and can reopen the gate while clk still captures the word, which releases 2.2 and 3.1 mend"
 
 # STATUS bit 17's held bit is a spare flop on the ungated clk with a spare
 # mux2 holding the launch gate's enable, and its captured copy

@@ -101,7 +101,7 @@ reason = "four-phase handshake between pclk and clk: the request and the acknowl
 [[crossing]]
 scheme = "qualified"
 from   = ["u_config_sync.held_word", "u_status_sync.held_word"]
-reason = "held word: its launch gate stays closed from the request until the acknowledge returns, and the capture gate opens on the synchronized request"
+reason = "held word: its launch gate stays closed from the request until the acknowledge returns, and the capture gate opens on the synchronized request; presetn alone clears the request and can reopen the gate while clk still captures the word, which releases 2.2 and 3.1 mend"
 
 [[crossing]]
 scheme = "reset"
