@@ -140,6 +140,27 @@ gtc_top_base_3,setup_slack_ns,0.103583
 gtc_top_base_3,synth_cells,8315
 gtc_top_base_3,timed_endpoints,21932
 gtc_top_base_3,wire_length_um,1.99508e+06
+gtc_top_base_3_hold,bench_measured_end_ns,377487
+gtc_top_base_3_hold,bench_pixels_per_cycle,3.9996
+gtc_top_base_3_hold,bench_round_trip_cycles,14
+gtc_top_base_3_hold,bench_round_trip_cycles_lane0,14
+gtc_top_base_3_hold,bench_round_trip_cycles_lane1,14
+gtc_top_base_3_hold,bench_round_trip_cycles_lane2,14
+gtc_top_base_3_hold,bench_round_trip_cycles_lane3,14
+gtc_top_base_3_hold,bench_round_trip_cycles_measured,11
+gtc_top_base_3_hold,cell_area_um2,190506
+gtc_top_base_3_hold,core_area_um2,5.96691e+06
+gtc_top_base_3_hold,die_area_um2,6.02371e+06
+gtc_top_base_3_hold,excepted_endpoints,9398
+gtc_top_base_3_hold,exceptions,10
+gtc_top_base_3_hold,hold_slack_ns,0.104967
+gtc_top_base_3_hold,max_delays_ns,18
+gtc_top_base_3_hold,period_ns,12
+gtc_top_base_3_hold,power_mw,125.469
+gtc_top_base_3_hold,setup_slack_ns,0.102691
+gtc_top_base_3_hold,synth_cells,8330
+gtc_top_base_3_hold,timed_endpoints,21932
+gtc_top_base_3_hold,wire_length_um,1.99572e+06
 gtc_top_frame_number,bench_measured_end_ns,419247
 gtc_top_frame_number,bench_pixels_per_cycle,3.9996
 gtc_top_frame_number,bench_round_trip_cycles,13
@@ -161,6 +182,27 @@ gtc_top_frame_number,setup_slack_ns,0.509637
 gtc_top_frame_number,synth_cells,7798
 gtc_top_frame_number,timed_endpoints,20856
 gtc_top_frame_number,wire_length_um,1.68902e+06
+gtc_top_hold,bench_measured_end_ns,419247
+gtc_top_hold,bench_pixels_per_cycle,3.9996
+gtc_top_hold,bench_round_trip_cycles,13
+gtc_top_hold,bench_round_trip_cycles_lane0,13
+gtc_top_hold,bench_round_trip_cycles_lane1,13
+gtc_top_hold,bench_round_trip_cycles_lane2,13
+gtc_top_hold,bench_round_trip_cycles_lane3,13
+gtc_top_hold,bench_round_trip_cycles_measured,11
+gtc_top_hold,cell_area_um2,179910
+gtc_top_hold,core_area_um2,5.96691e+06
+gtc_top_hold,die_area_um2,6.02371e+06
+gtc_top_hold,excepted_endpoints,9140
+gtc_top_hold,exceptions,10
+gtc_top_hold,hold_slack_ns,0.113538
+gtc_top_hold,max_delays_ns,19.999
+gtc_top_hold,period_ns,13.333
+gtc_top_hold,power_mw,112.098
+gtc_top_hold,setup_slack_ns,0.701478
+gtc_top_hold,synth_cells,7831
+gtc_top_hold,timed_endpoints,21267
+gtc_top_hold,wire_length_um,1.75172e+06
 gtc_top_throttle,bench_measured_end_ns,419247
 gtc_top_throttle,bench_pixels_per_cycle,3.9996
 gtc_top_throttle,bench_round_trip_cycles,13
