@@ -91,3 +91,34 @@ endef
 # release 3.0's top: revision 0x30 to 0x31.
 $(eval $(call hold_stage,2.2,$(THROTTLE_TOP),9_throttle,10_hold,$(BASE_2_LANE),constraints,0 0 1 1,eco/launch_hold/use_2.2.tsv))
 $(eval $(call hold_stage,3.1,$(BASE_3_TOP),8_eco,9_hold,$(BASE_3_LANE),constraints/base_3,0 1,eco/launch_hold/use_3.1.tsv))
+
+# ---------------------------------------------------------------------------
+# Pictures
+# ---------------------------------------------------------------------------
+
+# The changed nets and the spares used, from the config launch gate east
+# to the sync cluster and the end of the core reset leaf. The committed
+# copies in doc/images are these rules'.
+HOLD_2.2_PICTURE     := doc/images/gtc_top_hold_2.2.png
+HOLD_2.2_PICTURE_BOX := 2440 120 3100 540
+HOLD_3.1_PICTURE     := doc/images/gtc_top_hold_3.1.png
+HOLD_3.1_PICTURE_BOX := 2550 160 3280 480
+
+# $(call hold_picture,release,stage,use list)
+define hold_picture
+$$(HOLD_$(1)_TOP)/picture.inputs: $$(HOLD_$(1)_STAGE).odb FORCE
+	$$(call stamp,$$(HOLD_$(1)_STAGE).def $$(HOLD_$(1)_TOP)/reports/$(2).rerouted $$(word 2,$$(LANE_LEFS)) $(3) \
+	    eco/launch_hold/picture.py,$$(STREAM_VERSION) / $$(HOLD_$(1)_PICTURE_BOX))
+
+$$(HOLD_$(1)_PICTURE): $$(HOLD_$(1)_TOP)/picture.inputs
+	$$(STREAM) -rd in_def=$$(HOLD_$(1)_STAGE).def -rd lef=$$(word 2,$$(LANE_LEFS)) -rd use=$(3) \
+	    -rd nets=$$(HOLD_$(1)_TOP)/reports/$(2).rerouted -rd box="$$(HOLD_$(1)_PICTURE_BOX)" -rd out=$$@ \
+	    -r eco/launch_hold/picture.py
+endef
+
+$(eval $(call hold_picture,2.2,10_hold,eco/launch_hold/use_2.2.tsv))
+$(eval $(call hold_picture,3.1,9_hold,eco/launch_hold/use_3.1.tsv))
+
+.PHONY: pictures-hold
+
+pictures-hold: $(HOLD_2.2_PICTURE) $(HOLD_3.1_PICTURE)
