@@ -92,9 +92,11 @@ clean-base-3:
 # ---------------------------------------------------------------------------
 
 # Release 3.0's bench at 12.0 ns on its patched sources, its lane's flow
-# through the scan stitch with the early checks, and the early checks of
-# its synthesized top.
-.PHONY: ci-bench-base-3 ci-design-lane-base-3 ci-lane-base-3 ci-early-lane-base-3 ci-early-top-base-3
+# through the scan stitch with the equivalence proof, the floorplan and
+# scan rules and the early checks, and the early checks of its
+# synthesized top. Release 3.1 keeps this lane.
+.PHONY: ci-bench-base-3 ci-design-lane-base-3 ci-lane-base-3 ci-equiv-lane-base-3 ci-floorplan-lane-base-3 \
+        ci-early-lane-base-3 ci-early-top-base-3
 
 ci-bench-base-3: $(BASE_3)/src.patched
 	signoff run -j $(FLOW_THREADS) signoff/gtc_top_base_3.toml --only lock,design,bench --out $(CI_OUT)/bench_base_3
@@ -104,6 +106,15 @@ ci-design-lane-base-3: $(BASE_3)/src.patched
 
 ci-lane-base-3: $(BASE_3)/src.patched
 	$(BASE_3_MAKE) ci-lane
+
+# CI lays the lane out only to the scan stitch, so its checks take the
+# stitched placement as the lane's last database. Judged against 7_final,
+# which CI never writes, the lane would count as being laid out again.
+ci-equiv-lane-base-3: ci-lane-base-3
+	$(MAKE) --no-print-directory BASE_3_LANE_FINAL=$(BASE_3_LANE_SCAN) equiv-lane-base-3
+
+ci-floorplan-lane-base-3: ci-lane-base-3
+	$(MAKE) --no-print-directory BASE_3_LANE_FINAL=$(BASE_3_LANE_SCAN) check-floorplan-lane-base-3
 
 ci-early-lane-base-3: ci-lane-base-3
 	signoff run -j $(FLOW_THREADS) signoff/gtc_lane_base_3.toml --early $(BASE_3_LANE)/4_2_scan.def --out $(CI_OUT)/early_lane_base_3

@@ -125,11 +125,13 @@ ci-early-top: $(CHECK_TOP_NETLIST)
 # ---------------------------------------------------------------------------
 
 # Steps run in this order and stop at the first failure. The closing line
-# counts the steps that ran.
-CI_STEPS := ci-bench ci-bench-frame-number ci-bench-variance-floor ci-design-lane-variance-floor ci-bench-base-2 \
-            ci-bench-throttle ci-early-top-throttle \
+# counts the steps that ran. Only the benches of the delivered grades run
+# here, to keep CI near 20 minutes. Those of the earlier releases run in
+# make signoff.
+CI_STEPS := ci-bench-hold-2.2 config-crossing-hold-2.2 ci-early-top-throttle \
             ci-lane-base-2 equiv-lane-base-2 check-floorplan-lane-base-2 ci-early-lane-base-2 ci-early-top-base-2 \
-            ci-bench-base-3 ci-design-lane-base-3 ci-lane-base-3 ci-early-lane-base-3 ci-early-top-base-3
+            ci-design-lane-base-3 ci-lane-base-3 ci-equiv-lane-base-3 ci-floorplan-lane-base-3 ci-early-lane-base-3 \
+            ci-early-top-base-3 ci-bench-hold-3.1 config-crossing-hold-3.1
 
 test:
 	@passed=0; failed=0; \

@@ -3,6 +3,8 @@
 # ===========================================================================
 
 HANDOFF     ?= build/handoff
+HANDOFF_3.0 ?= build/handoff_3.0
+HANDOFF_2.2 ?= build/handoff_2.2
 HANDOFF_2.1 ?= build/handoff_2.1
 HANDOFF_2.0 ?= build/handoff_2.0
 HANDOFF_1.2 ?= build/handoff_1.2
@@ -24,9 +26,10 @@ HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 # passed and the sign-off runs that the manifest reads. Release 2.0 is
 # both levels of build/base_2, and release 2.1 is 2.0's lane with the
 # throttle's metal change of 2.0's top. Release 3.0 is both levels of
-# build/base_3, the 83.33 MHz grade, and the only one that names its own
-# constraints.
-HANDOFF_RELEASES := 1.0 1.1 1.2 2.0 2.1 3.0
+# build/base_3, the 83.33 MHz grade, with constraints of its own. Releases
+# 2.2 and 3.1 are the metal changes of the held launch gates on the tops
+# of 2.1 and 3.0, with their lanes, and 3.1 takes build/handoff.
+HANDOFF_RELEASES := 1.0 1.1 1.2 2.0 2.1 2.2 3.0 3.1
 
 HANDOFF_FOLDER.1.0        := $(HANDOFF_1.0)
 HANDOFF_LANE.1.0          := $(LANE)
@@ -119,7 +122,7 @@ HANDOFF_EXTRACT_LEFS.2.1  := $(BASE_2_LANE)/views/gtc_lane.lef $(filter %.lef,$(
 HANDOFF_CHECKS.2.1        := $(BASE_2_LANE)/7_final.passed $(THROTTLE_TOP)/components.same $(THROTTLE_TOP)/check.passed \
                              $(THROTTLE_TOP)/antennas.passed check-release-2.0
 
-HANDOFF_FOLDER.3.0        := $(HANDOFF)
+HANDOFF_FOLDER.3.0        := $(HANDOFF_3.0)
 HANDOFF_LANE.3.0          := $(BASE_3_LANE)
 HANDOFF_LANE_VIEWS.3.0    := $(BASE_3_LANE)/views
 HANDOFF_LANE_NETLIST.3.0  := $(BASE_3_LANE)/7_final.v
@@ -140,6 +143,46 @@ HANDOFF_VIEWS.3.0         := $(patsubst $(TOP)/%,$(BASE_3_TOP)/%,$(TOP_SRAM_VIEW
 HANDOFF_EXTRACT_LEFS.3.0  := $(BASE_3_LANE)/views/gtc_lane.lef $(patsubst $(TOP)/%,$(BASE_3_TOP)/%,$(filter %.lef,$(TOP_SRAM_VIEWS)))
 HANDOFF_CHECKS.3.0        := $(BASE_3_LANE)/7_final.passed $(BASE_3_TOP)/8_eco.passed $(BASE_3_TOP)/8_eco.antennas.passed \
                              handoff-settled-3.0
+
+HANDOFF_FOLDER.2.2        := $(HANDOFF_2.2)
+HANDOFF_LANE.2.2          := $(BASE_2_LANE)
+HANDOFF_LANE_VIEWS.2.2    := $(BASE_2_LANE)/views
+HANDOFF_LANE_NETLIST.2.2  := $(BASE_2_LANE)/7_final.v
+HANDOFF_LANE_DB.2.2       := $(BASE_2_LANE)/7_final.odb
+HANDOFF_LANE_STAMP.2.2    := $(BASE_2_LANE)/finish.inputs
+HANDOFF_DB.2.2            := $(HOLD_2.2_STAGE).odb
+HANDOFF_DEF.2.2           := $(HOLD_2.2_STAGE).def
+HANDOFF_NETLIST.2.2       := $(HOLD_2.2_STAGE).v
+HANDOFF_NETLIST_STAMP.2.2 := $(HOLD_2.2_TOP)/stage.inputs
+HANDOFF_GDS.2.2           := $(HOLD_2.2_GDS)
+HANDOFF_GDS_STAMP.2.2     := $(HOLD_2.2_TOP)/gds.inputs
+HANDOFF_ENV.2.2           := FLOW_RESULTS=$(HOLD_2.2_TOP) FLOW_HOOKS=$(LAYOUT_HOOKS) FLOW_LANE_VIEWS=$(BASE_2_LANE)/views \
+                             FLOW_LANE_PLACED=$(BASE_2_LANE)/4_4_detail.odb
+HANDOFF_VIEWS.2.2         := $(HOLD_2.2_VIEWS) $(foreach corner,$(HANDOFF_CORNERS),$(BASE_2_LANE)/views/gtc_lane_$(corner).lib)
+HANDOFF_EXTRACT_LEFS.2.2  := $(BASE_2_LANE)/views/gtc_lane.lef $(filter %.lef,$(HOLD_2.2_VIEWS))
+HANDOFF_CHECKS.2.2        := $(BASE_2_LANE)/7_final.passed $(HOLD_2.2_TOP)/components.same $(HOLD_2.2_TOP)/check.passed \
+                             $(HOLD_2.2_TOP)/antennas.passed check-release-2.1
+
+HANDOFF_FOLDER.3.1        := $(HANDOFF)
+HANDOFF_LANE.3.1          := $(BASE_3_LANE)
+HANDOFF_LANE_VIEWS.3.1    := $(BASE_3_LANE)/views
+HANDOFF_LANE_NETLIST.3.1  := $(BASE_3_LANE)/7_final.v
+HANDOFF_LANE_DB.3.1       := $(BASE_3_LANE)/7_final.odb
+HANDOFF_LANE_STAMP.3.1    := $(BASE_3_LANE)/finish.inputs
+HANDOFF_LANE_SDC.3.1      := $(HANDOFF_LANE_SDC.3.0)
+HANDOFF_DB.3.1            := $(HOLD_3.1_STAGE).odb
+HANDOFF_DEF.3.1           := $(HOLD_3.1_STAGE).def
+HANDOFF_NETLIST.3.1       := $(HOLD_3.1_STAGE).v
+HANDOFF_NETLIST_STAMP.3.1 := $(HOLD_3.1_TOP)/stage.inputs
+HANDOFF_GDS.3.1           := $(HOLD_3.1_GDS)
+HANDOFF_GDS_STAMP.3.1     := $(HOLD_3.1_TOP)/gds.inputs
+HANDOFF_TOP_SDC.3.1       := $(HANDOFF_TOP_SDC.3.0)
+HANDOFF_ENV.3.1           := FLOW_RESULTS=$(HOLD_3.1_TOP) FLOW_HOOKS=$(LAYOUT_HOOKS) FLOW_CONSTRAINTS=$(BASE_3_CONSTRAINTS) \
+                             FLOW_LANE_VIEWS=$(BASE_3_LANE)/views FLOW_LANE_PLACED=$(BASE_3_LANE)/4_4_detail.odb
+HANDOFF_VIEWS.3.1         := $(HOLD_3.1_VIEWS) $(foreach corner,$(HANDOFF_CORNERS),$(BASE_3_LANE)/views/gtc_lane_$(corner).lib)
+HANDOFF_EXTRACT_LEFS.3.1  := $(BASE_3_LANE)/views/gtc_lane.lef $(filter %.lef,$(HOLD_3.1_VIEWS))
+HANDOFF_CHECKS.3.1        := $(BASE_3_LANE)/7_final.passed $(HOLD_3.1_TOP)/components.same $(HOLD_3.1_TOP)/check.passed \
+                             $(HOLD_3.1_TOP)/antennas.passed check-release-3.0
 
 # The releases at 75 MHz hand over the constraints in constraints/.
 $(foreach release,$(HANDOFF_RELEASES), \
@@ -167,6 +210,8 @@ HANDOFF_RUNS.1.2 := gtc_lane_variance_floor gtc_top_variance_floor
 HANDOFF_RUNS.2.0 := gtc_lane_base_2 gtc_top_base_2
 HANDOFF_RUNS.2.1 := gtc_lane_base_2 gtc_top_throttle
 HANDOFF_RUNS.3.0 := gtc_lane_base_3 gtc_top_base_3
+HANDOFF_RUNS.2.2 := gtc_lane_base_2 gtc_top_hold
+HANDOFF_RUNS.3.1 := gtc_lane_base_3 gtc_top_base_3_hold
 
 # Each entry tells the manifest how a file came about: copied or made,
 # the file it comes from and the input stamp of the stage that wrote that.
@@ -286,10 +331,13 @@ endef
 
 $(foreach release,$(HANDOFF_RELEASES),$(eval $(call handoff_manifest,$(release),$(HANDOFF_FOLDER.$(release)))))
 
-.PHONY: handoff handoff-2.1 handoff-2.0 handoff-1.2 handoff-1.1 handoff-1.0 clean-handoff clean-handoff-2.1 \
-        clean-handoff-2.0 clean-handoff-1.2 clean-handoff-1.1 clean-handoff-1.0
+.PHONY: handoff handoff-3.0 handoff-2.2 handoff-2.1 handoff-2.0 handoff-1.2 handoff-1.1 handoff-1.0 clean-handoff \
+        clean-handoff-3.0 clean-handoff-2.2 clean-handoff-2.1 clean-handoff-2.0 clean-handoff-1.2 clean-handoff-1.1 \
+        clean-handoff-1.0
 
 handoff:     $(HANDOFF)/MANIFEST.txt
+handoff-3.0: $(HANDOFF_3.0)/MANIFEST.txt
+handoff-2.2: $(HANDOFF_2.2)/MANIFEST.txt
 handoff-2.1: $(HANDOFF_2.1)/MANIFEST.txt
 handoff-2.0: $(HANDOFF_2.0)/MANIFEST.txt
 handoff-1.2: $(HANDOFF_1.2)/MANIFEST.txt
@@ -298,6 +346,12 @@ handoff-1.0: $(HANDOFF_1.0)/MANIFEST.txt
 
 clean-handoff:
 	rm -rf $(HANDOFF)
+
+clean-handoff-3.0:
+	rm -rf $(HANDOFF_3.0)
+
+clean-handoff-2.2:
+	rm -rf $(HANDOFF_2.2)
 
 clean-handoff-2.1:
 	rm -rf $(HANDOFF_2.1)

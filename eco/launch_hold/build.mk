@@ -69,10 +69,44 @@ $(eval $(call hold_synth,2.2,constraints))
 $(eval $(call hold_synth,3.1,constraints/base_3))
 
 # ---------------------------------------------------------------------------
+# CI
+# ---------------------------------------------------------------------------
+
+# The benches of the delivered grades on their patched sources, with
+# coverage. Mutants run on 3.1 alone. Each grade's take about 12 minutes,
+# so 2.2's run only in the sign-off of make signoff.
+.PHONY: ci-bench-hold-2.2 ci-bench-hold-3.1
+
+ci-bench-hold-2.2: $(HOLD_2.2)/src.patched
+	signoff run -j $(FLOW_THREADS) signoff/gtc_top_hold.toml --only lock,design,bench,coverage --out $(CI_OUT)/bench_hold_2.2
+
+ci-bench-hold-3.1: $(HOLD_3.1)/src.patched
+	signoff run -j $(FLOW_THREADS) signoff/gtc_top_base_3_hold.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/bench_hold_3.1
+
+# The crossing checks read the sources of the releases that they mend,
+# which a clean build has not patched yet.
+config-crossing-hold-2.2: $(THROTTLE)/src.patched
+config-crossing-hold-3.1: $(BASE_3)/src.patched
+
+# ---------------------------------------------------------------------------
 # Layout stage
 # ---------------------------------------------------------------------------
 
 include eco/launch_hold/stage.mk
+
+# ---------------------------------------------------------------------------
+# Starts
+# ---------------------------------------------------------------------------
+
+# Each change starts from its release's routed top, which must stay as the
+# release runs left it, with the lane that the top reads.
+.PHONY: check-release-2.1 check-release-3.0
+
+check-release-2.1:
+	sha256sum --check --strict eco/launch_hold/release_2.1.sha256
+
+check-release-3.0:
+	sha256sum --check --strict eco/launch_hold/release_3.0.sha256
 
 # ---------------------------------------------------------------------------
 # Checks of the change
