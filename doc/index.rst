@@ -33,7 +33,7 @@ L9 and T9, repeated by the release run R1.
    Verification                                    testbench, coverage, mutants, gate-level and per-lane
                                                    round trip results
    Design Review                                   review findings and the check that covers each
-   Release Notes                                   every release from 1.0 to 3.0: change, targets and
+   Release Notes                                   every release from 1.0 to 3.1: change, targets and
                                                    results, release run, open and weak points, open
                                                    items for the next base, make targets
    ==============================================  ==========================================================

@@ -49,29 +49,43 @@ to use at each core clock.
    =========  =========  =======  ==========  =============
    clk        Period     Release  ID          Hand-off
    =========  =========  =======  ==========  =============
-   75 MHz     13.333 ns  2.1      0x47544321  handoff-2.1
-   83.33 MHz  12.0 ns    3.0      0x47544330  handoff
+   75 MHz     13.333 ns  2.2      0x47544322  handoff-2.2
+   83.33 MHz  12.0 ns    3.1      0x47544331  handoff
    =========  =========  =======  ==========  =============
 
-Release 3.0 is a drop-in for release 2.0's top, and so for 2.1's. Its
-die, its ports, the layer and place of every pin, the order of the pins
-along each edge and the supply pins are those of release 2.0's routed
-top. Its floorplan fixes 2.0's die and puts 2.0's pins back from 2.0's
-pin report, and sign-off's frozen check holds the ports, pins, pin order
-and outline to that top. Inside the die, the lanes (472.88 x 473.28 um,
-run F2) and the SRAMs are placed afresh with wider gaps between the
-tiers, so the placement table above does not apply to release 3.0. The
-constraints and sign-off of release 3.0 are at 12.0 ns only, and a
-parent at 75 MHz takes release 2.1.
+Releases 2.2 and 3.1 replace releases 2.1 and 3.0. They keep the clk
+domain's configuration whole when ``presetn`` is asserted alone
+(specification, sections 9.1 and 9.2), and they change only the metal
+layers of 2.1's and 3.0's tops, so the die, pins, placement and lane of
+each are its start's. What sections 3 to 5 say of releases 2.1 and 3.0
+holds for 2.2 and 3.1 as well.
+
+Release 3.1 is a drop-in for release 2.0's top, and so for 2.1's and
+2.2's. Its die, its ports, the layer and place of every pin, the order of
+the pins along each edge and the supply pins are those of release 2.0's
+routed top. Release 3.0's floorplan, which 3.1 keeps, fixes 2.0's die and
+puts 2.0's pins back from 2.0's pin report, and sign-off's frozen check
+holds the ports, pins, pin order and outline to that top. Inside the die,
+the lanes (472.88 x 473.28 um, run F2) and the SRAMs are placed afresh
+with wider gaps between the tiers, so the placement table above does not
+apply to releases 3.0 and 3.1. The constraints and sign-off of release
+3.1 are at 12.0 ns only, and a parent at 75 MHz takes release 2.2.
 
 2 Hand-off views
 ================
 
-``make handoff`` writes the views of release 3.0 to ``build/handoff``,
-and ``make handoff-2.1``, ``handoff-2.0``, ``handoff-1.2``,
-``handoff-1.1`` and ``handoff-1.0`` those of the earlier releases to
-``build/handoff_2.1``, ``build/handoff_2.0``, ``build/handoff_1.2``,
-``build/handoff_1.1`` and ``build/handoff_1.0``. Release 3.0 is both
+``make handoff`` writes the views of release 3.1 to ``build/handoff``,
+and ``make handoff-3.0``, ``handoff-2.2``, ``handoff-2.1``,
+``handoff-2.0``, ``handoff-1.2``, ``handoff-1.1`` and ``handoff-1.0``
+those of the earlier releases to ``build/handoff_3.0``,
+``build/handoff_2.2``, ``build/handoff_2.1``, ``build/handoff_2.0``,
+``build/handoff_1.2``, ``build/handoff_1.1`` and ``build/handoff_1.0``.
+Releases 3.1 and 2.2 are releases 3.0 and 2.1 with the top changed on
+metal alone (``9_hold`` in build/hold_3.1 and ``10_hold`` in
+build/hold_2.2). Their cells, placement, ports, pins, outlines and lanes
+are their starts', so the top's abstract and the lane's views are the
+start's, and the top's netlist, DEF, parasitics, timing views and GDS
+are new. Release 3.0 is both
 levels of build/base_3, laid out afresh at 12.0 ns on release 2.0's die
 and pins, so every file of it is new, the constraints of the 83.33 MHz
 grade among them. Release 2.1 is release 2.0's lane with release 2.0's
@@ -100,9 +114,12 @@ lane stage's checks in both modes, the comparison of its LEF with release
 1.1's DEF and GDS with the hashes of its release run (run R2). For
 release 2.1 they are the 2.0 lane's final checks, the stage's list of
 unchanged cells, its checks and antenna check, and the comparison of
-release 2.0's databases with the hashes of run R5. For release 3.0 they
-are the lane's final checks and the top's final checks and antenna
-check. Its target also fails while either level is being laid out again,
+release 2.0's databases with the hashes of run R5. For releases 2.2 and
+3.1 they are the lane's final checks, the stage's list of unchanged
+cells, its checks and antenna check, and the comparison of release 2.1's
+or 3.0's databases with the hashes of their release runs. For release
+3.0 they are the lane's final checks and the top's final checks and
+antenna check. Its target also fails while either level is being laid out again,
 or while a final database is newer than the check that passed it. None
 of the files is committed.
 
@@ -111,7 +128,9 @@ of the files is committed.
    ===========  =================  ======================  ===================================
    Target       Folder             Lane                    Top
    ===========  =================  ======================  ===================================
-   handoff      build/handoff      3.0's ``7_final``       3.0's ``8_eco``
+   handoff      build/handoff      3.0's ``7_final``       ``9_hold`` (3.0's top on metal)
+   handoff-3.0  build/handoff_3.0  3.0's ``7_final``       3.0's ``8_eco``
+   handoff-2.2  build/handoff_2.2  2.0's ``7_final``       ``10_hold`` (2.1's top on metal)
    handoff-2.1  build/handoff_2.1  2.0's ``7_final``       ``9_throttle`` (2.0's top on metal)
    handoff-2.0  build/handoff_2.0  2.0's ``7_final``       2.0's ``8_eco``
    handoff-1.2  build/handoff_1.2  ``8_variance_floor``    ``9_frame_number``, GDS merged with
@@ -149,7 +168,9 @@ timing or a rebuild of the top.
 ``MANIFEST.txt`` in each folder lists every file with its size, its
 sha256, the file it was copied or written from and the input stamp of the
 stage that wrote that file. It names the sign-off runs of the release
-(``gtc_lane_base_3`` and ``gtc_top_base_3`` for 3.0,
+(``gtc_lane_base_3`` and ``gtc_top_base_3_hold`` for 3.1,
+``gtc_lane_base_3`` and ``gtc_top_base_3`` for 3.0, ``gtc_lane_base_2``
+and ``gtc_top_hold`` for 2.2,
 ``gtc_lane_variance_floor`` and ``gtc_top_variance_floor`` for 1.2, and
 for 1.1 and 1.0 the three runs of run R2, ``gtc_lane``, ``gtc_top`` and
 ``gtc_top_frame_number``) with the verdict of each, or says that the run
@@ -161,8 +182,9 @@ file that no entry names fails the target, and a run that stops leaves
 no manifest.
 
 The top's LEF and timing views are written by the target from the
-release's top DEF (``8_eco.def`` for 3.0, 2.0 and 1.0,
-``9_throttle.def`` for 2.1 and ``9_frame_number.def`` for 1.2 and 1.1).
+release's top DEF (``9_hold.def`` for 3.1, ``8_eco.def`` for 3.0, 2.0
+and 1.0, ``10_hold.def`` for 2.2, ``9_throttle.def`` for 2.1 and
+``9_frame_number.def`` for 1.2 and 1.1).
 Each timing view is written in a session of its own, on the parasitics
 of its corner and with the lanes' views of the same corner, which for
 1.2 are those of the variance-floor lane. They follow the functional
@@ -403,7 +425,10 @@ every column fetched no more than two cycles after the stall
 ``rst_n`` and ``presetn`` may be asserted asynchronously and alone. After
 ``rst_n`` is released, the block accepts no pixel or template beat until
 it has reloaded its configuration from the registers, and the next stream
-must begin with ``pix_sof``.
+must begin with ``pix_sof``. In releases 2.2 and 3.1, while ``presetn``
+alone is asserted, the clk domain keeps the configuration that it last
+received whole, and it takes the register defaults through the first
+transfer after the release (specification, sections 9.1 and 9.2).
 
 Every flip-flop is a scan flip-flop, stitched by location into twenty
 chains as listed below. Shift mode holds ``scan_en`` and ``test_mode``
@@ -444,6 +469,10 @@ twenty chains on the same pins. Each lane's four
 chains hold 459, 460, 460 and 460 flip-flops (run F2), the top's three
 clk chains 1,194, 1,195 and 1,195 and its pclk chain 186 (runs F11 and
 F15, whose ECO stage changed no flip-flop).
+
+Releases 2.2 and 3.1 keep the chains of releases 2.1 and 3.0. The spares
+that they use are gates and a tie, and no flip-flop or scan connection
+changes (run H2).
 
 6 Verification status
 =====================
@@ -496,6 +525,20 @@ F2 and F15. All 15 of its own checks passed in that run. Release run R9
 were added, on the same bytes with the same figures, and all 18 own
 checks of 3.0 passed there.
 
+Releases 2.2 and 3.1 are signed off by the sign-off runs of run H2,
+made with ``--record`` at commit d545d7a. gtc_top_hold (2.2) gave SIGNOFF
+PASS with 31 checks, setup +0.701 ns at ss and hold +0.114 ns at ff, and
+gtc_top_base_3_hold (3.1) SIGNOFF PASS with 31, setup +0.103 ns and hold
++0.105 ns. Each frozen check against the start's routed top passed with
+no cell added, removed, moved or resized, and gtc_lane_base_2 and
+gtc_lane_base_3 gave SIGNOFF PASS with 30 checks. Flat timing across
+both levels meets setup by 0.028 ns and hold by 0.099 ns for 2.2, and by
+0.144 ns and 0.081 ns for 3.1, with no lane port budget broken and every
+feedthrough net and segment within budget. All 10 own checks of each
+release passed, the configuration crossing check among them
+(Verification, section 10). No release run has judged either release
+yet.
+
 The following were not checked:
 
 - The top's LEF, timing views and SPEF from ``make handoff`` were read by
@@ -543,6 +586,8 @@ The following were not checked:
   picture. Release 3.0's manifest gives gtc_lane_base_3 and
   gtc_top_base_3 as PASS, release runs. No sign-off run has read 3.0's
   LEF, timing views or SPEF.
+- The hand-off folders of releases 2.2 and 3.1 were not written in run
+  H2, and no sign-off run has read their LEF, timing views or SPEF.
 - No parent design has instantiated the block, so the edge connections
   of the supplies and the pins are checked only by the block's own DRC,
   LVS and drop analysis.

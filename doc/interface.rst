@@ -89,7 +89,8 @@ high.
 
 ID holds the block code 0x475443 (``GTC`` in ASCII) over the revision RR,
 whose high nibble is the base revision and low nibble the metal revision.
-Release 2.1 reads 0x47544321 and release 2.0 reads 0x47544320. Releases
+Release 3.1 reads 0x47544331, release 3.0 0x47544330, release 2.2
+0x47544322, release 2.1 0x47544321 and release 2.0 0x47544320. Releases
 1.0, 1.1 and 1.2 read 0x47544301.
 
 Unused bits read as zero and ignore writes. STATUS, DEFECTS and ROWS are

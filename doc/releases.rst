@@ -1,19 +1,21 @@
 .. ===========================================================================
-.. releases.rst  Release notes of the comparator, 1.0 to 3.0
+.. releases.rst  Release notes of the comparator, 1.0 to 3.1
 .. ===========================================================================
 
 =============
 Release Notes
 =============
 
-The GTC has six releases, all on release 1.0's die and pins. Releases
-1.0 to 2.1 run the core clock at 75 MHz (13.333 ns) and release 3.0 at
-83.33 MHz (12.0 ns). Releases 1.1 and 1.2 are functional ECOs on release
-1.0's routed top and lane. Release 2.0 lays release 1.2's function out
-afresh at both levels with spare cells, release 2.1 changes release
-2.0's top on the metal layers alone, and release 3.0 is laid out afresh
-for the faster clock. Release 2.1 is the current 75 MHz grade and
-release 3.0 the 83.33 MHz grade.
+The GTC has eight releases, all on release 1.0's die and pins. Releases
+1.0 to 2.2 run the core clock at 75 MHz (13.333 ns) and releases 3.0 and
+3.1 at 83.33 MHz (12.0 ns). Releases 1.1 and 1.2 are functional ECOs on
+release 1.0's routed top and lane. Release 2.0 lays release 1.2's
+function out afresh at both levels with spare cells, release 2.1 changes
+release 2.0's top on the metal layers alone, and release 3.0 is laid out
+afresh for the faster clock. Releases 2.2 and 3.1 change the tops of 2.1
+and 3.0 on the metal layers alone, so that the configuration word stays
+whole when ``presetn`` is asserted alone. Release 2.2 is the current
+75 MHz grade and release 3.1 the 83.33 MHz grade.
 
 Every figure names the run that made it, and runs are listed in the run
 table of the project (runs/README.rst). Paths through the SRAMs rest on
@@ -930,10 +932,10 @@ Weak points of release 2.1, beyond those of release 2.0 (section 4.5):
 Release 3.0 is the 83.33 MHz grade of release 2.1's function: clk at
 12.0 ns (333 Mpixel/s), ID 0x47544330, on new base layers with spare
 cells, and a drop-in for the chip, with release 2.0's top die, ports,
-pins and pin order (specification, section 13). Release 2.1 stays the
-75 MHz grade, and the integration notes say which grade to use. The 3.0
-sources are release 2.1's four patches and 3.0's own (base_3/rtl.patch,
-base_3/tb.patch) on a copy in build/base_3/src, laid out by release
+pins and pin order (specification, section 13). Release 2.1 was the
+75 MHz grade beside it, and releases 2.2 and 3.1 replace both (section
+7). The 3.0 sources are release 2.1's four patches and 3.0's own
+(base_3/rtl.patch, base_3/tb.patch) on a copy in build/base_3/src, laid out by release
 2.0's stages with 3.0's constraints (constraints/base_3) and its own
 floorplan, placement, routing and ECO settings (base_3/gtc_top), in
 build/base_3. The RTL is frozen at commit f743b5b. Runs F1 to F15 built
@@ -976,7 +978,7 @@ adds the tests of section 6.3 and changes no RTL, constraint or layout:
 the same bytes and figures, SIGNOFF PASS with ``--release`` for all ten
 configurations (the same check counts), and all 92 own checks passed,
 18 of them release 3.0's (run record of R9).
-``make handoff`` writes 3.0's views, and the integration notes cover its
+``make handoff-3.0`` writes 3.0's views, and the integration notes cover its
 use. The table sets the targets against these runs.
 
 .. list-table:: Release 3.0 against its targets
@@ -1173,7 +1175,329 @@ runs F12 to F15.
   hold delay that matches the routed clock, would be tried next, as the
   record of F12 proposes.
 
-7 Make targets
+7 Releases 2.2 and 3.1
+======================
+
+Releases 2.2 and 3.1 keep the clk domain's configuration whole when
+``presetn`` is asserted alone. While ``presetn`` is asserted the clk
+domain keeps the last configuration that it received, and it takes the
+register defaults through the first transfer after the release
+(specification, sections 9.1 and 9.2). In releases 2.1 and 3.0 a
+``presetn`` that came while the clk side was still capturing a transfer
+could reload the held word under that capture, so that the clk domain
+could take a configuration mixed from programmed and default fields.
+Release 2.2 is release 2.1 with the change, at 75 MHz, and reads ID
+0x47544322 (metal revision 2). Release 3.1 is release 3.0 with the
+change, at 83.33 MHz, and reads ID 0x47544331 (metal revision 1). Ports,
+registers, budgets, round trip, throughput and the lanes are as released.
+Both are made on the routed tops of their start releases by the metal
+layers alone, and they replace 2.1 and 3.0 as the delivered grades.
+Releases 2.1 and 3.0 stay buildable, and ``make signoff`` rebuilds and
+judges them with every other release.
+
+The change is named launch_hold throughout. Its RTL patch
+(eco/launch_hold/rtl.patch) changes gtc_word_sync alone, its bench patch
+adds the configuration crossing bench, and a revision patch for each
+release sets ID in the RTL and the bench. Release 2.2's sources are
+release 2.1's patches followed by these three in build/hold_2.2/src, and
+release 3.1's are release 3.0's patches followed by them in
+build/hold_3.1/src. The patched tops are synthesized only as the
+reference of the equivalence checks. The frozen RTL, the scripts and the
+start releases stay as they are: ``make check-release-2.1`` holds 2.1's
+top DEF and GDS, and ``make check-release-3.0`` 3.0's lane and top, to
+the SHA-256 of their release runs before each stage runs. The sign-off
+configurations signoff/gtc_top_hold.toml (2.2) and
+signoff/gtc_top_base_3_hold.toml (3.1) hold the locked limits of their
+start releases, with a frozen check against 2.1's and 3.0's routed tops
+that keeps the base layers and allows no cell to be added, removed,
+moved or resized.
+
+7.1 The change
+--------------
+
+The launch gate of gtc_word_sync loads the held word while neither a
+request nor its acknowledge is outstanding. In releases 2.2 and 3.1 it
+also stays closed while the source side of the crossing is in reset:
+
+.. code-block:: systemverilog
+
+   assign launch = source_rst_n & ~request & ~acknowledge_seen;
+
+A reset of the source side alone clears the request and the
+acknowledge's synchronizer at once, while the target side, which only
+its own reset clears, may still capture the word of the transfer that
+the reset cut short. The source's reset synchronizer (gtc_reset_sync)
+releases the reset at the second source edge after its input rises, so
+the gate opens at the third source edge at the earliest, at least two
+source periods (80 ns of pclk) after the assertion. The latest capture of
+a cut transfer comes within three core periods of the assertion, since
+the request path is bounded to one core period and the request's
+synchronizer takes two clk edges: 40 ns at 13.333 ns and 36 ns at 12.0 ns.
+The word captured is therefore one that was launched whole.
+
+Both instances of the crossing take the mended module. In
+u_config_sync (source pclk and presetn, target clk and rst_n) the change
+closes the case above. In u_status_sync (source clk, target pclk) both
+sides are cleared by resets from ``rst_n``: the target's request
+synchronizer, acknowledge and ``target_loaded`` clear at the assertion,
+and STATUS and the counters read zero until the first capture after the
+release, which takes a word launched whole. The change alters nothing
+visible there. The sign-off crossing waiver of both held words gives
+this reason.
+
+In test mode (``test_mode`` high) the resets bypass their synchronizers,
+so the gate can open at the first pclk edge after ``presetn`` rises, and
+the held word is guarded only by ``presetn``'s own low time. Test mode is
+not a functional mode (specification, section 9.3).
+
+7.2 Metal stage
+---------------
+
+The stage (eco/launch_hold/stage.tcl) opens the start's routed top with
+its own extracted wires, connects the spares of the release's use list
+(eco/launch_hold/use_2.2.tsv and use_3.1.tsv), moves the revision ties'
+nets and reroutes the touched nets incrementally: stage 10_hold in
+build/hold_2.2/gtc_top on 2.1's ``9_throttle``, and stage 9_hold in
+build/hold_3.1/gtc_top on 3.0's ``8_eco`` (run H2). Both tops take the
+spares from the sync cluster, about 250 um east of the configuration
+launch gate. In u_config_sync a spare mux2 forms ``acknowledge_seen |
+~source_rst_n`` and drives the acknowledge input of the nor2 that makes
+the gate's enable, so the nor2 keeps driving the gate over its short
+wire. With an and2 on the enable itself, that nor2 drove about 270 um to
+the spare at 2.04 ns of slew against the 1.0 ns limit (run H1). In
+u_status_sync a spare and2 takes the old enable and the core reset and
+drives the launch gate's GATE pin and every other load of the old
+enable. The table gives each connection by its net in the two releases.
+
+.. list-table:: Spares and nets of releases 2.2 and 3.1 (run H2)
+   :header-rows: 1
+   :widths: 24 32 22 22
+
+   * - Pin
+     - Connected to
+     - Release 2.2
+     - Release 3.1
+   * - spare_sync_mux2_1_1 S
+     - presetn's synchronized reset, the leaf nearest the spare
+     - ``_02606_``
+     - ``net7560``
+   * - spare_sync_mux2_1_1 A1
+     - ``acknowledge_seen`` of u_config_sync
+     - ``u_config_sync.u_acknowledge_sync.q``
+     - the same
+   * - spare_sync_mux2_1_1 A0
+     - HI pin of the sync cluster's tie (spare_sync_tie)
+     - ``spare_sync_high``, which also holds release 2.1's captured bit
+       out of reset
+     - ``spare_sync_high``, a pin that 3.0 left open
+   * - spare_sync_mux2_1_1 X
+     - acknowledge input (B) of the enable's nor2
+     - ``_06176_``
+     - ``_06539_``
+   * - spare_sync_and2_1_1 A
+     - the old enable of u_status_sync's launch gate
+     - ``net7973``
+     - ``_01846_``
+   * - spare_sync_and2_1_1 B
+     - the core reset (``rst_n`` synchronized), the leaf nearest the
+       spare
+     - ``net7365``
+     - ``net7728``
+   * - spare_sync_and2_1_1 X
+     - GATE of ``u_status_sync.u_launch_gate``
+     - and S of spare_merge_mux2_1_3
+     - GATE alone
+   * - Revision ties
+     - ``u_registers.g_revision[1:0]``
+     - bit 0 to LO, bit 1 to HI (0x21 to 0x22)
+     - bit 0 to HI (0x30 to 0x31)
+
+In 2.2 the old enable also selected release 2.1's spare mux2
+spare_merge_mux2_1_3, which loads ``held_word[75]`` (STATUS bit 17)
+exactly when the gate opens, so it moves with the gate to the new enable
+and the use list names it as a load. The 3.1 use list names the sync
+tie, whose HI pin is used for the first time. The ledger check of each
+release holds the 375 unlisted spares of its top to the start's
+connections, and finds 9 of the 14 regions of each top still able to
+hold a fix of release 1.2's size. The table gives the stage's figures.
+
+.. table:: Metal stages of releases 2.2 and 3.1 (run H2, router's timer)
+
+   ===============================  ============================  ============================
+   Figure                           Release 2.2 (10_hold)         Release 3.1 (9_hold)
+   ===============================  ============================  ============================
+   nets rerouted                    10                            9
+   their wire, start and final      1,200.3 and 2,181.8 um        1,472.7 and 2,113.0 um
+   other nets with a new wire       1, clknet_leaf_9_pclk (113.5  none
+                                    to 116.8 um)
+   components, changed              380,010, none                 379,248, none
+   checker and antenna violations   0 and 0                       0 and 0
+   slew and load misses             0 and 0                       0 and 0
+   setup at ss, hold at ff          +0.615 ns, +0.091 ns (start   +0.017 ns (start +0.018),
+                                    the same)                     +0.102 ns (start the same)
+   mux2 S to the config gate        setup +34.959 ns, hold        setup +33.998 ns, hold
+                                    +1.198 ns                     +1.478 ns
+   and2 B to the status gate        setup +6.979 ns, hold         setup +6.594 ns, hold
+                                    +1.329 ns                     +1.261 ns
+   ===============================  ============================  ============================
+
+.. image:: images/gtc_top_hold_2.2.png
+   :width: 600
+   :alt: Part of the 2.2 top around the sync cluster with the ten changed
+         nets by layer, reaching the configuration launch gate, the
+         revision ties, the status launch gate and the merge cluster's
+         mux2, the three used spares dark red (run H2)
+
+.. image:: images/gtc_top_hold_3.1.png
+   :width: 600
+   :alt: Part of the 3.1 top around the sync cluster with the nine changed
+         nets by layer, reaching the configuration launch gate, the
+         revision ties and the status launch gate, the used spares dark
+         red (run H2)
+
+7.3 Results against targets
+---------------------------
+
+Both releases are signed off by the sign-off runs of run H2, made with
+``--record`` at commit d545d7a in a working tree with local changes:
+gtc_top_hold (2.2) and gtc_top_base_3_hold (3.1) gave SIGNOFF PASS with 31
+checks each, the frozen check, equiv and rtl against the patched RTL,
+crossings, DRC, LVS, bench, gatesim, coverage and mutants among them, and
+gtc_lane_base_2 and gtc_lane_base_3 gave SIGNOFF PASS with 30 and the
+figures of runs B3 and F2. The record check is not applicable in a run
+that records. runs/reports/release_2.2_signoff.txt and
+release_3.1_signoff.txt hold the summaries. No release run has judged
+either release yet. The table sets the targets against both releases.
+The lanes' figures are those of runs B3 and F2, and every other figure
+is run H2's, from sign-off or the own checks.
+
+.. list-table:: Releases 2.2 and 3.1 against the targets (run H2, lanes B3 and F2)
+   :header-rows: 1
+   :widths: 24 20 28 28
+
+   * - Target
+     - Specification
+     - Release 2.2
+     - Release 3.1
+   * - Core clock at ss with OCV
+     - 75 MHz (13.333 ns) or 83.33 MHz (12.0 ns)
+     - setup +0.337 ns (lane), +0.701 ns (top), +0.028 ns flat
+     - setup +0.186 ns (lane), +0.103 ns (top), +0.144 ns flat
+   * - Hold at ff
+     - met, 50 ps uncertainty
+     - +0.141 ns (lane), +0.114 ns (top), +0.099 ns flat
+     - +0.130 ns (lane), +0.105 ns (top), +0.081 ns flat
+   * - Scan shift mode
+     - 25 MHz
+     - setup +5.654 ns (top), +5.651 ns flat, hold +0.099 ns flat; all
+       20 chains shift on the final netlists
+     - setup +3.244 ns (top), +3.112 ns flat, hold +0.081 ns flat; all
+       20 chains shift on the final netlists
+   * - Throughput
+     - 3.99 pixels a cycle or more
+     - 3.9996 (workload run)
+     - 3.9996 (workload run at 12.0 ns)
+   * - Round trip, every lane
+     - 14 cycles or less
+     - 13 at each lane on RTL and final netlists, 11 measured
+     - 14 at each lane by the table on RTL and final netlists, 11
+       measured
+   * - Die, outline, pins
+     - release 2.0's
+     - frozen: 0 changes to base layers, ports, pins, pin order and
+       outline
+     - the same
+   * - Cells changed on metal
+     - none added, removed, moved or resized
+     - 0, 0, 0, 0; 11 nets rerouted (10 of the change, 1 beside it)
+     - 0, 0, 0, 0; 9 nets rerouted
+   * - Lane port budgets and feedthrough segments
+     - within budget at all four positions
+     - 0 of 32 bus rows broken, 0 of 28 segments and 0 of 260 nets over
+     - the same
+   * - Static IR drop
+     - 1% lane, 2% top
+     - 0.011% (lane), 0.377% (top, 10.18 mW an SRAM)
+     - 0.015% (lane), 0.40% (top, 6.67 mW an SRAM)
+   * - Slew
+     - 1.0 ns on every net
+     - 0.735 ns worst, at an SRAM address pin (ss)
+     - 0.782 ns worst, at an SRAM address pin (ss)
+   * - Cells by synthesis
+     - under 19,200 and 16,000
+     - 9,593 a lane, 7,831 at the top (2.1: 7,804)
+     - 9,928 a lane, 8,330 at the top (3.0: 8,315)
+   * - Power at tt, workload
+     - reported
+     - 7.04 mW a lane, 112.1 mW the top
+     - 7.535 mW a lane, 125.5 mW the top
+   * - Coverage and mutants
+     - 90% lines and branches; 85% of mutants, 70% in control
+     - top 99.85% and 98.54%, 29 of 30 and 18 of 20; lane 100% and
+       98.95%, 29 of 30 and 17 of 20
+     - top 99.85% and 98.57%, 28 of 30 and 18 of 20; lane 100% and
+       98.95%, 29 of 30 and 17 of 20
+
+The synthesized tops are only the reference of the equivalence checks,
+and the layouts keep every cell of their starts. Sign-off's setup of the
+3.1 top is on the same path as 3.0's, fsr_data[113] into the fill's beat
+register (section 6.2). Sign-off's setup of each top is 0.001 ns below
+its start's (+0.702 ns in run M3 and +0.104 ns in run F15).
+
+7.4 Verification
+----------------
+
+The configuration crossing check (``make config-crossing-hold-2.2`` and
+``config-crossing-hold-3.1``) runs gtc_word_sync at the configuration
+word's 28 bits with gtc_top's reset synchronizers in a bench of its own,
+asserts ``presetn`` alone 10,000 times, most often just after a request
+rises, and delays each bit of the held word and the request into the
+clk side by up to one clk period (Verification, section 10). It passes
+only when the mended crossing passes and the crossing of the release that
+it mends fails. At 13.333 ns the mended crossing passed with 8,982
+``presetn`` events inside a transfer and 2.1's crossing failed with 2,554
+held-word and 2,197 captured-word errors. At 12.0 ns the mended crossing
+passed with 8,894 events inside a transfer and 3.0's failed with 791 and
+664 errors (run H2).
+
+The own checks (``make own-checks-hold-2.2`` and ``own-checks-hold-3.1``)
+passed all 10 of each release in run H2: the top's scan shift, the
+four-state runs on RTL and final netlists, the per-lane round trip, flat
+setup, hold and shift, the ledger, the status crossing on the mended
+module and the configuration crossing. The lanes, placement and scan
+chains are the starts' byte for byte, so the start releases' lane,
+floorplan, utilization, lane equivalence and spare checks stand and are
+not run again for 2.2 and 3.1. The merge and the row sequencer are also
+their starts', so the starts' own checks wrap-throttle, wrap-base-3 and
+reset-pulse-base-3 hold for them. The top's bench is the start's with
+the new ID expected, and sign-off's bench and gatesim checks pass all
+twelve runs on the patched RTL and on the synthesized and final
+netlists. The surviving mutants are
+the starts': 11, 96 and 104 at 2.2's top, and 13, 19, 97 and 105 at
+3.1's (Verification, sections 9.2 and 10.3).
+
+7.5 Open and weak
+-----------------
+
+Weak points of releases 2.2 and 3.1, beyond those of releases 2.1
+(section 5.5) and 3.0 (section 6.3), which hold for them as well:
+
+- In test mode the resets bypass their synchronizers, so the held word
+  is guarded only by ``presetn``'s own low time (section 7.1).
+- The configuration crossing bench models no metastability, takes the
+  constraints' bounds as its delays rather than routed values, and runs
+  one seed at each period (Verification, section 10.4).
+- The router redrew one net outside the change in 2.2
+  (clknet_leaf_9_pclk, 113.5 um to 116.8 um), which sign-off's frozen
+  check counts among the 11 rerouted nets.
+- The sync and APB clusters of 2.2 were already short of a fix of release
+  1.2's size (section 5.1), and the change takes two more gates from the
+  sync cluster at both tops.
+- The sign-off runs of run H2 were made in a working tree at commit
+  d545d7a, not in a clean checkout, and the hand-off folders of 2.2 and
+  3.1 were not written in that run.
+
+8 Make targets
 ==============
 
 Every release is built and judged from the project's root by make, with
@@ -1187,18 +1511,19 @@ make targets of all releases.
    ========================  ==================================================
    Target                    What it does
    ========================  ==================================================
-   make test                 the CI suite: sign-off lock, design and bench
-                             checks of release 1.0 (with coverage and
-                             mutants), of the frame-number ECO, of the
-                             variance-floor ECO's top and lane and of
-                             releases 2.0, 2.1 and 3.0 (3.0 at 12.0 ns);
-                             release 2.0's lane flow through its stitched
-                             global placement with its checks, the
+   make test                 the CI suite: sign-off lock, design, bench and
+                             coverage checks of release 2.2 and its
+                             configuration crossing check; the early
+                             sign-off run of 2.1's top; release 2.0's lane
+                             flow through its stitched global placement
+                             with its checks, the equivalence proof, the
+                             floorplan check and the early sign-off runs of
+                             2.0's lane and top; 3.0's lane design check,
+                             its flow to the scan stitch with the
                              equivalence proof, the floorplan check and the
-                             early sign-off runs of 2.0's lane and top; 3.0's
-                             lane flow to the scan stitch and the early
-                             sign-off runs of 3.0's lane and synthesized
-                             top
+                             early sign-off run, and the early sign-off run
+                             of 3.0's synthesized top; the same checks of
+                             release 3.1 as of 2.2, with mutants, at 12.0 ns
    make final-lane           the lane from RTL to its routed and checked
                              database
    make views-lane           the lane's LEF, Liberty views, GDS and picture
@@ -1271,23 +1596,47 @@ make targets of all releases.
    make docs-base-3          3.0's port budgets, feedthrough list and
                              crossing congestion in doc/ (BASE_3_DOC_RUN
                              and BASE_3_CROSSINGS_RUN name the runs)
+   make check-release-2.1,   release 2.1's top DEF and GDS, and release
+   check-release-3.0         3.0's lane and top DEF and GDS, against the
+                             hashes of their release runs
+   make final-hold-2.2,      release 2.2's or 3.1's metal change of the 2.1
+   final-hold-3.1            or 3.0 top in build/hold_2.2 or build/hold_3.1:
+                             patched sources (hold-2.2-sources,
+                             hold-3.1-sources), their synthesis as the
+                             reference (synth-hold-2.2, synth-hold-3.1),
+                             the stage (stage-hold-2.2, stage-hold-3.1), the
+                             unchanged-cells list, antenna and stage checks,
+                             and the merged GDS
+   make own-checks-hold-     the ten own checks of release 2.2 or 3.1 on the
+   2.2, own-checks-hold-3.1  changed top, flat timing, the ledger, the
+                             status crossing and the configuration crossing
+                             among them
+   make config-crossing-     the configuration crossing check, the mended
+   hold-2.2, config-         crossing against the one of the release that it
+   crossing-hold-3.1         mends (13.333 ns, or 12.0 and 13.333 ns)
+   make pictures-hold        the pictures of the changed nets and used spares
+                             of 2.2 and 3.1 in doc/images
    make signoff              build-all, the hashes of 1.0 and 1.1 and both
                              ECOs, the hashes of 1.2, release 2.0's build and
                              hashes, release 2.1's change, release 3.0's
-                             build, then the sign-off command on the four
-                             lanes side by side, the three 1.x tops side
-                             by side, the 2.0, 2.1 and 3.0 tops side by
-                             side, and every set of own checks
+                             build, the hashes of 2.1 and 3.0 each before
+                             its metal change (2.2, 3.1), then the sign-off
+                             command on the four lanes side by side, the
+                             three 1.x tops side by side, the 2.0, 2.1 and
+                             3.0 tops side by side, the 2.2 and 3.1 tops
+                             side by side, and every set of own checks
                              (SIGNOFF_FLAGS=--release for a release run)
    make flat                 flat timing of both levels, ss and ff, both modes
    make roundtrip            per-lane round trip on RTL and on the final
                              netlists
-   make handoff              the hand-off folder of release 3.0
+   make handoff              the hand-off folder of release 3.1
                              (build/handoff) with its manifest
-   make handoff-2.1,         the hand-off folders of release 2.1
-   handoff-2.0,              (build/handoff_2.1), 2.0 (build/handoff_2.0),
-   handoff-1.2,              1.2 (build/handoff_1.2), 1.1 (build/handoff_1.1)
-   handoff-1.1, handoff-1.0  or 1.0 (build/handoff_1.0) with their manifests
+   make handoff-3.0,         the hand-off folders of release 3.0
+   handoff-2.2,              (build/handoff_3.0), 2.2 (build/handoff_2.2),
+   handoff-2.1,              2.1 (build/handoff_2.1), 2.0 (build/handoff_2.0),
+   handoff-2.0,              1.2 (build/handoff_1.2), 1.1 (build/handoff_1.1)
+   handoff-1.2,              or 1.0 (build/handoff_1.0) with their manifests
+   handoff-1.1, handoff-1.0
    make mutant-proofs        equivalence proofs of the surviving mutants
    make budgets-doc,         the generated budget, feedthrough and crossing
    feedthrough-list,         tables of doc/

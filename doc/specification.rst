@@ -566,7 +566,11 @@ of u_lane3 carries lane 3 - k's records in slot k.
 clk domain, and status returns, through a four-phase request and
 acknowledge handshake whose request and acknowledge are each synchronised
 by two flip-flops; the data crosses as a held multi-bit word that is stable
-while it is sampled.
+while it is sampled. In releases 2.2 and 3.1 the word's launch gate also
+stays closed while the sending side is in reset, and that side's reset
+synchroniser opens it no earlier than two of its clock periods after the
+assertion, so a transfer that a reset of the sending side alone cuts
+short is captured whole.
 
 9.2 Resets
 ----------
@@ -890,17 +894,28 @@ as release 2.0 left them.
    apb      28    32  7      1        16     one flop
    =======  ====  ==  =====  =======  =====  =========================
 
+Release 2.2 sets the metal revision to 2, so ID reads 0x47544322: the net
+of revision bit 0 moves back to the LO pin of its tie, and that of bit 1
+from the LO pin to the HI pin of
+``u_registers.g_revision[1].u_bit.g_tie.u_cell``. It also holds the
+launch gates of section 9.1, built from a spare mux2 and a spare and2 of
+the sync cluster on release 2.1's routed top by the metal layers alone
+(Release Notes, section 7.2).
+
 13 Release 3.0
 ==============
 
 Release 3.0 is the 83.33 MHz grade of release 2.1's function: clk is
 12.0 ns, pclk and the shift clock stay at 25 MHz, and ID reads
-0x47544330 (base revision 3, metal revision 0). The top keeps release
-2.0's die, ports, pins and pin order. The chip's external delays keep
-their figures in ns, so the frame-store link leaves 3.3 ns inside the
-block against 4.63 ns at 75 MHz, and both of its ports are met only by
-registers at the west edge. Sections 5 to 8 hold for release 3.0 with the
-changes of this section.
+0x47544330 (base revision 3, metal revision 0). Release 3.1 is release
+3.0 with the launch gates of section 9.1, made on its routed top by the
+metal layers alone, and reads 0x47544331 (metal revision 1): the net of
+revision bit 0 moves from the LO pin to the HI pin of its tie. The top
+keeps release 2.0's die, ports, pins and pin order. The chip's external
+delays keep their figures in ns, so the frame-store link leaves 3.3 ns
+inside the block against 4.63 ns at 75 MHz, and both of its ports are met
+only by registers at the west edge. Sections 5 to 8 hold for release 3.0
+with the changes of this section.
 
 13.1 Frame-store fetch
 ----------------------

@@ -1174,3 +1174,162 @@ fixed, since the RTL and the bench of release 3.0 stay as released.
   survivors at 3.0's top, since its runs have no delays, no sub-cycle
   reset and about 20 frames. The top meets the bars of 26 of 30 and 14
   of 20 with 28 and 18.
+
+10 Releases 2.2 and 3.1
+=======================
+
+Releases 2.2 and 3.1 keep the benches of releases 2.1 and 3.0. Their
+revision patches change the expected ID to 0x47544322 and 0x47544331 and
+nothing else, and sign-off runs each bench at its grade's clock. The
+model is unchanged. The change of gtc_word_sync, which keeps the launch
+gate closed while the source side is in reset (specification, section
+9.1), is judged by a bench of its own that eco/launch_hold/tb.patch adds.
+
+10.1 Configuration crossing bench
+---------------------------------
+
+tb/gtc_config_crossing_tb.sv runs gtc_word_sync at the 28 bits of the
+configuration word (CTRL, K2, ALPHA, VPHASE and SHIFT_INIT) with
+gtc_top's two reset synchronizers, pclk at 40 ns and clk at the period
+given, and steps the phase between the clocks at random. It compiles
+against a copy of gtc_word_sync whose capture register reads
+``held_word_late`` and whose request synchronizer reads
+``request_late``. The bench drives every bit of both from ``held_word``
+and ``request`` after a delay of its own below one clk period, drawn
+again at every launch, which is the bound that the constraints set on
+these paths. The copy is made by sed, and each line that it edits must
+occur exactly once in the source. The source word is a random programmed
+word that differs from the previous one in 8 bits or more, and the
+register defaults while ``presetn`` is asserted. ``presetn`` is asserted
+alone 10,000 times, 70% of them aimed just after a request rises, for
+2 ns to 160 ns (from a fraction of a pclk period to four periods). Two
+checkers judge every run:
+
+1. Held word: the held word changes while the acknowledge is low and the
+   delayed request, the request synchronizer's first stage or
+   ``request_seen`` is high.
+2. Captured word: the clk side captures a word that the held word never
+   held whole.
+
+``make config-crossing-hold-2.2`` runs the bench at 13.333 ns on the
+mended copy and on release 2.1's gtc_word_sync, and ``make
+config-crossing-hold-3.1`` at 12.0 and 13.333 ns on the mended copy and
+on release 3.0's. A check passes only when, at every period, the mended
+copy prints BENCH PASS with no error and the unmended copy prints BENCH
+FAIL with at least one error of either checker and no other error. Both
+must exit with 0 and print every summary line, and each run must have at
+least 5,000 ``presetn`` events inside a transfer and at least one capture
+of a transfer that ``presetn`` cut short.
+
+10.2 Results
+------------
+
+The table gives config-crossing-hold-3.1 with seed 1 (run H2).
+config-crossing-hold-2.2 gave the same 13.333 ns rows, since release
+2.1's gtc_word_sync is release 3.0's. Each run takes about 1 s.
+
+.. table:: Configuration crossing check (28 bits, seed 1, 10,000 presetn events, run H2)
+
+   ==========  ========  ===========  ========  ========  ========  =============  ======  ========  ==========
+   Copy        clk (ns)  Inside a     Launches  Captures  Of a cut  Latest         Held    Captured  Result
+                         transfer                         transfer  capture after  word    word
+                                                                    launch
+   ==========  ========  ===========  ========  ========  ========  =============  ======  ========  ==========
+   mended      12.0      8,894        22,398    21,275    5,547     47.860 ns      0       0         BENCH PASS
+   unmended    12.0      8,903        61,609    21,110    5,551     47.820 ns      791     664       BENCH FAIL
+   mended      13.333    8,982        21,471    20,232    5,822     53.099 ns      0       0         BENCH PASS
+   unmended    13.333    8,999        60,967    20,344    5,894     53.255 ns      2,554   2,197     BENCH FAIL
+   ==========  ========  ===========  ========  ========  ========  =============  ======  ========  ==========
+
+The unmended copy counts about three times as many launches, because
+its gate stays open while ``presetn`` is asserted. Seeds 2 to 21 at both
+periods, run by hand and not kept, passed on the mended copy and failed
+on the unmended one, with 1,313 to 1,495 errors at 12.0 ns and 4,603 to
+4,920 at 13.333 ns. With no delay on the request, the unmended copy
+passed at 12.0 ns with three seeds and failed with two of three at
+13.333 ns (1 and 4 errors), so the request path's delay is what shows the
+case at 12.0 ns.
+
+The check was seen to fail with the mended line reverted in the mended
+copy (CONFIG CROSSING CHECK FAIL), with too few ``presetn`` events,
+without the bench, with a summary line missing and with a bench that does
+not compile, and the copy step stops when a line to edit is not found in
+the source.
+
+10.3 Own checks, coverage and mutants
+-------------------------------------
+
+Each release has ten own checks (``make own-checks-hold-2.2`` and
+``own-checks-hold-3.1``), all passed in run H2. The lanes, placement and
+scan chains are the starts' byte for byte, so the starts' lane,
+floorplan, utilization, lane equivalence and spare checks stand and are
+not run again. The table gives the checks with their results.
+
+.. table:: Own checks of releases 2.2 and 3.1 (run H2)
+
+   =====================  ===================================  ======================  ======================
+   Check (-hold-2.2,      Content                              Release 2.2             Release 3.1
+   -hold-3.1)
+   =====================  ===================================  ======================  ======================
+   shift-top              scan shift of the top's 20 chains    PASS, 2,376 cycles      PASS, 2,470 cycles
+                          on the final netlists
+   fourstate,             four-state runs on the RTL and on    PASS                    PASS
+   fourstate-final        the final netlists
+   roundtrip              per-lane round trip on RTL and       13 at each lane, 11     14 at each lane, 11
+                          final netlists                       measured                measured
+   flat-setup             flat setup at ss, budgets and        +0.028 ns, 0 of 32      +0.144 ns, 0 of 32
+                          feedthrough segments                 rows broken             rows broken
+   flat-hold              flat hold at ff                      +0.099 ns               +0.081 ns
+   flat-shift             flat timing in shift mode            setup +5.651 ns, hold   setup +3.112 ns, hold
+                                                               +0.099 ns               +0.081 ns
+   ledger                 used and unlisted spares against     PASS, 3 listed, 375     PASS, 3 listed, 375
+                          the start                            unchanged               unchanged
+   status-crossing        status crossing on the mended        PASS at 13.333 ns       PASS at 12.0 and
+                          module, section 9.3                                          13.333 ns
+   config-crossing        section 10.1                         PASS                    PASS
+   =====================  ===================================  ======================  ======================
+
+The status crossing checks gave the figures of status-crossing-base-3
+and status-crossing-throttle (section 9.3), as written and with mutant
+19. The merges and row sequencers of 2.2 and 3.1 are those of 2.1 and
+3.0, so the starts' own checks wrap-throttle, wrap-base-3 and
+reset-pulse-base-3 hold for them.
+
+Sign-off's coverage and mutants checks gave the figures below in run H2.
+The points not reached are the test-mode bypass of the reset
+synchronizers, the default arm of the register write decoder and the
+sequencer's waiting-pair arm (section 2), and none lies in
+gtc_word_sync.
+
+.. table:: Coverage and mutants of releases 2.2 and 3.1 (run H2)
+
+   ===================  ======  ========  =============  =============  ===============
+   Configuration        Lines   Branches  Mutants, all   Mutants,       Survivors
+                                                         control
+   ===================  ======  ========  =============  =============  ===============
+   gtc_top_hold         99.85%  98.54%    29 of 30       18 of 20       11, 96, 104
+   gtc_top_base_3_hold  99.85%  98.57%    28 of 30       18 of 20       13, 19, 97, 105
+   gtc_lane_base_2      100%    98.95%    29 of 30       17 of 20       20, 92, 98, 100
+   gtc_lane_base_3      100%    98.95%    29 of 30       17 of 20       20, 92, 98, 100
+   ===================  ======  ========  =============  =============  ===============
+
+The survivors are those of releases 2.1 and 3.0 (sections 8.3 and 9.2),
+with the same changes, and lane 103 is set aside by the rule for RAM pins
+at both lanes. The survivor in gtc_word_sync (top 11 of 2.2, top 13 of 3.1)
+now lies at line 77, since the patch adds six lines above it. Sign-off's bench took
+43 s at 2.2's top and 45 s at 3.1's, over the 40 s guideline.
+
+10.4 Weak points
+----------------
+
+- The configuration crossing bench has no metastability: a bit takes its
+  old or its new value, never an unknown one.
+- Its delays are the constraints' bound, not routed values, and the
+  acknowledge path and the source side have no delay.
+- It makes no APB access, since it writes whole words, keeps ``rst_n``
+  high after the start and holds ``scan_en`` and ``test_mode`` at 0, so
+  the test-mode case of the releases (Release Notes, section 7.5) is not
+  run.
+- The check runs one seed at each period.
+- u_status_sync is not run by this bench. Its status-crossing check runs
+  on the mended module at each release.

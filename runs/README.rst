@@ -88,6 +88,9 @@ router's checker count, and area the standard-cell area.
    F15    hold delay trimmed, ECO stage    SIGNOFF PASS     0.104    0.000   0.105  0         0     190,506
    R8     release 3.0, clean checkout      SIGNOFF PASS     0.104    0.000   0.105  0         0     190,506
    R9     3.0 hand-off tests, clean        SIGNOFF PASS     0.104    0.000   0.105  0         0     190,506
+   H1     2.2 stage, and2 on each enable   10_hold (miss)   --       --     --      --        --    --
+   H2     2.2, mux2 into the enable nor2   SIGNOFF PASS     0.701    0.000   0.114  --        0     179,910
+   H2     3.1, the same on 3.0's top       SIGNOFF PASS     0.103    0.000   0.105  --        0     190,506
    =====  ===============================  ==============  ======  =======  ======  ========  ====  ===========
 
 The area of L1 and T1 is the synthesized area with the scan swap; those of
@@ -157,3 +160,16 @@ and +0.130 ns).
 R9 is the release run after the tests that release 3.0's hand-off added
 for its surviving mutants. It rebuilt every release to the same bytes
 and gives the same figures as R8.
+H1 and H2 are the metal changes of releases 2.2 and 3.1, which keep the
+configuration word's launch gate closed while its source side is in
+reset, on the routed tops of releases 2.1 (M3) and 3.0 (F15), rerouted
+incrementally (stages 10_hold in build/hold_2.2 and 9_hold in
+build/hold_3.1). H1 was the first 2.2 stage, with a spare and2 on each
+launch enable. Its stage report gave two slew misses and one load miss
+at the configuration enable's nor2, so it was not used and has no slack
+figures on record. H2 gives a row for each release with the sign-off
+command's figures for gtc_top_hold and gtc_top_base_3_hold and their
+cell_area_um2, which equal their starts', since no cell changed. The
+router's timer gave +0.615 ns and +0.091 ns at 2.2's stage and +0.017 ns
+and +0.102 ns at 3.1's. The lanes' sign-off runs of H2 (gtc_lane_base_2
+and gtc_lane_base_3) gave the figures of B3 and F2 again.

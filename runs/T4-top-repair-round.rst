@@ -39,7 +39,7 @@ in signoff/pending.
 
 The project's own checks passed on the final top, except the lane port
 budgets in flat timing: the re-placed top moved five lane buses over their
-budgets at one position each (px_lb_ 11.00 ns at u_lane0 against 10.1),
+budgets at one position each (``px_lb_`` 11.00 ns at u_lane0 against 10.1),
 while every flat path met (setup +0.121 ns at ss, hold +0.060 ns at ff).
 Budgets 1 ns wider made the lane miss its reset recovery by 0.61 ns,
 because hold repair puts a 1.1 ns delay cell on rst_n, whose minimum delay
