@@ -1511,19 +1511,15 @@ make targets of all releases.
    ========================  ==================================================
    Target                    What it does
    ========================  ==================================================
-   make test                 the CI suite: sign-off lock, design, bench and
-                             coverage checks of release 2.2 and its
-                             configuration crossing check; the early
-                             sign-off run of 2.1's top; release 2.0's lane
-                             flow through its stitched global placement
-                             with its checks, the equivalence proof, the
-                             floorplan check and the early sign-off runs of
-                             2.0's lane and top; 3.0's lane design check,
-                             its flow to the scan stitch with the
-                             equivalence proof, the floorplan check and the
-                             early sign-off run, and the early sign-off run
-                             of 3.0's synthesized top; the same checks of
-                             release 3.1 as of 2.2, with mutants, at 12.0 ns
+   make test                 the CI suite in three queues side by side: the
+                             benches of every release, with coverage and
+                             mutants for 1.0, 2.2 and 3.1, the
+                             configuration crossing checks of 2.2 and 3.1,
+                             the lane flows of 2.0 and 3.0 to the scan
+                             stitch with their equivalence proofs,
+                             floorplan checks and early sign-off runs, and
+                             the early runs of the 2.0, 2.1 and 3.0 tops
+                             (project checks, section 5)
    make final-lane           the lane from RTL to its routed and checked
                              database
    make views-lane           the lane's LEF, Liberty views, GDS and picture

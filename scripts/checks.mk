@@ -124,30 +124,41 @@ ci-early-top: $(CHECK_TOP_NETLIST)
 # CI test
 # ---------------------------------------------------------------------------
 
-# Steps run in this order and stop at the first failure. The closing line
-# counts the steps that ran. Only the benches of the delivered grades run
-# here, to keep CI near 20 minutes. Those of the earlier releases run in
-# make signoff.
-CI_STEPS := ci-bench-hold-2.2 config-crossing-hold-2.2 ci-early-top-throttle \
-            ci-lane-base-2 equiv-lane-base-2 check-floorplan-lane-base-2 ci-early-lane-base-2 ci-early-top-base-2 \
-            ci-design-lane-base-3 ci-lane-base-3 ci-equiv-lane-base-3 ci-floorplan-lane-base-3 ci-early-lane-base-3 \
-            ci-early-top-base-3 ci-bench-hold-3.1 config-crossing-hold-3.1
+# The steps run in three queues side by side, at FLOW_THREADS each: 3.1
+# with 3.0's lane, 2.2 with 2.1, and the releases before them. Each queue
+# stops at its first failure. A queue holds every step that touches its
+# releases' build folders, since two makes that stamp the same inputs at
+# once can collide. Each queue's log is printed when all have ended, and
+# the closing line counts the steps of all three.
+CI_QUEUE_1 := ci-bench-hold-3.1 config-crossing-hold-3.1 ci-bench-base-3 ci-design-lane-base-3 ci-lane-base-3 \
+              ci-equiv-lane-base-3 ci-floorplan-lane-base-3 ci-early-lane-base-3 ci-early-top-base-3
+CI_QUEUE_2 := ci-bench-hold-2.2 config-crossing-hold-2.2 ci-bench-throttle ci-early-top-throttle
+CI_QUEUE_3 := ci-bench ci-bench-frame-number ci-bench-variance-floor ci-design-lane-variance-floor ci-bench-base-2 \
+              ci-lane-base-2 equiv-lane-base-2 check-floorplan-lane-base-2 ci-early-lane-base-2 ci-early-top-base-2
+CI_STEPS   := $(CI_QUEUE_1) $(CI_QUEUE_2) $(CI_QUEUE_3)
 
 test:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	    echo "=== $$step"; \
-	    start=$$SECONDS; \
-	    if $(MAKE) --no-print-directory $$step; then \
-	        passed=$$((passed + 1)); verdict=passed; \
-	    else \
-	        failed=$$((failed + 1)); verdict=failed; \
-	    fi; \
-	    echo "=== $$step $$verdict in $$((SECONDS - start)) s"; \
-	    test $$failed -eq 0 || break; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	@mkdir -p $(CI_OUT)
+	@run_queue() { \
+	    queue=$$1; shift; log=$(CI_OUT)/queue_$$queue.log; : > $$log; failed=0; \
+	    for step in "$$@"; do \
+	        echo "=== $$step" >> $$log; start=$$SECONDS; \
+	        if $(MAKE) --no-print-directory $$step >> $$log 2>&1; then verdict=passed; else verdict=failed; failed=1; fi; \
+	        echo "=== $$step $$verdict in $$((SECONDS - start)) s" | tee -a $$log; \
+	        test $$failed -eq 0 || break; \
+	    done; \
+	    test $$failed -eq 0; \
+	}; \
+	start=$$SECONDS; \
+	run_queue 1 $(CI_QUEUE_1) & first=$$!; \
+	run_queue 2 $(CI_QUEUE_2) & second=$$!; \
+	run_queue 3 $(CI_QUEUE_3) & third=$$!; \
+	wait $$first; wait $$second; wait $$third; \
+	for queue in 1 2 3; do echo "=== queue $$queue"; cat $(CI_OUT)/queue_$$queue.log; done; \
+	passed=$$(cat $(CI_OUT)/queue_*.log | grep -c '^=== [^ ]* passed in [0-9]* s$$'); \
+	failed=$$(cat $(CI_OUT)/queue_*.log | grep -c '^=== [^ ]* failed in [0-9]* s$$'); \
+	echo "$$passed passed, $$failed failed, $$(( $(words $(CI_STEPS)) - passed - failed )) not run, in $$((SECONDS - start)) s"; \
+	test $$passed -eq $(words $(CI_STEPS))
 
 .PHONY: equiv-lane check-floorplan-lane check-repeaters-lane check-floorplan-top utilization-top ci-bench ci-bench-frame-number \
         ci-bench-variance-floor ci-design-lane-variance-floor ci-early-lane ci-early-top test

@@ -73,12 +73,11 @@ $(eval $(call hold_synth,3.1,constraints/base_3))
 # ---------------------------------------------------------------------------
 
 # The benches of the delivered grades on their patched sources, with
-# coverage. Mutants run on 3.1 alone. Each grade's take about 12 minutes,
-# so 2.2's run only in the sign-off of make signoff.
+# coverage and mutants
 .PHONY: ci-bench-hold-2.2 ci-bench-hold-3.1
 
 ci-bench-hold-2.2: $(HOLD_2.2)/src.patched
-	signoff run -j $(FLOW_THREADS) signoff/gtc_top_hold.toml --only lock,design,bench,coverage --out $(CI_OUT)/bench_hold_2.2
+	signoff run -j $(FLOW_THREADS) signoff/gtc_top_hold.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/bench_hold_2.2
 
 ci-bench-hold-3.1: $(HOLD_3.1)/src.patched
 	signoff run -j $(FLOW_THREADS) signoff/gtc_top_base_3_hold.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/bench_hold_3.1
