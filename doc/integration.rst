@@ -525,8 +525,8 @@ F2 and F15. All 15 of its own checks passed in that run. Release run R9
 were added, on the same bytes with the same figures, and all 18 own
 checks of 3.0 passed there.
 
-Releases 2.2 and 3.1 are signed off by the sign-off runs of run H2,
-made with ``--record`` at commit d545d7a. gtc_top_hold (2.2) gave SIGNOFF
+Releases 2.2 and 3.1 are signed off by the sign-off runs of run H2, made
+with ``--record`` at commit d545d7a. gtc_top_hold (2.2) gave SIGNOFF
 PASS with 31 checks, setup +0.701 ns at ss and hold +0.114 ns at ff, and
 gtc_top_base_3_hold (3.1) SIGNOFF PASS with 31, setup +0.103 ns and hold
 +0.105 ns. Each frozen check against the start's routed top passed with
@@ -536,8 +536,12 @@ both levels meets setup by 0.028 ns and hold by 0.099 ns for 2.2, and by
 0.144 ns and 0.081 ns for 3.1, with no lane port budget broken and every
 feedthrough net and segment within budget. All 10 own checks of each
 release passed, the configuration crossing check among them
-(Verification, section 10). No release run has judged either release
-yet.
+(Verification, section 10). Run H3 judged both tops again with
+``--release``, and both gave SIGNOFF PASS with 32 checks. Release run
+R10, from a clean checkout of commit 8e7b391 with build/ empty, rebuilt
+every release, 2.2 and 3.1 byte for byte as H2, and gave SIGNOFF PASS
+with ``--release`` for all twelve configurations. Its own checks had not
+all run when the session ended (run record of R10).
 
 The following were not checked:
 

@@ -1360,16 +1360,23 @@ hold a fix of release 1.2's size. The table gives the stage's figures.
 
 Both releases are signed off by the sign-off runs of run H2, made with
 ``--record`` at commit d545d7a in a working tree with local changes:
-gtc_top_hold (2.2) and gtc_top_base_3_hold (3.1) gave SIGNOFF PASS with 31
-checks each, the frozen check, equiv and rtl against the patched RTL,
-crossings, DRC, LVS, bench, gatesim, coverage and mutants among them, and
-gtc_lane_base_2 and gtc_lane_base_3 gave SIGNOFF PASS with 30 and the
-figures of runs B3 and F2. The record check is not applicable in a run
-that records. runs/reports/release_2.2_signoff.txt and
-release_3.1_signoff.txt hold the summaries. No release run has judged
-either release yet. The table sets the targets against both releases.
-The lanes' figures are those of runs B3 and F2, and every other figure
-is run H2's, from sign-off or the own checks.
+gtc_top_hold (2.2) and gtc_top_base_3_hold (3.1) gave SIGNOFF PASS with
+31 checks each, the frozen check, equiv and rtl against the patched RTL,
+crossings, DRC, LVS, bench, gatesim, coverage and mutants among them,
+and gtc_lane_base_2 and gtc_lane_base_3 gave SIGNOFF PASS with 30 and
+the figures of runs B3 and F2. The record check is not applicable in a
+run that records. runs/reports/release_2.2_signoff.txt and
+release_3.1_signoff.txt hold the summaries. Run H3 judged both tops
+again with ``--release`` on the same databases, and both gave SIGNOFF
+PASS with 32 checks, the record check among them (run record of H3).
+Release run R10, from a clean checkout of commit 8e7b391 with build/
+empty, rebuilt every release, 2.2 and 3.1 byte for byte as H2, and gave
+SIGNOFF PASS with ``--release`` for all twelve configurations. Its own
+checks had not all run when the session ended (run record of R10).
+
+The table sets the targets against both releases. The lanes' figures are
+those of runs B3 and F2, and every other figure is run H2's, from
+sign-off or the own checks.
 
 .. list-table:: Releases 2.2 and 3.1 against the targets (run H2, lanes B3 and F2)
    :header-rows: 1

@@ -169,8 +169,8 @@ high.
 =============
 
 The sign-off runs were made in a working tree with local changes, not in
-a clean checkout, and no release run has judged either top. The
-hand-off folders were not written. The bench of the configuration
+a clean checkout. Run H3 judged the same databases with ``--release``,
+and release run R10 rebuilt them byte for byte from a clean checkout. The bench of the configuration
 crossing has no metastability and takes the constraints' bound as its
 path delays, not the routed values (Verification, section 10.4). In test
 mode the resets bypass their synchronizers, and nothing checks the held

@@ -91,6 +91,9 @@ router's checker count, and area the standard-cell area.
    H1     2.2 stage, and2 on each enable   10_hold (miss)   --       --     --      --        --    --
    H2     2.2, mux2 into the enable nor2   SIGNOFF PASS     0.701    0.000   0.114  --        0     179,910
    H2     3.1, the same on 3.0's top       SIGNOFF PASS     0.103    0.000   0.105  --        0     190,506
+   H3     2.2 top, --release on H2         SIGNOFF PASS     0.701    0.000   0.114  --        0     179,910
+   H3     3.1 top, --release on H2         SIGNOFF PASS     0.103    0.000   0.105  --        0     190,506
+   R10    2.2 and 3.1, clean checkout      SIGNOFF PASS     0.103    0.000   0.105  --        0     190,506
    =====  ===============================  ==============  ======  =======  ======  ========  ====  ===========
 
 The area of L1 and T1 is the synthesized area with the scan swap; those of
@@ -172,4 +175,7 @@ command's figures for gtc_top_hold and gtc_top_base_3_hold and their
 cell_area_um2, which equal their starts', since no cell changed. The
 router's timer gave +0.615 ns and +0.091 ns at 2.2's stage and +0.017 ns
 and +0.102 ns at 3.1's. The lanes' sign-off runs of H2 (gtc_lane_base_2
-and gtc_lane_base_3) gave the figures of B3 and F2 again.
+and gtc_lane_base_3) gave the figures of B3 and F2 again. H3 judged
+H2's tops again with ``--release`` and gives the sign-off command's
+figures, which equal H2's. R10 is the release run of 2.2 and 3.1, and
+its row gives 3.1's top.
